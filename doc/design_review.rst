@@ -1,0 +1,156 @@
+=======================
+Rems-FRAG design review
+=======================
+
+The plan was reviewed by reading, against the requirements alone, before any
+design work. Each row below is a fault shown with a concrete case that was
+worked through the plan. R1 to R8 come from the first round. R9 to R12 come
+from a second round on the fixed plan. Every fix is written into the
+Rems-FRAG specification or the Rems-FRAG interface document, and the last
+columns name the bench run (specification, section Verification) or sign-off
+check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Two back-to-back 1,500-byte packets at an MTU of 1,280 (24 beats in,
+       25 out) and then a 2-beat packet, without backpressure. The small
+       packet leaves 11 cycles after it entered, and 14 after a 9,000-byte
+       packet. Latency had been judged only from an idle block.
+     - serious
+     - A packet's first beat is admitted only while the work owed by the
+       packets ahead fits within the bound. Beats inside a packet are never
+       held. The latency figure is the maximum over every packet of every run
+       without egress backpressure.
+     - ``latency``, ``workload``, goal ``bench_max_latency_cycles``
+     - fixed in the plan
+   * - R2
+     - A 1,500-byte reporting packet. Summing all 32 words of 20 beats covers
+       bytes 0 to 1,279, 48 bytes beyond the quote. Almost all reports had a
+       wrong checksum, and a model written from the same text agreed.
+     - serious
+     - Only the 1,232 quoted bytes (16 of beat 19) enter the sum, with the
+       pseudo-header, type, code and MTU.
+     - ``reports``, checksum recomputed from ``rpt_axis`` alone
+     - fixed in the plan
+   * - R3
+     - Two back-to-back reporting packets. The first report's send holds both
+       single-port quote SRAMs when the second packet reaches the buffer
+       head, and the second is dropped. About 20% of reports were lost in the
+       workload.
+     - minor
+     - Two report slots in the 64 rows. Capture has priority over send, and a
+       packet is dropped only when both slots are in use.
+     - ``reports``, ``errors``
+     - fixed in the plan
+   * - R4
+     - IPv6, a 96-byte destination-options header, then TCP, at a 128-byte
+       window. RFC 8200 gives ``U = 40``, but the walker counted 136 and
+       dropped the packet as an overrun. With a tunnel encapsulation limit
+       option (60, then 41) it repeated the option in every fragment.
+     - serious
+     - A destination-options header counts in ``U`` only when a routing
+       header follows it. Three steps still suffice.
+     - ``directed``, chains 60-41, 60-43-41, 0-60-6, 0-60-43-60-6 with ``U``
+       just inside and over the window
+     - fixed in the plan
+   * - R5
+     - Packet A on tunnel 7 takes identifier 1,000 with a write-back of 1,001
+       pending. An MTU write two cycles later writes the whole word with
+       1,000 and cancels the write-back, so the next packet reuses 1,000. The
+       kit's model also ORs write data into the word, so 1,280 written over
+       1,500 reads back 1,500.
+     - serious
+     - {policy, MTU} writes are read-modify-writes that take the identifier
+       from the forwarding path and keep a pending write-back. Only an
+       identifier write cancels one. The project's models of all three
+       macros replace the word.
+     - ``table``, both write kinds at offsets 0 to 8 after a lookup
+     - fixed in the plan
+   * - R6
+     - ``cfg_clk`` was divided inside the block, with a phase set by reset
+       release, while the AXI4-Lite master runs on the chip top's divided
+       clock. With the phases one core period apart, an input launched at 0
+       arrives at 890 ps against a capture edge at 889 ps, which timing
+       cannot see. A joint reset also held the divider, and the register
+       logic was not reset until release.
+     - serious
+     - ``cfg_clk`` is an input port, divided at the chip top and in phase with
+       ``core_clk`` at the pins. The block has no divider, only the test clock
+       mux.
+     - Sign-off port budgets of ``s_axil`` at SS and FF, ``reset_both``, the
+       four-state simulation
+     - fixed in the plan
+   * - R7
+     - An 88-byte hop-by-hop header and a 24-byte routing header
+       (``U = 152``) at a 160 or 192-byte window. The routing header starts
+       in beat 2, whose lane decode was registered at the same edge as walker
+       step 2, and ``U`` came out wrong.
+     - serious
+     - Walker steps at edges 3 to 5. The fragment length comes from the MTU
+       alone, and the latency stays at 9.
+     - ``directed`` at the 128-byte window. The other windows need a bench
+       build with the parameter set.
+     - fixed in the plan, test open for 96, 160 and 192
+   * - R8
+     - At a 186 um box the west third of the southern leg is about
+       62 x 102 um. The twelve buffer and table macros cover 4,682 um2 before
+       channels, and four buffer macros in a column are 112 um tall, taller
+       than the leg. Every macro pin is on the west edge on M4 and needs a
+       channel.
+     - serious
+     - Buffer macros in two rows of four, in mirrored pairs sharing a pin
+       channel, beside the west strip. Table macros in one row along the
+       south edge east of them. Walker and descriptor queue above the table,
+       fragmenter toward the inner corner.
+     - Floorplan check, CI through global placement
+     - fixed in the plan
+   * - R9
+     - Entry 5 holds an MTU of 1,500 and identifier 100. A write of MTU
+       1,400 reads the entry at cycle 0, a packet's lookup reads
+       {1,500, 100} at cycle 1, and the write stores {1,400, 100} at cycle 2.
+       The write-back then stores {1,500, 101} and restores the old MTU.
+     - serious
+     - A {policy, MTU} write to an entry is also applied to the word of a
+       pending write-back, so the entry ends as {1,400, 101}.
+     - ``table``
+     - fixed in the plan
+   * - R10
+     - A 24-byte hop-by-hop header at byte 40 and a 24-byte routing header at
+       64, with beat 1 arriving at edge 8 after an ingress pause. The walker
+       read lane 8 as left by the previous packet and found ``U = 72``
+       instead of 88.
+     - serious
+     - Each walker step waits until the beat holding its header has been
+       decoded. Only the descriptor of a packet that needs the walker waits.
+     - ``ingress_gaps``
+     - fixed in the plan
+   * - R11
+     - Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous,
+       but the skew between the two clock pins had no budget. A skew of a few
+       tens of picoseconds at the chip top would break paths that sign-off
+       passed.
+     - serious
+     - Integration requirement of at most 20 ps between the two pins at every
+       corner, added to the uncertainty between the clocks in both
+       directions (47 ps setup, 28 ps hold).
+     - Sign-off timing in ``func`` mode at SS and FF
+     - fixed in the plan
+   * - R12
+     - ``scan_in``, ``scan_out`` and ``scan_en`` were exempted from timing as
+       static, but they switch in every shift cycle. Setup and hold at the
+       chain ends and on the scan-enable tree were left unchecked.
+     - serious
+     - In ``shift`` mode the three carry port budgets against ``core_clk``,
+       minimum and maximum. Only ``test_mode`` is static, and the resets are
+       asynchronous.
+     - Sign-off timing in ``shift`` mode
+     - fixed in the plan

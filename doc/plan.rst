@@ -1,0 +1,811 @@
+=======================
+Rems-FRAG specification
+=======================
+
+Rems-FRAG is the IPv6 outer fragmentation and path-MTU engine of one 400G
+egress port. It sits between the egress header editor and the port MAC, and
+the router has 32 copies of it. Every packet arrives with its outer IPv6
+header already built and a 10-bit tunnel index. A packet that fits its
+tunnel's path MTU passes unchanged. An oversize packet is cut into fragments
+as RFC 8200, section 4.5 describes, or dropped and answered with an ICMPv6
+Packet Too Big message (RFC 4443, section 3.2), as the tunnel's policy bit
+selects.
+
+The block is one flat level, ``rems_frag``, in the ASAP7 PDK at 1.125 GHz. It
+moves one 512-bit beat per cycle. What is seen at its ports and registers, the
+packet formats and the reset behaviour are specified in the Rems-FRAG
+interface document. This document covers the function behind them, the
+pipeline, the clocks, the floorplan, the power grid and how we verify it.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - ``core_clk``
+     - 889 ps (1.125 GHz) at SS, 0.63 V, 100 C. Setup uncertainty 27 ps,
+       hold 8 ps.
+   * - ``cfg_clk``
+     - 1,778 ps, divided from ``core_clk`` at the chip top, in phase with it.
+   * - Modes
+     - Functional, and scan shift at 100 MHz, with full scan and clock gating.
+   * - Throughput
+     - One beat per cycle. A 1,500-byte packet cut for a 1,280-byte MTU
+       leaves within 26 cycles.
+   * - Latency
+     - At most 10 cycles from first beat in to first beat out, without
+       backpressure.
+   * - Size
+     - About 48,000 instances and 14 SRAM macros as placed, an estimate until
+       the first synthesis.
+   * - Utilization
+     - 52% at the start.
+   * - Vt mix
+     - SLVT at most 25% of instances. LVT is free.
+   * - Static IR drop
+     - At most 3% of 0.7 V per rail at 1.25 times the workload's power.
+   * - Routing
+     - Signals on M1 to M7. M8 and M9 carry power only.
+
+Function
+========
+
+Packet decisions
+----------------
+
+Each packet is judged once, on ingress, from its first beats, its tunnel's
+table entry and the walker's result:
+
+1. A packet of one beat is dropped (``DROP_RUNT``).
+2. The effective MTU is the table's MTU, raised to 1,280 if it is lower, since
+   1,280 is the IPv6 minimum link MTU (RFC 8200, section 5). The packet is
+   oversize when 40 plus its payload length field exceeds the effective MTU.
+3. A packet that is not oversize passes unchanged, whatever its chain holds.
+4. An oversize packet on a tunnel whose policy bit is 1 is reported.
+5. An oversize packet on a tunnel whose policy bit is 0 is fragmented, unless
+   the walker met a fragment header (``DROP_FRAG_HDR``), a broken chain or an
+   unfragmentable part beyond the header window (both ``DROP_CHAIN``).
+
+Every oversize packet on a fragmenting tunnel takes an identifier at the
+oversize compare, before the walker's result is known. A packet that the
+walker drops therefore also uses one. This keeps the write-back early and
+costs nothing, since identifiers only need to differ.
+
+Extension-chain walker
+----------------------
+
+The walker finds ``U``, the length of the unfragmentable part, by the rules of
+RFC 8200, section 4.5. Extension headers lie on 8-byte boundaries. For a
+header at offset ``o``, byte ``o`` is its next-header field and byte ``o + 1``
+its length, and it is ``8 * (length + 1)`` bytes long. The first header type
+is byte 6 of the IPv6 header. ``U`` starts at 40 with the next-header offset
+``nh`` at 6, and the walker looks at one header type a cycle:
+
+- Hop-by-hop (0) at offset 40 is counted in ``U``, and ``nh`` moves to it.
+  Hop-by-hop anywhere else is a broken chain.
+- A first destination-options header (60) is passed tentatively. It counts in
+  ``U`` only if a routing header follows it. A second one ends the walk.
+- A routing header (43) is counted in ``U`` together with any tentative
+  destination-options header before it. ``nh`` moves to it, and the walk
+  ends.
+- A fragment header (44) drops the packet when it is the first header, or when
+  it follows the hop-by-hop header, a first destination-options header or the
+  routing header. The routing header's own next-header byte is read in the
+  step that ends the walk.
+- Any other type ends the walk, and ``U`` keeps its last counted value.
+- A header that the walk must read, whose first 8 bytes lie beyond
+  ``HDR_WINDOW_BYTES``, or a ``U`` beyond the window, is an overrun.
+
+With these rules no walk looks at more than three headers (0, 60, 43), and
+it takes at most three steps. A fragment header further down the chain, after
+a destination-options header that follows the routing header, is not looked
+for, and such a packet is fragmented with the old fragment header in its
+fragmentable part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Chain after the IPv6 header (sizes in bytes)
+     - ``U``
+     - ``nh``
+     - Result
+   * - TCP
+     - 40
+     - 6
+     - fragmented
+   * - destination options (96), TCP
+     - 40
+     - 6
+     - fragmented
+   * - hop-by-hop (24), routing (24), TCP
+     - 88
+     - 64
+     - fragmented
+   * - destination options (16), routing (24), IPv6
+     - 80
+     - 56
+     - fragmented
+   * - hop-by-hop (8), destination options (8), routing (24), destination
+       options (8), TCP
+     - 80
+     - 56
+     - fragmented
+   * - hop-by-hop (88), routing (24) at a 128-byte window
+     -
+     -
+     - overrun
+   * - hop-by-hop (8), hop-by-hop (8)
+     -
+     -
+     - broken chain
+   * - hop-by-hop (8), fragment
+     -
+     -
+     - fragment header
+
+Fragmentation
+-------------
+
+Every fragment but the last is ``L = floor(MTU / 8) * 8`` bytes long and
+carries ``F = L - U - 8`` payload bytes. Since ``U + 8`` is a multiple of 8,
+``F`` is one too, and the fragment length is known from the MTU alone at
+edge 3. Only ``U`` waits for the walker. Each fragment repeats the
+unfragmentable part with its payload length rewritten and the byte at ``nh``
+set to 44, then the 8-byte fragment header, then its share of the payload. The
+byte layout is in the Rems-FRAG interface document, section Fragments.
+
+``F`` is at least 1,280 - 192 - 8 = 1,080 bytes, and the largest packet
+(65,575 bytes) gives at most 61 fragments. An offset is always less than the
+fragmentable length, at most 65,535 bytes, and fits the 13-bit field in units
+of 8 bytes.
+
+A 1,500-byte packet with ``U = 40`` at an MTU of 1,280 brings 24 beats and
+leaves as 20 + 5 beats. The fragmenter stalls the input buffer read for the
+repeated header bytes, and the two fragments take 25 cycles back to back.
+
+Reports
+-------
+
+When the policy bit selects a report, the fragmenter hands the packet's first
+20 beats to the report unit and discards the rest. The report unit writes each
+beat to the two quote SRAMs (512 bits a row) while it sums its 16-bit words
+into the ICMPv6 checksum. The sum takes the quoted bytes only (all of beats 0
+to 18 and the first 16 bytes of beat 19), together with the pseudo-header,
+type, code and MTU. The summing tree is pipelined for the core clock.
+
+The 64 rows hold two report slots, rows 0 to 19 and rows 32 to 51. Both SRAMs
+are written in a capture cycle and read in a send cycle, and capture has
+priority, so a report being sent pauses while the next quote is captured.
+Reports are sent in capture order. A reporting packet that finds both slots in
+use is dropped and counted. The report's byte layout and checksum are in the
+Rems-FRAG interface document, section Packet Too Big report.
+
+Tunnel table
+------------
+
+The table holds 1,024 entries of ``{policy, mtu[13:0], next_id[31:0]}``, one
+64-bit word each, in four 256x64 single-port SRAMs banked by index bits 9 and
+8. The macro has no write mask, and a write replaces the whole word. Each
+bank's port serves, in order of priority:
+
+- the lookup, one per packet and at most one every two cycles
+- the identifier write-back, the identifier plus one, for every oversize
+  packet on a fragmenting tunnel
+- AXI4-Lite accesses
+
+A write-back is pending for a few cycles after its lookup, and a lookup of the
+same index meanwhile takes the forwarded identifier. Because lookups come at
+most one every two cycles, a write-back reaches the SRAM within a few cycles,
+before the packet's first beat can leave at edge 9.
+
+AXI4-Lite writes come in two kinds, and both are read-modify-writes in the
+core domain because the word is written whole. A {policy, MTU} write takes the
+identifier from the forwarding path and keeps a pending write-back. It is also
+applied to the word of a pending write-back of the same entry, which then
+cannot restore the old fields. An identifier write cancels a
+pending write-back of its entry and wins. The outcomes seen by software are in
+the Rems-FRAG interface document, section Requests that meet.
+
+Units
+=====
+
+One module per file. SRAMs, clock gates, the clock mux and the reset
+synchronizers sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``frag_ingress``
+     - core
+     - Port register, first-beat capture, payload length and tunnel index,
+       lane decode of next-header and length bytes, admission of first beats.
+   * - ``frag_table``
+     - core
+     - Tunnel table, lookup, write-back with forwarding, AXI4-Lite accesses.
+   * - ``frag_walker``
+     - core
+     - Extension-chain walk, one header a step.
+   * - ``frag_desc``
+     - core
+     - Oversize compare, decision, 16-entry descriptor queue in flops.
+   * - ``frag_fifo``
+     - core
+     - Input buffer, one 64 x 512 FIFO of eight 64x64 two-port SRAMs, with
+       each beat's last flag and byte count in flops.
+   * - ``frag_fragmenter``
+     - core
+     - Header window (``HDR_WINDOW_BYTES`` of flops), header rewrite, fragment
+       header, payload extract and header merge shifters, egress lane mux.
+   * - ``frag_report``
+     - core
+     - Quote capture, checksum, Packet Too Big header, report stream.
+   * - ``frag_egress``
+     - core
+     - Egress skid buffer and port register.
+   * - ``frag_regs``
+     - cfg
+     - AXI4-Lite slave, control registers, counters (on ``core_clk``), table
+       access.
+   * - ``frag_clkrst``
+     - both
+     - Test clock mux of the register domain, reset synchronizers.
+
+Pipeline and latency
+====================
+
+All per-packet decisions are made on ingress, while the beats go into the
+input buffer. The descriptor (decision, ``U``, ``nh``, fragment length,
+identifier and MTU) waits in the descriptor queue until the fragmenter reads
+that packet from the head of the buffer. Edges are counted from the handshake
+of a packet's first input beat (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Edge
+     - Per-packet pipeline
+     - Data path
+   * - 0
+     - Beat 0 in the port register.
+     -
+   * - 1
+     - Table address to the SRAM, lane decode of beat 0.
+     - Beat 0 written to the buffer.
+   * - 2
+     - Table word registered, lane decode of beat 1.
+     - Beat 1 written, beat 0 read address.
+   * - 3
+     - Oversize compare and fragment length registered, walker step 1, lane
+       decode of beat 2.
+     - Beat 0 in the buffer's output register.
+   * - 4
+     - Walker step 2.
+     - Buffer head waits for the descriptor.
+   * - 5
+     - Walker step 3, descriptor complete.
+     -
+   * - 6
+     -
+     - Header rewrite of beat 0 registered.
+   * - 7
+     -
+     - Payload extract shifter registered.
+   * - 8
+     -
+     - Header merge shifter and lane mux into the egress register, first
+       output beat valid.
+   * - 9
+     -
+     - First output handshake.
+
+The latency is 9 cycles, one under the bound of 10. The descriptor of a packet
+that is not oversize is complete at edge 3 and does not wait for the walker.
+The walker steps come after beat 2's lane decode, which covers any window from
+96 to 192 bytes. The walker starts on each packet and restarts on each first
+beat. Its result counts only for oversize packets, which are at least 21 beats
+long, and no later packet can cut such a walk short.
+
+Admission
+---------
+
+The bound must hold for every packet, not only for one that enters an idle
+block. A fragmented packet leaves more beats than it brings, and each extra
+beat delays every packet behind it. Two back-to-back 1,500-byte packets at an
+MTU of 1,280 followed by a 2-beat packet would give the small one 11 cycles,
+and a 9,000-byte packet (141 beats in, 146 out) before it would give 14.
+
+The ingress therefore keeps a count of the work owed by admitted packets. Each
+accepted beat adds one, each fragmented packet adds its extra output beats when
+its descriptor is complete, and each beat that the fragmenter hands to egress,
+or consumes for a report or a drop, takes one away. A packet's first beat is
+accepted only while the count is at most a fixed limit. The limit is set from
+the pipeline depth, such that back-to-back packets that pass unchanged are not
+held and no packet waits past the bound. Beats inside a packet are never held
+for it. The input buffer still absorbs the repeated headers, and egress stays
+busy.
+
+An oversize packet is at least 21 beats long. Its extra beats are counted at
+edge 5, long before the next first beat can be offered.
+
+Ingress pauses
+--------------
+
+A walker step needs the lane decode of the beat that holds its header. When
+the header editor pauses inside a packet's first beats, the step waits until
+that beat has arrived and been decoded. Only the descriptor of a packet that
+needs the walker, an oversize packet on a fragmenting tunnel, waits, and its
+latency grows by the length of the pause. Every other packet keeps its
+latency.
+
+Throughput
+----------
+
+In the workload each 1,500-byte packet brings 24 beats and leaves 25. The
+ingress is held one cycle a packet, and egress runs at one beat a cycle. The
+25 beats of a packet leave in 25 cycles, within the 26 allowed. At 26 cycles,
+23.1 ns, the block carries 1,500-byte packets at 519 Gb/s, against the port's
+400 Gb/s. The header window size changes the area, not the throughput.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 7 14 25 16
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Access
+     - Power each (estimate)
+   * - Input buffer
+     - ``fakeregfile_64x64``, two-port
+     - 8
+     - 8.36 x 28.0
+     - one write and one read every cycle
+     - 4 mW
+   * - Tunnel table
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - about one a packet
+     - 3 mW
+   * - Report quote
+     - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - capture, then send
+     - 6 mW
+
+The 14 macros cover 7,794 um2. Power is taken at one access per port per
+cycle, at 2 mW a port for the 64x64 macro, 3 mW for the 256x64 and 6 mW for
+the 64x256, which gives 56 mW in all, an estimate. The Liberty views are
+typical only. Sign-off derates the macros by 10% at each corner, and any
+figure that rests on them is an estimate. Read data appears 218 ps after the
+clock (typical, estimate), and each SRAM output is registered before any
+logic. The project's own models of the three macros replace the whole word on
+a write, since the kit's models have other ports or OR new data into the word.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+``core_clk`` and ``cfg_clk`` enter as ports. The chip top divides
+``core_clk`` by 2 for ``cfg_clk``, and the rising edges of the two coincide at
+the block's pins. The AXI4-Lite budgets count from ``cfg_clk`` at its own pin.
+The constraints time the two clocks together, and no crossing between them is
+asynchronous. A crossing gets one core period in either direction, the worst
+of the two edge alignments. The two trees inside the block are balanced to
+each other, since the register values that the data path uses cross from
+``cfg_clk`` to ``core_clk``.
+
+Because the crossings are timed as synchronous, they depend on the skew between
+the two clock pins, and we make that skew an integration requirement. At every
+corner, the rising edges of ``core_clk`` and ``cfg_clk`` that coincide must
+reach the block's pins within 20 ps of each other. The constraints add the 20
+ps to the uncertainty of the paths between the two clocks, in both directions,
+which gives 47 ps for setup and 28 ps for hold.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 12 28
+
+   * - Mode
+     - ``core_clk``
+     - Register domain clock
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 889 ps
+     - ``cfg_clk``, 1,778 ps
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - ``core_clk``, through the test clock mux
+     - 1
+     - timed input on ``core_clk``
+
+In ``shift`` mode all scan flops shift on one clock. ``test_mode`` is the
+only static input. ``scan_en``, ``scan_in`` and ``scan_out`` are synchronous
+to ``core_clk`` and carry port budgets, and the resets stay asynchronous.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each enters
+a two-flop synchronizer in its own domain, which both asserts and releases
+through its flops, and all other logic resets synchronously, because the
+ASAP7 scan flops have no asynchronous reset. In ``test_mode`` the synchronizer
+is bypassed and the reset follows the pin. Neither reset clears an SRAM, and
+the tunnel table keeps its entries.
+
+Each reset can be applied alone or with the other, and must last at least 16
+``core_clk`` cycles. What each does, which ports stop, and what a reset in
+mid-packet leaves on each port are specified in the Rems-FRAG interface
+document, section Resets, together with the derivation of that length.
+
+Scan and clock gating
+---------------------
+
+- Full scan. The ``SDFH`` scan flops have only a QN output, so chains invert.
+  They are swapped in after the floorplan and stitched by location after
+  global placement.
+- About 10,000 flops in 16 chains, about 625 each. One load at 100 MHz takes
+  6.25 us.
+- No chain mixes the core and register domains, and no chain ends on the
+  first stage of a synchronizer.
+- Clock gates are ``ICG`` cells behind a wrapper, with the test enable on
+  ``scan_en``. They gate the large register banks that have an enable: the
+  header window, the descriptor queue entries, report staging and the
+  configuration registers. In ``shift`` mode the gates pass the clock.
+- ``scan_en`` reaches each scan flop and clock gate through its own buffer
+  tree, timed against the 10 ns shift clock.
+
+Timing
+======
+
+The slow corner is SS at 0.63 V and 100 C, and the fast corner FF. Both modes
+are signed off at both corners, with 5% OCV derates on cells and nets, early
+and late, and 10% on the SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Constraint
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - 889 ps
+     - 10 ns
+   * - ``cfg_clk``
+     - 1,778 ps, in phase
+     - clocks nothing
+   * - Uncertainty, setup and hold
+     - 27 ps and 8 ps, 47 ps and 28 ps between the clocks
+     - 27 ps and 8 ps
+   * - ``test_mode``
+     - 0 by case analysis
+     - 1 by case analysis
+   * - ``scan_en``
+     - 0 by case analysis
+     - 4.0 ns in, minimum 0
+   * - ``scan_in``, ``scan_out``
+     - 444 ps, minimum 0
+     - 4.0 ns, minimum 0
+   * - Stream and AXI4-Lite ports
+     - budgets below
+     - 4.0 ns against ``core_clk``
+   * - Resets
+     - 889 ps to the first stage, no hold check
+     - 10 ns, no hold check
+
+Budgets
+-------
+
+A core cycle leaves 889 - 27 = 862 ps after uncertainty. With the 5% late
+derate that holds (889 - 27) / 1.05 = 821 ps of path delay from register to
+register, clock-to-output and setup included. The port budgets leave the
+block the rest of its cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 23 23
+
+   * - Path
+     - Clock
+     - Outside
+     - Inside, after uncertainty
+     - Inside, before derate
+   * - ``s_axis``
+     - ``core_clk``
+     - 355 ps
+     - 507 ps
+     - 483 ps
+   * - ``m_axis``
+     - ``core_clk``
+     - 400 ps
+     - 462 ps
+     - 440 ps
+   * - ``rpt_axis``
+     - ``core_clk``
+     - 480 ps
+     - 382 ps
+     - 364 ps
+   * - ``s_axil``
+     - ``cfg_clk``
+     - 890 ps
+     - 861 ps
+     - 820 ps
+   * - Crossing between the clocks
+     - one core period
+     -
+     - 842 ps
+     - 802 ps
+
+These budgets are why each input lands in a register at its pin and each
+output leaves from one. Each ``tready`` that enters the block goes straight
+into its skid buffer register, because 364 or 440 ps leave no room to fan it
+out to 512-bit enables.
+
+Three paths need watching:
+
+- The walker step, a 16-way lane select at the 128-byte window, an add and a
+  compare, must close in one cycle, because pipelining cannot split the loop.
+- The table word arrives 218 ps after edge 1, 240 ps with the derate
+  (estimate), and is registered at edge 2. The oversize compare then takes a
+  whole cycle to edge 3.
+- Each ``tready`` into its skid buffer.
+
+Long paths are fixed in the RTL until placed timing at SS, with scan flops,
+clock gates, OCV and uncertainty in, is within 5% of the period (44 ps).
+
+Floorplan
+=========
+
+The outline is an L. The northeast notch, 40% of the width and 45% of the
+height, holds the MAC's timestamp unit. Data enters on the west edge, runs
+east along the southern leg to the MAC, and turns north into the western leg
+for reports and register access.
+
+Outline
+-------
+
+The sizes come from the estimate at ``HDR_WINDOW_BYTES`` = 128:
+
+- Standard cells take about 7,000 um2 and the macros 7,794 um2, 14,794 um2 in
+  all.
+- At 52% utilization (cells and macros over the L) the L covers
+  14,794 / 0.52 = 28,450 um2, about 28,500 um2.
+- The L is 1 - 0.40 x 0.45 = 82% of its bounding box, so the box is
+  28,450 / 0.82 = 34,700 um2, about 186 x 186 um.
+- The notch is then about 74 um wide and 84 um tall. The southern leg is
+  186 x 102 um and the western leg 112 um wide, with the inner corner at about
+  (112, 102) um.
+
+The first synthesis replaces these figures. The outline is fixed at RTL freeze
+from that synthesis, and it then joins the specification's limits.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Region
+     - Contents
+   * - West strip, full height
+     - Ingress port register, first-beat capture, lane decode.
+   * - Southern leg, beside the west strip
+     - Input buffer macros in two rows of four, in mirrored pairs (R0 and MY)
+       that share a pin channel, about 60 x 64 um.
+   * - Southern leg, south edge east of the buffer
+     - Table macros in one row, about 87 x 46 um.
+   * - Above the table row
+     - Walker and descriptor queue.
+   * - Southern leg, toward the inner corner
+     - Fragmenter with both shifters and the lane mux.
+   * - Southern leg, east edge
+     - Egress skid buffer and port register.
+   * - Western leg, north half
+     - Quote macros along the north edge, report unit, register block.
+   * - Notch
+     - Nothing: no cell, row, wire, via, pin or grid shape.
+
+Every signal pin of these macros is on its west edge on M4. Each macro or
+mirrored pair therefore gets its own pin channel, and the regions are sized
+from the macros with their halos. The twelve buffer and table macros take
+4,682 um2 before channels, which the west third of the southern leg
+(62 x 102 um) could not hold, so the table row runs east of the buffer.
+
+The shifters and the lane mux sit at the inner corner, where data turns and
+routing demand peaks, and where the notch takes away the bumps on one side.
+We cap cell density there and add straps.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 12 10 18
+
+   * - Edge
+     - Ports
+     - Length
+     - Pins
+     - Pitch needed
+   * - West
+     - ``s_axis``
+     - 186 um
+     - 589
+     - 0.32 um
+   * - East of the southern leg
+     - ``m_axis``
+     - 102 um
+     - 579
+     - 0.18 um
+   * - North of the western leg
+     - ``rpt_axis``, ``s_axil``, clocks, resets, test
+     - 112 um
+     - 721
+     - 0.16 um
+
+Pins on the west and east edges use M4 and M6, and pins on the north edge use
+M5 and M7. The densest edge needs a pin every 0.16 um, about three M5 tracks
+(0.048 um pitch), and two layers leave ample room. The clock pins sit side by
+side.
+
+Power grid
+==========
+
+Supply enters only from the package's staggered bump array, 50 um apart on
+each rail. VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at
+(50 + 50i, 50 + 50j) um from the die's lower left corner, each a 16 um square
+landing on M9. Only bumps wholly over the L feed the block, and bumps over the
+notch feed the neighbour. At the estimated outline that leaves 12 VDD and
+7 VSS bumps, since the VSS bump at (150, 100) straddles the notch edge. The
+bump list is generated from the outline and is the sign-off's set of supply
+sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - horizontal
+     - Cell rails.
+   * - M5, M6
+     - vertical, horizontal
+     - Straps over the core and macro grids, 5.4 um pitch.
+   * - M7
+     - vertical
+     - Straps at 10.8 um pitch that join M6 to M8.
+   * - M8
+     - horizontal
+     - Wide straps under each bump row, no signals.
+   * - M9
+     - vertical
+     - Wide straps under each bump column and the bump landings, no signals.
+
+The specification's limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the
+workload's power. Static drop scales with current, so at the workload's
+power, where the sign-off measures it, the limit is 2.4% (16.8 mV).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Power at TT (estimate)
+     - mW
+   * - Logic
+     - about 45
+   * - Input buffer macros, 8 x 4
+     - 32
+   * - Table macros, 4 x 3
+     - 12
+   * - Quote macros, 2 x 6
+     - 12
+   * - Total
+     - about 101
+   * - At 1.25 times
+     - about 125
+
+At 0.7 V that is about 180 mA per rail at 1.25 times, some 26 mA for each of
+the 7 VSS bumps. Because the SRAM power figures are estimates, any IR figure is
+one too.
+
+Verification
+============
+
+A SystemVerilog reference model of packets, written from this specification
+and the interface document, drives the scoreboard of the self-checking
+top-level testbench. The bench uses no DPI and writes no files. It has 12
+runs, under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Sustained back-to-back 1,500-byte oversize packets, random payload, MTU
+       1,280, every fourth tunnel reporting, no backpressure. It gives the
+       activity for power.
+   * - ``directed``
+     - Pass-through of many sizes, fragment formats for ``U = 40`` and chains
+       in RFC 8200 order, ``U`` just inside and just over the window, MTUs of
+       1,500 and 9,000, identifiers per tunnel.
+   * - ``latency``
+     - Idle latency, two 1,500-byte packets then a small one, and a
+       9,000-byte packet then a small one.
+   * - ``backpressure``
+     - Random backpressure on both output streams.
+   * - ``ingress_gaps``
+     - Random ingress pauses, inside extension chains too.
+   * - ``errors``
+     - Runt, broken chains, fragment header, window overrun, report slots
+       busy, each in its counter.
+   * - ``reports``
+     - Every report byte, with the checksum recomputed from ``rpt_axis``
+       alone. Two and three back-to-back reporting packets.
+   * - ``table``
+     - Register and table access during traffic. Both kinds of table write at
+       each cycle offset 0 to 8 after a lookup on a fragmenting tunnel.
+       Counters read against their increments.
+   * - ``reset_core``, ``reset_cfg``, ``reset_both``
+     - Each reset alone and both together in mid-traffic, at the minimum
+       length, from a random start state, released in either phase of
+       ``cfg_clk``, with an access in the first cycle after release.
+   * - ``random``
+     - Random mix of everything with random backpressure.
+
+The bench checks each byte on both output streams against the model, and
+fails on a fragment identifier that repeats on one tunnel. It computes each
+report's checksum from the bytes it sees, not from the model. It prints two
+figures:
+
+- ``FIGURE frag_cycles N`` in ``workload``: the most cycles any fragmented
+  packet takes on egress, from the first beat of its first fragment to the
+  last beat of its last. The goal is at most 26.
+- ``FIGURE latency_cycles N`` in every run without egress backpressure: the
+  most over all its packets. The goal is at most 10. In ``ingress_gaps`` a
+  packet whose header window was paused is left out, since the bound does not
+  hold for it.
+
+The sign-off command checks the bench on the RTL and the netlists, coverage,
+mutants, equivalence, clock-domain crossings, timing in both modes at SS and
+FF, the layout, power and IR drop. Our own short checks cover the rest:
+
+- the floorplan check: utilization of the L, an empty notch, pin sides, macro
+  orientation and regions, scan chains and routing layers
+- a scan shift simulation through each chain
+- a four-state simulation in which no control output is unknown after reset
+- the SLVT share and the instance count as placed
+- the IR map at 1.25 times the workload's power
+
+The sign-off bench cannot set parameters and runs the 128-byte window
+only. Windows of 96, 160 and 192 bytes need a build of the bench with the
+parameter set, which is not yet in the flow. The run records list what has
+run and what has passed.
