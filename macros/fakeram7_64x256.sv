@@ -1,0 +1,24 @@
+// Simulation model of the 64 x 256 single-port SRAM macro.
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [255:0] wd_in,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic         ce_in,
+  input  logic         clk
+);
+
+  logic [255:0] memory [64];
+
+  // Read data holds through a write cycle and while the macro is idle.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
