@@ -1,0 +1,100 @@
+# LAYOUT THROUGH PLACEMENT
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= $(FUNC_SDC)
+LAYOUT_COMMON = flow/settings.tcl flow/load.tcl
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+.PHONY: floorplan place check-floorplan check-floorplan-selftest picture power-sources ci-layout
+
+# Each stage reads the database of the one before and writes its own, so a
+# change restarts the flow at the first stage that it touches.
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(1), log in $(LAYOUT_DIR)/logs/$(2).log"
+	@start=$$(date +%s); \
+	  LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
+	  $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/logs/$(2).log; rm -f $@; exit 1; }; \
+	  echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/outline.tcl &: $(LAYOUT_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)
+	$(call run_stage,floorplan,1_floorplan)
+
+$(LAYOUT_DIR)/2_macros.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)
+	$(call run_stage,macros,2_macros)
+
+$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/2_macros.odb flow/pins.tcl $(LAYOUT_COMMON)
+	$(call run_stage,pins,3_pins)
+
+$(LAYOUT_DIR)/4_power_grid.odb: $(LAYOUT_DIR)/3_pins.odb flow/power_grid.tcl $(LAYOUT_COMMON)
+	$(call run_stage,power_grid,4_power_grid)
+
+$(LAYOUT_DIR)/5_taps.odb: $(LAYOUT_DIR)/4_power_grid.odb flow/taps.tcl $(LAYOUT_COMMON)
+	$(call run_stage,taps,5_taps)
+
+$(LAYOUT_DIR)/6_scan_swap.odb: $(LAYOUT_DIR)/5_taps.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+	$(call run_stage,scan_swap,6_scan_swap)
+
+$(LAYOUT_DIR)/7_place.odb $(LAYOUT_DIR)/7_place.def $(LAYOUT_DIR)/7_place.v $(LAYOUT_DIR)/scan_chains.txt &: \
+    $(LAYOUT_DIR)/6_scan_swap.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	$(call run_stage,place,7_place)
+
+floorplan: $(LAYOUT_DIR)/6_scan_swap.odb
+
+place: $(LAYOUT_DIR)/7_place.odb
+
+# The placed netlist, with its scan chains, for the equivalence check.
+PLACED_NETLIST = $(LAYOUT_DIR)/7_place.v
+
+# The constraint check of the sign-off runs on the placed design.
+EARLY_DESIGN = $(LAYOUT_DIR)/7_place.def
+
+# FLOORPLAN AND SCAN CHECK
+
+check-floorplan: $(LAYOUT_DIR)/7_place.def $(LAYOUT_DIR)/scan_chains.txt
+	$(PYTHON) -B scripts/check_floorplan.py $(LAYOUT_DIR)/7_place.def --chains $(LAYOUT_DIR)/scan_chains.txt
+
+# The good case must pass and the bad one must fail on exactly its planted faults:
+# an instance in the notch and an ingress pin on the north edge.
+SELFTEST_CHECKS = outline,notch,pins
+
+check-floorplan-selftest:
+	@mkdir -p $(LAYOUT_DIR)
+	$(PYTHON) -B scripts/check_floorplan.py tests/cases/floorplan_good.def --only $(SELFTEST_CHECKS)
+	@if $(PYTHON) -B scripts/check_floorplan.py tests/cases/floorplan_bad.def --only $(SELFTEST_CHECKS) \
+	    > $(LAYOUT_DIR)/floorplan_selftest.log; then \
+	  cat $(LAYOUT_DIR)/floorplan_selftest.log; echo "the bad floorplan passed" >&2; exit 1; fi
+	@cat $(LAYOUT_DIR)/floorplan_selftest.log
+	@grep -q "^FAIL notch: 1 instances in the notch" $(LAYOUT_DIR)/floorplan_selftest.log
+	@grep -q "^FAIL pins: 1 signal pins off their interface's edge, first s_axis_" $(LAYOUT_DIR)/floorplan_selftest.log
+	@test $$(grep -c "^FAIL [a-z]*:" $(LAYOUT_DIR)/floorplan_selftest.log) -eq 2
+	@echo "check-floorplan-selftest: the bad floorplan fails as planted"
+
+# SUPPLY BUMPS
+
+power-sources: $(LAYOUT_DIR)/power_sources.toml
+
+$(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/7_place.def scripts/bump_sources.py scripts/layout_files.py flow/settings.tcl
+	$(PYTHON) -B scripts/bump_sources.py $< -o $@
+
+# PICTURE
+
+PICTURE_DEF ?= $(LAYOUT_DIR)/7_place.def
+
+picture: doc/layout.png
+
+doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs doc
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ $(OPENROAD) -exit flow/picture.tcl \
+	  > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+# CONTINUOUS INTEGRATION
+
+# Synthesis through placement: the constraints must read clean and time every
+# endpoint, macros must be legal and supplies connected (all in the placement
+# stage), and the placed design must meet the floorplan and scan targets.
+ci-layout: place check-floorplan check-floorplan-selftest

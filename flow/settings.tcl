@@ -1,0 +1,99 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set thread_count 8
+set site_name asap7sc7p5t
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_names {fakeregfile_64x64 fakeram_256x64 fakeram7_64x256}
+
+# Slow corner only; the macros have a typical view alone, so they come last.
+set slow_libs {}
+foreach vt {R L SL} {
+  foreach group {AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+                 OA_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib
+                 SIMPLE_${vt}VT_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+foreach macro $macro_names {
+  lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
+}
+
+# Cells that no placement step may add. SLVT stays at what synthesis chose,
+# because the block's SLVT share is capped.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *_SL}
+
+# M8 and M9 have no resistance in the platform's RC file.
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# FLOORPLAN
+set start_utilization 0.52
+set utilization_band {0.50 0.58}        ;# placed, with the buffers that placement adds
+set notch_width_share 0.40               ;# of the die's width, northeast
+set notch_height_share 0.45              ;# of the die's height
+set core_margin 2.16                     ;# die edge to core; over the M8 and M9 strap width, so no strap crosses the edge
+
+# Die width and height in um. Empty until the outline is frozen, so the box
+# follows the netlist's area at the start utilization.
+set fixed_die_size {}
+
+# MACROS
+set macro_row_halo {1.08 0.54}            ;# rows kept off each macro, x and y
+set west_strip_width 14.04               ;# ingress register and lane decode
+set east_strip_width 14.04               ;# egress skid buffer, least room
+# Pin channel of each mirrored pair, by macro. The report macros bring 519
+# signal pins each, so theirs is the widest; the table's is held to what the
+# southern leg leaves beside the FIFO and the egress strip.
+set pin_channel_width {fakeregfile_64x64 13.50 fakeram_256x64 10.26 fakeram7_64x256 18.36}
+set fifo_row_gap 8.10                    ;# between the two FIFO rows
+set row_min_width 2.16                   ;# slivers beside macros are dropped
+
+# PINS
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_clearance 2.0
+set clock_pin_share 0.5                  ;# along the north edge of the western leg
+set clock_pins {core_clk cfg_clk}
+set clock_pin_pitch 0.48                 ;# ten M5 tracks
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {0.12 5.4 0.300}            ;# width, pitch, offset
+set m6_strap {0.544 5.4 0.513}
+set m7_strap {0.544 5.4 2.0}
+set bump_pitch 50.0                      ;# per rail
+set bump_size 16.0
+set bump_layer M9
+set bump_points_per_strap 3              ;# sign-off feed points along each strap under a bump
+set vdd_bump_offset 25.0                 ;# VDD bumps at 25 + 50i, VSS 25 um further
+set bump_mesh {1.8 7.143}                ;# M8 and M9 strap width and pitch, a seventh of the bump pitch
+set macro_m5_strap {0.12 1.08 0.54}      ;# over the macros
+set macro_grid_halo {1.0 0.5 1.0 0.5}  ;# left, bottom, right, top; within the rows' halo
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit 30.0                       ;# farthest a cell may sit from a tap in its row
+
+# SCAN
+set scan_chain_count 16
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_clocks {core_clk cfg_clk}
+set scan_async_ports {core_rst_n cfg_rst_n}   ;# their first flops are synchronizer stages
+set scan_flop_pattern {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$}
+set scan_flop_twin {SDFHx%s_ASAP7_75t_%s}
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set corner_density_cap 45                ;# percent, where data turns the inner corner
+set corner_cap_size 30.0                 ;# um on each side of the inner corner
