@@ -1,6 +1,9 @@
 include = "signoff/rems_frag.limits.toml"
 design = "design.json"
 
+# cfg_clk is core_clk divided by two at the chip top, with rising edges aligned at the pins
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [files]
 synth = "build/synth/rems_frag.v"
 def = "build/layout/final.def"
@@ -29,3 +32,54 @@ model = ["macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
+
+# PORT DRIVE AND LOAD
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# scan chain ends in functional mode: no data, timed at half a core period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.444]
+
+# scan shift: every port on core_clk, 40% of the 10 ns period outside the block
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# RESETS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan test bypasses the synchronizers, and the tester holds both reset pins still while the chains shift"
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_axis_tkeep", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every report is 20 full beats, and the register slave answers only OKAY or SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "the register slave treats every protection type alike"

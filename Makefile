@@ -1,0 +1,50 @@
+include tools/tools.mk
+
+RTL = $(wildcard rtl/*.sv)
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+SIGNOFF_CONFIG = signoff/rems_frag.toml
+
+.PHONY: synth equiv early floorplan place check-floorplan picture signoff
+
+# SYNTHESIS
+
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/rems_frag.v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) $(FUNC_SDC) $(SYNTH_TOOL_FILES)
+	$(synthesize)
+
+# EQUIVALENCE
+
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR = build/equiv
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIV_TOOL_FILES)
+	$(call check_equivalence,$(EQUIV_NETLIST))
+
+# LAYOUT
+
+# The layout's stages come from their own include. Without it every layout target fails.
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+else
+floorplan place cts route finish check-floorplan picture:
+	@echo "flow/layout.mk is missing, so '$@' cannot run" >&2
+	@exit 1
+endif
+
+# CONSTRAINT CHECK
+
+# The placed DEF once the layout include names it, else the synthesized netlist.
+EARLY_DESIGN ?= $(SYNTH_NETLIST)
+
+early: $(EARLY_DESIGN) $(FUNC_SDC) $(SHIFT_SDC)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN)
+
+# SIGN-OFF
+
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG)
