@@ -30,10 +30,6 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off, so the scan flops load their data inputs and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
-# The clock mux passes cfg_clk here. Its AO22 hides the select from the timer, which would
-# otherwise carry core_clk into the cfg domain as a second clock.
-set_disable_timing -from B1 -to Y [get_cells u_clkrst.u_cfg_clock_mux.u_and_or]
-
 # BOUNDARY
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -7,21 +7,34 @@ module frag_clock_mux (
 );
 
   logic select_n;
+  logic pass0_n;
+  logic pass1_n;
 
-  // The kit has no multiplexer cell, so an AO22 with an inverted select is
-  // instantiated as fixed cells that synthesis cannot restructure. The select
-  // is static in every mode, so the mux needs no glitch-free switching.
+  // The kit has no multiplexer cell, so the mux is built from fixed NAND cells.
+  // A constant select then holds one NAND at 1, which blocks the unused clock in
+  // the timer without any disabled arc. The select is static in every mode, so
+  // no glitch-free switching is needed.
   INVx1_ASAP7_75t_R u_select_inverter (
     .Y (select_n),
     .A (select)
   );
 
-  AO22x2_ASAP7_75t_R u_and_or (
-    .Y  (clk_out),
-    .A1 (clk0),
-    .A2 (select_n),
-    .B1 (clk1),
-    .B2 (select)
+  NAND2x1_ASAP7_75t_R u_pass0 (
+    .Y (pass0_n),
+    .A (clk0),
+    .B (select_n)
+  );
+
+  NAND2x1_ASAP7_75t_R u_pass1 (
+    .Y (pass1_n),
+    .A (clk1),
+    .B (select)
+  );
+
+  NAND2x2_ASAP7_75t_R u_join (
+    .Y (clk_out),
+    .A (pass0_n),
+    .B (pass1_n)
   );
 
 endmodule
