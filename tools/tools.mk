@@ -52,3 +52,7 @@ define check_equivalence
 	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	  tclsh tools/equiv.tcl $(1) $(SYNTH_DIR)/stages $(EQUIV_DIR)
 endef
+
+# SIMULATION
+
+include tools/sim.mk
