@@ -36,6 +36,10 @@ floorplan place cts route finish check-floorplan picture:
 	@exit 1
 endif
 
+# OWN CHECKS
+
+include checks.mk
+
 # CONSTRAINT CHECK
 
 # The placed DEF once the layout include names it, else the synthesized netlist.
@@ -48,3 +52,12 @@ early: $(EARLY_DESIGN) $(FUNC_SDC) $(SHIFT_SDC)
 
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG)
+
+# CONTINUOUS INTEGRATION
+
+# Function checks on the RTL, synthesis through placement with the floorplan
+# checks, the constraint check on the placed design, and equivalence of the
+# placed netlist to the RTL.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
