@@ -57,6 +57,7 @@ module rems_frag #(
 );
 
   localparam int HDR_LANES = HDR_WINDOW_BYTES / 8;
+  localparam int LANE_BITS = $clog2(HDR_LANES + 1);
 
   // CLOCKS AND RESETS
   logic cfg_clk_int;
@@ -107,28 +108,28 @@ module rems_frag #(
   logic         work_step;
 
   // PER-PACKET PIPELINE
-  logic                   lookup_valid;
-  logic [9:0]             lookup_index;
-  logic                   lookup_done;
-  logic [13:0]            lookup_mtu;
-  logic                   lookup_policy;
-  logic [31:0]            lookup_ident;
-  logic                   writeback_valid;
-  logic                   pkt_start;
-  logic                   pkt_runt;
-  logic [15:0]            pkt_payload_len;
-  logic [7:0]             pkt_first_nh;
-  logic [2:0]             lane_valid;
-  logic [HDR_LANES*8-1:0] lane_nh;
-  logic [HDR_LANES*8-1:0] lane_len;
-  logic                   walk_done;
-  logic [7:0]             walk_hdr_bytes;
-  logic [7:0]             walk_nh_offset;
-  logic                   walk_bad_chain;
-  logic                   walk_frag_header;
-  logic                   desc_room;
-  logic                   extra_valid;
-  logic [9:0]             extra_beats;
+  logic                           lookup_valid;
+  logic [9:0]                     lookup_index;
+  logic [13:0]                    lookup_mtu;
+  logic                           lookup_policy;
+  logic [31:0]                    lookup_ident;
+  logic                           writeback_valid;
+  logic                           pkt_start;
+  logic                           pkt_runt;
+  logic [15:0]                    pkt_payload_len;
+  logic [3:0]                     pkt_first_type;
+  logic [2:0]                     lane_valid;
+  logic [HDR_LANES*4-1:0]         lane_type;
+  logic [HDR_LANES*LANE_BITS-1:0] lane_end;
+  logic [HDR_LANES-1:0]           lane_outside;
+  logic [HDR_LANES-1:0]           lane_over;
+  logic                           walk_done;
+  logic [7:0]                     walk_hdr_bytes;
+  logic [7:0]                     walk_nh_offset;
+  logic                           walk_bad_chain;
+  logic                           walk_frag_header;
+  logic                           extra_valid;
+  logic [9:0]                     extra_beats;
 
   // TABLE ACCESS FROM REGISTERS
   logic        tbl_req_toggle;
@@ -182,11 +183,12 @@ module rems_frag #(
     .pkt_start       (pkt_start),
     .pkt_runt        (pkt_runt),
     .pkt_payload_len (pkt_payload_len),
-    .pkt_first_nh    (pkt_first_nh),
+    .pkt_first_type  (pkt_first_type),
     .lane_valid      (lane_valid),
-    .lane_nh         (lane_nh),
-    .lane_len        (lane_len),
-    .desc_room       (desc_room),
+    .lane_type       (lane_type),
+    .lane_end        (lane_end),
+    .lane_outside    (lane_outside),
+    .lane_over       (lane_over),
     .extra_valid     (extra_valid),
     .extra_beats     (extra_beats),
     .work_step       (work_step),
@@ -200,7 +202,6 @@ module rems_frag #(
     .cfg_rst         (cfg_rst),
     .lookup_valid    (lookup_valid),
     .lookup_index    (lookup_index),
-    .lookup_done     (lookup_done),
     .lookup_mtu      (lookup_mtu),
     .lookup_policy   (lookup_policy),
     .lookup_ident    (lookup_ident),
@@ -222,10 +223,12 @@ module rems_frag #(
     .clk              (core_clk),
     .rst              (core_rst),
     .pkt_start        (pkt_start),
-    .pkt_first_nh     (pkt_first_nh),
+    .pkt_first_type   (pkt_first_type),
     .lane_valid       (lane_valid),
-    .lane_nh          (lane_nh),
-    .lane_len         (lane_len),
+    .lane_type        (lane_type),
+    .lane_end         (lane_end),
+    .lane_outside     (lane_outside),
+    .lane_over        (lane_over),
     .walk_done        (walk_done),
     .walk_hdr_bytes   (walk_hdr_bytes),
     .walk_nh_offset   (walk_nh_offset),
@@ -241,7 +244,6 @@ module rems_frag #(
     .pkt_start          (pkt_start),
     .pkt_runt           (pkt_runt),
     .pkt_payload_len    (pkt_payload_len),
-    .lookup_done        (lookup_done),
     .lookup_mtu         (lookup_mtu),
     .lookup_policy      (lookup_policy),
     .lookup_ident       (lookup_ident),
@@ -251,7 +253,6 @@ module rems_frag #(
     .walk_nh_offset     (walk_nh_offset),
     .walk_bad_chain     (walk_bad_chain),
     .walk_frag_header   (walk_frag_header),
-    .desc_room          (desc_room),
     .extra_valid        (extra_valid),
     .extra_beats        (extra_beats),
     .desc_valid         (desc_valid),
