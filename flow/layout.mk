@@ -1,13 +1,15 @@
-# LAYOUT THROUGH PLACEMENT
+# LAYOUT
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
+LAYOUT_SHIFT_SDC ?= $(SHIFT_SDC)
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 LAYOUT_COMMON = flow/settings.tcl flow/load.tcl
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-.PHONY: floorplan place check-floorplan check-floorplan-selftest picture power-sources ci-layout
+.PHONY: floorplan place cts global-route route eco finish timing check-floorplan check-floorplan-selftest picture power-sources ci-layout
 
 # Each stage reads the database of the one before and writes its own, so a
 # change restarts the flow at the first stage that it touches.
@@ -15,8 +17,8 @@ define run_stage
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@echo "layout: $(1), log in $(LAYOUT_DIR)/logs/$(2).log"
 	@start=$$(date +%s); \
-	  LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
-	  $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(2).log 2>&1 \
+	  LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/logs/$(2).log; rm -f $@; exit 1; }; \
 	  echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
 endef
@@ -52,6 +54,66 @@ PLACED_NETLIST = $(LAYOUT_DIR)/7_place.v
 
 # The constraint check of the sign-off runs on the placed design.
 EARLY_DESIGN = $(LAYOUT_DIR)/7_place.def
+
+# CLOCK TREE AND ROUTING
+
+# Both modes at both corners from the clock tree on.
+ROUTE_COMMON = $(LAYOUT_COMMON) flow/scenes.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_HOOKS)
+
+$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_place.odb flow/cts.tcl $(ROUTE_COMMON)
+	$(call run_stage,cts,8_cts)
+
+$(LAYOUT_DIR)/9_grt.odb: $(LAYOUT_DIR)/8_cts.odb flow/grt.tcl $(ROUTE_COMMON)
+	$(call run_stage,grt,9_grt)
+
+$(LAYOUT_DIR)/10_drt.odb: $(LAYOUT_DIR)/9_grt.odb flow/drt.tcl $(ROUTE_COMMON)
+	$(call run_stage,drt,10_drt)
+
+$(LAYOUT_DIR)/11_finish.odb: $(LAYOUT_DIR)/10_drt.odb flow/finish.tcl $(LAYOUT_COMMON)
+	$(call run_stage,finish,11_finish)
+
+# TIMING ECO
+# A round of repair and incremental routing on the finished layout, timed on
+# its extracted parasitics. Where nothing fails it keeps the layout as it
+# is; ECO=0 leaves the stage out.
+ECO ?= 1
+
+$(LAYOUT_DIR)/reports/11_finish.spef $(LAYOUT_DIR)/reports/11_finish_timing.rpt &: \
+    $(LAYOUT_DIR)/11_finish.odb flow/report_timing.tcl $(ROUTE_COMMON)
+	$(call run_stage,report_timing,11_finish_timing,TIMING_DB=$(LAYOUT_DIR)/11_finish.odb)
+
+$(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_finish.odb $(LAYOUT_DIR)/reports/11_finish.spef flow/eco.tcl $(ROUTE_COMMON)
+	$(call run_stage,eco,12_eco)
+
+# FINAL VIEWS
+# The GDS is streamed by KLayout from the DEF, with the cells' own layouts.
+FINAL_SOURCE = $(LAYOUT_DIR)/$(if $(filter 1,$(ECO)),12_eco,11_finish).odb
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(FINAL_SOURCE) flow/final.tcl $(LAYOUT_COMMON)
+	$(call run_stage,final,final,FINAL_DB=$(FINAL_SOURCE))
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds_merge.py scripts/layout_files.py flow/settings.tcl
+	@echo "layout: GDS, log in $(LAYOUT_DIR)/logs/final_gds.log"
+	@$(PYTHON) -B flow/gds_merge.py $< -o $@ > $(LAYOUT_DIR)/logs/final_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/final_gds.log; rm -f $@; exit 1; }
+
+$(LAYOUT_DIR)/reports/final_timing.rpt: $(LAYOUT_DIR)/final.odb flow/report_timing.tcl $(ROUTE_COMMON)
+	$(call run_stage,report_timing,final_timing,TIMING_DB=$(LAYOUT_DIR)/final.odb)
+
+cts: $(LAYOUT_DIR)/8_cts.odb
+
+global-route: $(LAYOUT_DIR)/9_grt.odb
+
+route: $(LAYOUT_DIR)/10_drt.odb
+
+eco: $(LAYOUT_DIR)/12_eco.odb
+
+finish: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds
+
+# Setup, hold, limits and clock trees of the final layout, both modes at
+# both corners, on extracted parasitics.
+timing: $(LAYOUT_DIR)/reports/final_timing.rpt
+	@cat $<
 
 # FLOORPLAN AND SCAN CHECK
 

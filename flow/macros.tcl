@@ -33,7 +33,7 @@ proc macros_of {master_name} {
 # pin channel: the west macro is flipped so that its pins face east. Returns
 # the east edge of the row.
 proc place_pair_row {macros x y orientation_west orientation_east} {
-  global pin_channel_width
+  global pin_channel_width macro_back_gap
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set channel [dict get $pin_channel_width [[[lindex $macros 0] getMaster] getName]]
   set index 0
@@ -43,6 +43,8 @@ proc place_pair_row {macros x y orientation_west orientation_east} {
     set side [expr {$index % 2}]
     if {$side == 1} {
       set x [expr {$x + $channel}]
+    } else {
+      set x [expr {$x + $macro_back_gap}]
     }
     set x [expr {ceil($x / 0.054 - 1e-6) * 0.054}]
     set orientation [expr {$side == 0 ? $orientation_west : $orientation_east}]

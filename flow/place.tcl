@@ -58,6 +58,13 @@ source flow/scan_stitch.tcl
 # nets alone, so the hold is lifted while it gets its buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
+
+# Every port that switches gets a buffer of its own. test_mode is held in
+# both modes, which buffer_ports leaves out, so its buffer is put in by hand.
+buffer_ports -buffer_cell $port_buffer
+insert_buffer -net [get_name [get_nets -of_objects [get_ports $test_mode_port]]] -buffer_cell $port_buffer \
+  -buffer_name ${test_mode_port}_buffer -net_name ${test_mode_port}_buffered
+
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement

@@ -23,6 +23,10 @@ foreach macro $macro_names {
   lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
 }
 
+# From the clock tree on, hold is timed at the fast corner too. The macros'
+# typical views serve both corners.
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
 # Cells that no placement step may add. SLVT stays at what synthesis chose,
 # because the block's SLVT share is capped.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *_SL}
@@ -50,6 +54,9 @@ set east_strip_width 14.04               ;# egress skid buffer, least room
 # southern leg leaves beside the FIFO and the egress strip.
 set pin_channel_width {fakeregfile_64x64 13.50 fakeram_256x64 10.26 fakeram7_64x256 18.36}
 set fifo_row_gap 8.10                    ;# between the two FIFO rows
+# Macros that stand back to back keep this gap. Snapped to the site grid
+# alone, their obstructions came 0.01 um apart, under the metal spacing.
+set macro_back_gap 0.1
 set row_min_width 2.16                   ;# slivers beside macros are dropped
 
 # PINS
@@ -84,6 +91,7 @@ set tap_limit 30.0                       ;# farthest a cell may sit from a tap i
 # SCAN
 set scan_chain_count 16
 set scan_enable_port scan_en
+set test_mode_port test_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_clocks {core_clk cfg_clk}
@@ -93,7 +101,52 @@ set scan_flop_twin {SDFHx%s_ASAP7_75t_%s}
 
 # PLACEMENT
 set signal_layers M2-M7
+set port_buffer BUFx2_ASAP7_75t_R        ;# the constraints' driving cell
 set clock_layers M4-M7
 set place_density 0.62
 set corner_density_cap 45                ;# percent, where data turns the inner corner
 set corner_cap_size 30.0                 ;# um on each side of the inner corner
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5                  ;# the platform's clock estimate has 2.7 times its resistance
+set clock_slew_limit 60                  ;# ps at register clock pins, the kit's limit, met at the slow corner
+set clock_skew_limit 30                  ;# ps, within sign-off's window for port registers
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 10           ;# ps between the mean arrivals of core_clk and cfg_clk
+set clock_balance_most 12                ;# buffers behind the test clock mux
+set clock_tree_options {}                ;# the router's own, from its hook file
+# Sign-off times each corner in a session of its own, which moves the port
+# budgets' reference register and the hold slack by a few ps.
+set hold_margin 5
+# Delay cells, barred from setup repair as weak drivers, serve hold repair.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# GLOBAL ROUTE
+# Detailed routing starts only from a route with no overflow and slack
+# within these bounds (ps) at every mode and corner.
+set route_start_setup_slack -27
+set route_start_hold_slack -5
+
+# DETAILED ROUTE
+set route_thread_count 8
+
+# FINISH
+# Decap cells fill the wide gaps, which takes the count of fill cells down
+# about fivefold. Their own M1 lies inside the cell, below the signal
+# layers, and the rule check of the finish stage holds them to the wires.
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set gds_files [list \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set gds_allow_empty {fake.*}             ;# the kit ships no layout of its SRAMs
+
