@@ -1,4 +1,5 @@
-include = "signoff/rems_frag.limits.toml"
+# The bump list is written by scripts/bump_sources.py (make power-sources) from the outline.
+include = ["signoff/rems_frag.limits.toml", "signoff/rems_frag.power.toml"]
 design = "design.json"
 
 # cfg_clk is core_clk divided by two at the chip top, with rising edges aligned at the pins
@@ -83,3 +84,9 @@ reason = "every report is 20 full beats, and the register slave answers only OKA
 what = "unread_input"
 names = ["s_axil_awprot", "s_axil_arprot"]
 reason = "the register slave treats every protection type alike"
+
+# GENERATED FILES
+
+[[rebuilt]]
+committed = "signoff/rems_frag.power.toml"
+built = "build/layout/power_sources.toml"
