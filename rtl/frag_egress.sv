@@ -2,6 +2,7 @@
 module frag_egress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // FROM THE FRAGMENTER
   input  logic         eg_valid,
@@ -54,12 +55,21 @@ module frag_egress (
   end
 
   // PORT REGISTER
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      m_axis_tdata <= eg_ready ? eg_data : skid_data;
-      m_axis_tkeep <= eg_ready ? eg_keep : skid_keep;
-      m_axis_tlast <= eg_ready ? eg_last : skid_last;
-    end
+  // m_axis_tready reaches the 577 port flops only through the enable of one
+  // clock gate, so the input budget is not spent on a wide enable tree.
+  logic port_clk;
+
+  frag_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    m_axis_tdata <= eg_ready ? eg_data : skid_data;
+    m_axis_tkeep <= eg_ready ? eg_keep : skid_keep;
+    m_axis_tlast <= eg_ready ? eg_last : skid_last;
   end
 
 endmodule

@@ -107,9 +107,10 @@ module frag_walker #(
         walk_done <= 1'b1;
         active    <= 1'b0;
       end else if (select_ready && counted && (select_over || header_type[TYPE_ROUTE])) begin
-        bad_chain <= select_over;
-        walk_done <= 1'b1;
-        active    <= 1'b0;
+        bad_chain   <= select_over;
+        frag_header <= !select_over && select_type[TYPE_FRAG];
+        walk_done   <= 1'b1;
+        active      <= 1'b0;
       end
     end
   end

@@ -328,6 +328,7 @@ module rems_frag #(
   frag_egress u_egress (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .eg_valid      (eg_valid),
     .eg_ready      (eg_ready),
     .eg_data       (eg_data),
