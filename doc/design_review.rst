@@ -4,15 +4,17 @@ Rems-FRAG design review
 
 The plan was reviewed by reading, against the requirements alone, before any
 design work. Each row below is a fault shown with a concrete case that was
-worked through the plan. R1 to R8 come from the first round. R9 to R12 come
-from a second round on the fixed plan. Every fix is written into the
-Rems-FRAG specification or the Rems-FRAG interface document, and the last
-columns name the bench run (specification, section Verification) or sign-off
-check that shows it.
+worked through the plan. R1 to R8 come from the first round, and R9 to R12
+from a second round on the fixed plan. R13 was found while the specification
+was written, and R14 is a change of the power grid made during layout. Every
+fix is written into the Rems-FRAG specification or the Rems-FRAG interface
+document. The bench runs named below are those of the specification, section
+Verification, and a row's test is closed only when its run passes. The run
+records list which runs have passed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 28 18 8
+   :widths: 5 30 8 27 17 13
 
    * - ID
      - Failing case
@@ -26,12 +28,12 @@ check that shows it.
        packet leaves 11 cycles after it entered, and 14 after a 9,000-byte
        packet. Latency had been judged only from an idle block.
      - serious
-     - A packet's first beat is admitted only while the work owed by the
-       packets ahead fits within the bound. Beats inside a packet are never
-       held. The latency figure is the maximum over every packet of every run
-       without egress backpressure.
+     - A packet's first beat is admitted only while at most 8 work units are
+       owed by the packets ahead. Beats inside a packet are never held. The
+       latency figure is the maximum over every packet of every run without
+       egress backpressure.
      - ``latency``, ``workload``, goal ``bench_max_latency_cycles``
-     - fixed in the plan
+     - Fixed in the plan and the RTL.
    * - R2
      - A 1,500-byte reporting packet. Summing all 32 words of 20 beats covers
        bytes 0 to 1,279, 48 bytes beyond the quote. Almost all reports had a
@@ -40,7 +42,7 @@ check that shows it.
      - Only the 1,232 quoted bytes (16 of beat 19) enter the sum, with the
        pseudo-header, type, code and MTU.
      - ``reports``, checksum recomputed from ``rpt_axis`` alone
-     - fixed in the plan
+     - Fixed in the plan and the RTL.
    * - R3
      - Two back-to-back reporting packets. The first report's send holds both
        single-port quote SRAMs when the second packet reaches the buffer
@@ -50,7 +52,7 @@ check that shows it.
      - Two report slots in the 64 rows. Capture has priority over send, and a
        packet is dropped only when both slots are in use.
      - ``reports``, ``errors``
-     - fixed in the plan
+     - Fixed in the plan and the RTL.
    * - R4
      - IPv6, a 96-byte destination-options header, then TCP, at a 128-byte
        window. RFC 8200 gives ``U = 40``, but the walker counted 136 and
@@ -61,7 +63,7 @@ check that shows it.
        header follows it. Three steps still suffice.
      - ``directed``, chains 60-41, 60-43-41, 0-60-6, 0-60-43-60-6 with ``U``
        just inside and over the window
-     - fixed in the plan
+     - Fixed in the plan and the RTL.
    * - R5
      - Packet A on tunnel 7 takes identifier 1,000 with a write-back of 1,001
        pending. An MTU write two cycles later writes the whole word with
@@ -69,12 +71,13 @@ check that shows it.
        kit's model also ORs write data into the word, so 1,280 written over
        1,500 reads back 1,500.
      - serious
-     - {policy, MTU} writes are read-modify-writes that take the identifier
-       from the forwarding path and keep a pending write-back. Only an
-       identifier write cancels one. The project's models of all three
-       macros replace the word.
+     - {policy, MTU} writes are read-modify-writes that keep the identifier.
+       Every AXI4-Lite access waits while a lookup of its entry is in flight,
+       so the write-back reaches the SRAM first, and a {policy, MTU} write
+       reads again when a write-back lands between its read and its write.
+       The project's models of all three macros replace the word.
      - ``table``, both write kinds at offsets 0 to 8 after a lookup
-     - fixed in the plan
+     - Fixed in the plan and the RTL.
    * - R6
      - ``cfg_clk`` was divided inside the block, with a phase set by reset
        release, while the AXI4-Lite master runs on the chip top's divided
@@ -88,18 +91,20 @@ check that shows it.
        mux.
      - Sign-off port budgets of ``s_axil`` at SS and FF, ``reset_both``, the
        four-state simulation
-     - fixed in the plan
+     - Fixed in the plan, the RTL and the constraints.
    * - R7
      - An 88-byte hop-by-hop header and a 24-byte routing header
        (``U = 152``) at a 160 or 192-byte window. The routing header starts
        in beat 2, whose lane decode was registered at the same edge as walker
        step 2, and ``U`` came out wrong.
      - serious
-     - Walker steps at edges 3 to 5. The fragment length comes from the MTU
-       alone, and the latency stays at 9.
+     - A walker step reads a lane only once its beat has been decoded, and
+       waits a cycle for beat 2 when it must. The fragment length comes from
+       the MTU alone. The longest walk at these windows ends at edge 5, for a
+       latency of 9.
      - ``directed`` at the 128-byte window. The other windows need a bench
        build with the parameter set.
-     - fixed in the plan, test open for 96, 160 and 192
+     - Fixed in the plan and the RTL. Test open for 96, 160 and 192.
    * - R8
      - At a 186 um box the west third of the southern leg is about
        62 x 102 um. The twelve buffer and table macros cover 4,682 um2 before
@@ -112,17 +117,18 @@ check that shows it.
        south edge east of them. Walker and descriptor queue above the table,
        fragmenter toward the inner corner.
      - Floorplan check, CI through global placement
-     - fixed in the plan
+     - Fixed in the plan and the floorplan scripts.
    * - R9
      - Entry 5 holds an MTU of 1,500 and identifier 100. A write of MTU
        1,400 reads the entry at cycle 0, a packet's lookup reads
        {1,500, 100} at cycle 1, and the write stores {1,400, 100} at cycle 2.
        The write-back then stores {1,500, 101} and restores the old MTU.
      - serious
-     - A {policy, MTU} write to an entry is also applied to the word of a
-       pending write-back, so the entry ends as {1,400, 101}.
+     - The write waits while the lookup of its entry is in flight, the
+       write-back lands first, and the write then reads the entry again, so
+       the entry ends as {1,400, 101}.
      - ``table``
-     - fixed in the plan
+     - Fixed in the plan and the RTL.
    * - R10
      - A 24-byte hop-by-hop header at byte 40 and a 24-byte routing header at
        64, with beat 1 arriving at edge 8 after an ingress pause. The walker
@@ -130,9 +136,10 @@ check that shows it.
        instead of 88.
      - serious
      - Each walker step waits until the beat holding its header has been
-       decoded. Only the descriptor of a packet that needs the walker waits.
+       decoded, and the decode flags are cleared on every first beat. Only
+       the descriptor of a packet that needs the walker waits.
      - ``ingress_gaps``
-     - fixed in the plan
+     - Fixed in the plan and the RTL.
    * - R11
      - Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous,
        but the skew between the two clock pins had no budget. A skew of a few
@@ -143,7 +150,7 @@ check that shows it.
        corner, added to the uncertainty between the clocks in both
        directions (47 ps setup, 28 ps hold).
      - Sign-off timing in ``func`` mode at SS and FF
-     - fixed in the plan
+     - Fixed in the plan, the constraints and the integration notes.
    * - R12
      - ``scan_in``, ``scan_out`` and ``scan_en`` were exempted from timing as
        static, but they switch in every shift cycle. Setup and hold at the
@@ -153,4 +160,28 @@ check that shows it.
        minimum and maximum. Only ``test_mode`` is static, and the resets are
        asynchronous.
      - Sign-off timing in ``shift`` mode
-     - fixed in the plan
+     - Fixed in the plan and the constraints.
+   * - R13
+     - IPv6, a 24-byte routing header, then a fragment header, on a
+       fragmenting tunnel. The first walker rules ended the walk at the
+       routing header without reading its next-header byte, so a packet that
+       already had a fragment header would have been fragmented again.
+     - serious
+     - The step that ends the walk at a routing header also reads that
+       header's next-header class, and a fragment header there drops the
+       packet (``DROP_FRAG_HDR``).
+     - ``errors``, once it holds a routing header followed by a fragment
+       header
+     - Fixed in the plan and the RTL. Bench case open.
+   * - R14
+     - Static IR drop with M8 and M9 straps only under the bump rows and
+       columns. The first estimate of the VSS drop at the southwest corner of
+       the input buffer was 22 mV against the 16.8 mV limit at the workload's
+       power.
+     - serious
+     - M8 and M9 are a full mesh of 1.8 um straps, VDD and VSS alternating,
+       each rail at a pitch of 50 / 7 um, so every bump lies over three
+       straps of its own rail.
+     - Sign-off IR check, IR map at 1.25 times the workload's power
+     - Fixed in the plan and the power grid script. The IR check has not yet
+       run on the mesh.

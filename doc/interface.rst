@@ -348,8 +348,9 @@ IPv6 packet whose payload length field equals its length less 40, with
 
 ``s_axis_tready`` also falls between packets. The block holds a packet's first
 beat while the packets ahead of it owe too many output beats for the latency
-bound, and holds any beat while its input buffer or descriptor queue is full.
-Beats inside a packet are never held for latency.
+bound, and holds any beat while its input buffer is full. Beats inside a
+packet are never held for latency. The admission rule is in the Rems-FRAG
+specification, section Admission.
 
 Latency is counted in ``core_clk`` cycles from the handshake of a packet's
 first beat on ``s_axis`` to the handshake of its first beat on ``m_axis``. It
@@ -507,7 +508,8 @@ to them are ignored.
      - ``STATUS``
      - RO
      - live
-     - [0] Core logic in reset. [1] Table access in progress.
+     - [0] Core logic in reset. [1] Table access in progress, which
+       always reads 0.
    * - 0x10
      - ``RPT_SRC0``
      - RW
@@ -615,9 +617,12 @@ Access rules
   in SLVERR with no effect.
 - The MTU is stored as written, and reads return it so. The 1,280-byte floor
   applies only when a packet is judged.
-- The tunnel table is not cleared by any reset. Software must write every
-  entry that it uses after power-up, both its identifier and its
-  {policy, MTU}.
+- The tunnel table is not cleared by any reset, and its content after
+  power-up is undefined. Software must write a tunnel's entry, both its
+  identifier and its {policy, MTU}, before it sends traffic on that tunnel.
+- ``STATUS[1]`` is set only while a table access of the slave is
+  outstanding. The slave takes no read until that access has ended, so a read
+  of ``STATUS`` always returns 0 in bit 1.
 
 Requests that meet
 ==================
@@ -626,8 +631,9 @@ Tunnel table
 ------------
 
 Each entry is one 64-bit word: the identifier in bits 31 to 0, the MTU in bits
-45 to 32 and the policy in bit 46. A lookup reads the entry of each packet on
-ingress, at most one every two cycles. Every oversize packet on a fragmenting
+45 to 32 and the policy in bit 46. A lookup reads the entry of each packet
+longer than 1,280 bytes on ingress, and a shorter packet, which cannot be
+oversize, reads nothing. Every oversize packet on a fragmenting
 tunnel then writes the identifier plus one back to its entry, before the
 walker has judged its chain. A packet that the walker drops still uses an
 identifier. Identifiers wrap at 2^32.
@@ -652,9 +658,10 @@ The outcome where requests meet on one entry is as follows.
        advanced by every write-back, whichever reaches the SRAM first. No
        identifier is lost or issued twice.
    * - Write-back and an identifier write
-     - A write-back still pending when the identifier write takes effect is
-       cancelled. The entry ends with the written identifier, and the next
-       packet's lookup gets it.
+     - A write-back of a lookup made before the identifier write takes effect
+       reaches the SRAM first, and the identifier write replaces it. The entry
+       ends with the written identifier, and the next packet's lookup gets
+       it.
    * - AXI4-Lite read and a write-back
      - The read returns the entry as it stands at one cycle between the
        request and the response, counting a pending write-back as done.
@@ -690,7 +697,9 @@ Counters, reports and registers
        last beat is sent. A reporting packet that finds both slots in use is
        dropped and counted in ``DROP_RPT_BUSY``. One that arrives in the cycle
        in which a slot frees may find it free or in use, and the order is
-       free.
+       free. Because captures pause sends, the third of three back-to-back
+       1,500-byte reporting packets is dropped even while
+       ``rpt_axis_tready`` stays high.
    * - Write of ``RPT_HOP_LIMIT`` or ``RPT_SRC0`` to ``RPT_SRC3`` and a
        capture
      - The new value applies to every report whose capture starts after the

@@ -14,8 +14,8 @@ selects.
 The block is one flat level, ``rems_frag``, in the ASAP7 PDK at 1.125 GHz. It
 moves one 512-bit beat per cycle. What is seen at its ports and registers, the
 packet formats and the reset behaviour are specified in the Rems-FRAG
-interface document. This document covers the function behind them, the
-pipeline, the clocks, the floorplan, the power grid and how we verify it.
+interface document, and what the chip must provide around the block in the
+Rems-FRAG integration notes.
 
 Targets
 =======
@@ -70,6 +70,11 @@ table entry and the walker's result:
    the walker met a fragment header (``DROP_FRAG_HDR``), a broken chain or an
    unfragmentable part beyond the header window (both ``DROP_CHAIN``).
 
+No packet of 1,280 bytes or less can be oversize, since the effective MTU is
+never below 1,280. The table is therefore looked up only for a packet longer
+than 1,280 bytes, and a shorter packet passes without reading its tunnel's
+entry. Each packet that could be oversize makes one lookup.
+
 Every oversize packet on a fragmenting tunnel takes an identifier at the
 oversize compare, before the walker's result is known. A packet that the
 walker drops therefore also uses one. This keeps the write-back early and
@@ -105,6 +110,26 @@ it takes at most three steps. A fragment header further down the chain, after
 a destination-options header that follows the routing header, is not looked
 for, and such a packet is fragmented with the old fragment header in its
 fragmentable part.
+
+The rules are applied in walk order, and the first one that fails decides the
+drop. A hop-by-hop header that overruns the window is a ``DROP_CHAIN`` even
+when a fragment header follows it, since the walk stops at the overrun.
+
+The steps need no adder. As each of the first beats arrives, the ingress
+decodes every 8-byte lane of the header window from byte 40 on (lane ``i``
+holds bytes ``8i`` to ``8i + 7``) into a record:
+
+- the class of its byte ``8i``, read as a next-header value: hop-by-hop,
+  destination options, routing, fragment or other
+- the lane just past a header that starts there, ``i + 1 + byte (8i + 1)``
+- whether that lane lies at or past the window edge, so the next header cannot
+  be read
+- whether the header itself ends past the window edge
+
+The decode of each beat is registered behind one clock gate. A walker step is
+then a select of the current lane's record, which gives the next header's
+class and lane and the two window flags. ``U`` and ``nh`` are kept in lanes
+and leave the walker as bytes.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +172,14 @@ fragmentable part.
      -
      -
      - fragment header
+   * - routing (24), fragment
+     -
+     -
+     - fragment header
+   * - hop-by-hop (128), fragment at a 128-byte window
+     -
+     -
+     - overrun
 
 Fragmentation
 -------------
@@ -168,15 +201,42 @@ A 1,500-byte packet with ``U = 40`` at an MTU of 1,280 brings 24 beats and
 leaves as 20 + 5 beats. The fragmenter stalls the input buffer read for the
 repeated header bytes, and the two fragments take 25 cycles back to back.
 
+Since ``U + 8`` and ``F`` are multiples of 8, the fragmenter moves whole
+64-bit words. Output word ``i`` of fragment ``k`` is header word ``i`` below
+``U / 8``, the fragment header at ``U / 8``, and input word
+``i - 1 + k * F / 8`` above it. Each output beat is built in two steps:
+
+- Payload extract. The last beat popped from the input buffer and the
+  buffer's head form a pair of 16 words, and the beat takes 8 consecutive
+  words of it, from word ``1 + s``. The shift ``s`` (0 to 7) changes only
+  where a fragment starts. The result is registered.
+- Header merge and lane mux. After that register, each of the 8 output words
+  is chosen from the header window, the fragment header or the extracted
+  payload, and goes straight into the egress port register.
+
+The header window holds the first ``HDR_WINDOW_BYTES`` bytes of the packet in
+flops. It is written while the first fragment's header beats go through, one
+clock gate per 64-byte segment, and the byte at ``nh`` is rewritten to 44 as
+it is captured, with its old value kept for the fragment header. The payload
+length in bytes 4 and 5 comes from a register loaded at the start of each
+fragment. Later fragments take their header words from the window and stall
+the buffer read meanwhile. So the data path has one word shifter of 8
+positions and a three-way select per word, in place of the two 512-bit
+shifters of the first plan.
+
 Reports
 -------
 
 When the policy bit selects a report, the fragmenter hands the packet's first
-20 beats to the report unit and discards the rest. The report unit writes each
-beat to the two quote SRAMs (512 bits a row) while it sums its 16-bit words
-into the ICMPv6 checksum. The sum takes the quoted bytes only (all of beats 0
-to 18 and the first 16 bytes of beat 19), together with the pseudo-header,
-type, code and MTU. The summing tree is pipelined for the core clock.
+20 beats to the report unit and discards the rest. The two quote SRAMs form
+one 512-bit row, and each row is written as the report beat that will be
+sent: row ``r`` holds bytes 16 to 63 of captured beat ``r - 1`` and bytes 0
+to 15 of beat ``r``, and row 0 holds the IPv6 and ICMPv6 headers. While the
+rows are written, their 16-bit words are summed into the ICMPv6 checksum,
+which is merged into beat 0 as it is sent. The sum takes the quoted bytes only
+(all of beats 0 to 18 and the first 16 bytes of beat 19), together with the
+pseudo-header, type, code and MTU. The summing tree is pipelined for the core
+clock.
 
 The 64 rows hold two report slots, rows 0 to 19 and rows 32 to 51. Both SRAMs
 are written in a capture cycle and read in a send cycle, and capture has
@@ -184,6 +244,16 @@ priority, so a report being sent pauses while the next quote is captured.
 Reports are sent in capture order. A reporting packet that finds both slots in
 use is dropped and counted. The report's byte layout and checksum are in the
 Rems-FRAG interface document, section Packet Too Big report.
+
+Each report holds the SRAM port for 40 cycles, 20 to capture and 20 to send,
+so the unit sustains at most one report every 40 cycles, whatever the report
+stream does. Three back-to-back 1,500-byte reporting packets (24 beats each)
+show the limit. The second capture pauses the first send, so both slots are
+still in use when the third packet arrives, and it is dropped. With reporting
+1,500-byte packets back to back, simulation of the RTL sends 4 reports for
+every 7 packets, one every 42 cycles on average, or about 27 million reports
+per second. The workload, with every fourth packet reporting, offers about
+one report every 100 cycles and loses none.
 
 Tunnel table
 ------------
@@ -193,23 +263,28 @@ The table holds 1,024 entries of ``{policy, mtu[13:0], next_id[31:0]}``, one
 8. The macro has no write mask, and a write replaces the whole word. Each
 bank's port serves, in order of priority:
 
-- the lookup, one per packet and at most one every two cycles
+- the lookup, one for each packet longer than 1,280 bytes
 - the identifier write-back, the identifier plus one, for every oversize
   packet on a fragmenting tunnel
 - AXI4-Lite accesses
 
-A write-back is pending for a few cycles after its lookup, and a lookup of the
-same index meanwhile takes the forwarded identifier. Because lookups come at
-most one every two cycles, a write-back reaches the SRAM within a few cycles,
-before the packet's first beat can leave at edge 9.
+Each lookup fills a write-back slot with the word it read and the identifier
+plus one. For a fragmented packet the slot is written to the SRAM in the cycle
+after the decision (edge 4), before the packet's first beat can leave at
+edge 7. A packet longer than 1,280 bytes has at least 21 beats, so the
+write-back is in the SRAM long before the next lookup. The slot still
+forwards its word to a lookup of the same entry that comes sooner, which only
+a packet whose payload length field is wrong can cause.
 
-AXI4-Lite writes come in two kinds, and both are read-modify-writes in the
-core domain because the word is written whole. A {policy, MTU} write takes the
-identifier from the forwarding path and keeps a pending write-back. It is also
-applied to the word of a pending write-back of the same entry, which then
-cannot restore the old fields. An identifier write cancels a
-pending write-back of its entry and wins. The outcomes seen by software are in
-the Rems-FRAG interface document, section Requests that meet.
+AXI4-Lite accesses are made in the core domain. Both kinds of write are
+read-modify-writes, because the word is written whole, and every access waits
+while a lookup of its entry is in flight. The lookup's write-back then takes
+the bank first, so a write-back never lands on top of a newer AXI4-Lite
+write and never restores old fields. A {policy, MTU} write whose entry is
+written back between its read and its write reads the entry again, so it
+keeps the advanced identifier. An identifier write simply lands after the
+write-back and wins. The outcomes seen by software are in the Rems-FRAG
+interface document, section Requests that meet.
 
 Units
 =====
@@ -236,7 +311,8 @@ synchronizers sit behind wrappers.
      - Extension-chain walk, one header a step.
    * - ``frag_desc``
      - core
-     - Oversize compare, decision, 16-entry descriptor queue in flops.
+     - Oversize compare, decision, extra output beats of a fragmented
+       packet, 16-entry descriptor queue in flops.
    * - ``frag_fifo``
      - core
      - Input buffer, one 64 x 512 FIFO of eight 64x64 two-port SRAMs, with
@@ -244,7 +320,7 @@ synchronizers sit behind wrappers.
    * - ``frag_fragmenter``
      - core
      - Header window (``HDR_WINDOW_BYTES`` of flops), header rewrite, fragment
-       header, payload extract and header merge shifters, egress lane mux.
+       header, payload extract (word shifter), header merge and lane mux.
    * - ``frag_report``
      - core
      - Quote capture, checksum, Packet Too Big header, report stream.
@@ -270,50 +346,70 @@ of a packet's first input beat (edge 0).
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 50 42
+   :widths: 7 39 27 27
 
    * - Edge
      - Per-packet pipeline
-     - Data path
+     - Passed packet
+     - Fragmented packet, longest walk
    * - 0
      - Beat 0 in the port register.
      -
+     -
    * - 1
-     - Table address to the SRAM, lane decode of beat 0.
+     - Table address to the SRAM, lane decode of beat 0, walker loaded with
+       the first header's class.
+     - Beat 0 written to the buffer.
      - Beat 0 written to the buffer.
    * - 2
-     - Table word registered, lane decode of beat 1.
-     - Beat 1 written, beat 0 read address.
+     - Table word registered, lane decode of beat 1, walker step 1.
+     - Beat 0 read from the buffer macros.
+     - Beat 0 read from the buffer macros.
    * - 3
-     - Oversize compare and fragment length registered, walker step 1, lane
-       decode of beat 2.
+     - Oversize compare and decision registered, lane decode of beat 2,
+       walker step 2.
+     - Descriptor complete. Beat 0 in the buffer's output register.
      - Beat 0 in the buffer's output register.
    * - 4
-     - Walker step 2.
-     - Buffer head waits for the descriptor.
-   * - 5
-     - Walker step 3, descriptor complete.
+     - Identifier write-back, walker step 2 or 3.
+     - Descriptor taken by the fragmenter.
      -
+   * - 5
+     - Walker step 3 after a step that waited for beat 2.
+     - Beat 0 popped, payload extract registered.
+     - Descriptor complete.
    * - 6
      -
-     - Header rewrite of beat 0 registered.
+     - Header merge and lane mux into the egress port register.
+     - Descriptor taken by the fragmenter.
    * - 7
      -
-     - Payload extract shifter registered.
+     - First output handshake.
+     - Beat 0 popped into the header window, payload extract registered.
    * - 8
      -
-     - Header merge shifter and lane mux into the egress register, first
-       output beat valid.
+     -
+     - Header merge and lane mux into the egress port register.
    * - 9
+     -
      -
      - First output handshake.
 
-The latency is 9 cycles, one under the bound of 10. The descriptor of a packet
-that is not oversize is complete at edge 3 and does not wait for the walker.
-The walker steps come after beat 2's lane decode, which covers any window from
-96 to 192 bytes. The walker starts on each packet and restarts on each first
-beat. Its result counts only for oversize packets, which are at least 21 beats
-long, and no later packet can cut such a walk short.
+A packet that passes leaves 7 cycles after it entered. Its descriptor is
+complete with the decision at edge 3 and does not wait for the walker. A
+fragmented packet waits for the walk, which ends at edge 2 when ``U`` is 40
+and one edge later for each further step. It leaves after 7 cycles when the
+walk ends by edge 3, and after 8 when the walk takes three steps, which is the
+longest walk at the 128-byte window. At windows of 160 and 192 bytes a header
+can start in beat 2, and a step that needs it waits one cycle for beat 2's
+decode. A hop-by-hop header of 88 bytes followed by a destination-options
+header, which then starts at byte 128, is such a case. Its walk ends at
+edge 5, and the packet leaves after 9 cycles, one under the bound of 10. Reports and drops
+take their descriptors at the same edges but send nothing on ``m_axis``.
+
+The walker starts on each packet and restarts on each first beat. Its result
+counts only for oversize packets, which are at least 21 beats long, so no
+later packet can cut such a walk short.
 
 Admission
 ---------
@@ -324,18 +420,36 @@ beat delays every packet behind it. Two back-to-back 1,500-byte packets at an
 MTU of 1,280 followed by a 2-beat packet would give the small one 11 cycles,
 and a 9,000-byte packet (141 beats in, 146 out) before it would give 14.
 
-The ingress therefore keeps a count of the work owed by admitted packets. Each
-accepted beat adds one, each fragmented packet adds its extra output beats when
-its descriptor is complete, and each beat that the fragmenter hands to egress,
-or consumes for a report or a drop, takes one away. A packet's first beat is
-accepted only while the count is at most a fixed limit. The limit is set from
-the pipeline depth, such that back-to-back packets that pass unchanged are not
-held and no packet waits past the bound. Beats inside a packet are never held
-for it. The input buffer still absorbs the repeated headers, and egress stays
-busy.
+The ingress therefore keeps a count of the work units owed by admitted
+packets. A unit is one beat that the fragmenter hands to egress, or one buffer
+beat that it consumes for a report or a drop. Each accepted beat adds one
+unit, a fragmented packet adds its extra output beats, and each unit done
+takes one away. A packet's first beat is accepted only while at most 8 units
+are owed. Beats inside a packet are never held for it, so the input buffer
+still absorbs the repeated headers and egress stays busy.
 
-An oversize packet is at least 21 beats long. Its extra beats are counted at
-edge 5, long before the next first beat can be offered.
+The limit of 8 is derived as follows. The units owed ahead of a new first
+beat are done at one a cycle, in order, before its own first output beat, and
+that beat follows the last of them within two cycles. A first beat admitted at
+8 owed therefore leaves within 8 + 2 = 10 cycles, and one admitted with less
+owed leaves within its own pipeline latency of 7 to 9. Packets that pass
+unchanged through a pipeline of 9 cycles or less never owe more than 8 when
+the next first beat comes, so back-to-back passed packets are never held.
+
+The extra beats of a fragmented packet are summed one fragment a cycle once
+its walk is done. The packet brings more than 16 input beats for each
+fragment but the last, since ``F`` is at least 1,080 bytes, so the sum is in
+the count long before the next first beat is offered. A first beat is not
+accepted in the cycle in which the sum is added.
+
+Each packet waiting in the descriptor queue owes at least one unit. With at
+most 8 owed at admission, no more than 9 of the 16 entries are ever in use,
+and the queue needs no full flag. The ingress holds beats only for the
+admission limit and for a full input buffer.
+
+In simulation of the RTL, packets entering an idle block left after 7, 8 and
+9 cycles as above, and the most seen under sustained load, after fragmented
+and 9,000-byte packets, was 9.
 
 Ingress pauses
 --------------
@@ -379,7 +493,7 @@ Memories
      - ``fakeram_256x64``
      - 4
      - 16.72 x 42.0
-     - about one a packet
+     - one lookup per packet over 1,280 bytes
      - 3 mW
    * - Report quote
      - ``fakeram7_64x256``
@@ -467,14 +581,17 @@ Scan and clock gating
 - Full scan. The ``SDFH`` scan flops have only a QN output, so chains invert.
   They are swapped in after the floorplan and stitched by location after
   global placement.
-- About 10,000 flops in 16 chains, about 625 each. One load at 100 MHz takes
-  6.25 us.
+- 16 chains. The current layout has 10,441 scan flops: one chain of 287
+  register-domain flops and 15 core chains of 676 or 677. The longest chain
+  loads in 677 shift cycles, 6.77 us at 100 MHz.
 - No chain mixes the core and register domains, and no chain ends on the
   first stage of a synchronizer.
 - Clock gates are ``ICG`` cells behind a wrapper, with the test enable on
   ``scan_en``. They gate the large register banks that have an enable: the
-  header window, the descriptor queue entries, report staging and the
-  configuration registers. In ``shift`` mode the gates pass the clock.
+  lane decode of each beat, the descriptor queue entries, each 64-byte
+  segment of the header window, the report pipeline and output registers,
+  the egress port register, the counters and the configuration registers. In
+  ``shift`` mode the gates pass the clock.
 - ``scan_en`` reaches each scan flop and clock gate through its own buffer
   tree, timed against the 10 ns shift clock.
 
@@ -567,12 +684,15 @@ out to 512-bit enables.
 
 Three paths need watching:
 
-- The walker step, a 16-way lane select at the 128-byte window, an add and a
-  compare, must close in one cycle, because pipelining cannot split the loop.
+- The walker step must close in one cycle, because pipelining cannot split
+  the loop. It is a lane select (16-way at the 128-byte window, 24-way at
+  192) into the walker's state, with no adder, since the lane decode has
+  already found where each header ends.
 - The table word arrives 218 ps after edge 1, 240 ps with the derate
   (estimate), and is registered at edge 2. The oversize compare then takes a
   whole cycle to edge 3.
-- Each ``tready`` into its skid buffer.
+- Each ``tready`` into its skid buffer. ``m_axis_tready`` reaches the 577
+  egress port flops only through the enable of one clock gate.
 
 Long paths are fixed in the RTL until placed timing at SS, with scan flops,
 clock gates, OCV and uncertainty in, is within 5% of the period (44 ps).
@@ -600,8 +720,33 @@ The sizes come from the estimate at ``HDR_WINDOW_BYTES`` = 128:
   186 x 102 um and the western leg 112 um wide, with the inner corner at about
   (112, 102) um.
 
-The first synthesis replaces these figures. The outline is fixed at RTL freeze
-from that synthesis, and it then joins the specification's limits.
+The floorplan script now derives the outline from the synthesized netlist,
+with every flop counted at the size of its scan twin. It sizes a square box
+so that the L-shaped core holds cells and macros at 52%, and puts every
+coordinate on a 0.27 um grid of whole rows and sites. The core margin is
+2.16 um (eight grid steps), wider than the 1.8 um M8 and M9 straps, so no
+strap crosses the die edge. The current outline is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Current layout
+   * - Standard cells (flops as scan flops) and macros
+     - 5,933 um2 and 7,794 um2
+   * - Die box
+     - 184.95 x 184.95 um
+   * - Notch
+     - 73.98 x 83.16 um, inner corner at (110.97, 101.79) um
+   * - L-shaped core
+     - 26,475 um2, 51.8% at the floorplan
+   * - Core margin
+     - 2.16 um
+
+These are the figures of the current outline. It is fixed at RTL freeze,
+from the synthesis of the frozen RTL, and then joins the specification's
+limits.
 
 Regions
 -------
@@ -622,7 +767,7 @@ Regions
    * - Above the table row
      - Walker and descriptor queue.
    * - Southern leg, toward the inner corner
-     - Fragmenter with both shifters and the lane mux.
+     - Fragmenter with the word shifter, header merge and lane mux.
    * - Southern leg, east edge
      - Egress skid buffer and port register.
    * - Western leg, north half
@@ -636,9 +781,37 @@ from the macros with their halos. The twelve buffer and table macros take
 4,682 um2 before channels, which the west third of the southern leg
 (62 x 102 um) could not hold, so the table row runs east of the buffer.
 
-The shifters and the lane mux sit at the inner corner, where data turns and
-routing demand peaks, and where the notch takes away the bumps on one side.
-We cap cell density there and add straps.
+The macros are placed by script, and the logic by the timing-driven placer,
+so the logic regions above follow the data flow and are not fences. The pin
+channel of each mirrored pair is sized by macro type:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Macros
+     - Channel
+     - Reason
+   * - Input buffer
+     - 13.50 um
+     - About 210 pins a macro, from two macros facing each other.
+   * - Tunnel table
+     - 10.26 um
+     - What the southern leg leaves. The west strip (14.04 um), the buffer
+       rows and the table row must leave the east strip its 14.04 um, and a
+       13.5 um channel would leave it 11.7 um.
+   * - Report quote
+     - 18.36 um
+     - About 520 pins a macro, the most of the three.
+
+With the current outline the buffer macros take x = 16.3 to 76.9 um in two
+rows at y = 2.16 and 38.35 um, the table row x = 77.0 to 164.6 um along the
+south edge, and the quote macros x = 16.3 to 101.2 um along the north edge.
+
+The word shifter, the header merge and the lane mux sit near the inner
+corner, where data turns and routing demand peaks, and where the notch takes
+away the bumps on one side. Placement caps cell density at 45% within 30 um
+of the inner corner, and the M8 and M9 mesh reaches it from every bump.
 
 Pins
 ----
@@ -654,24 +827,26 @@ Pins
      - Pitch needed
    * - West
      - ``s_axis``
-     - 186 um
+     - 184.95 um
      - 589
-     - 0.32 um
+     - 0.31 um
    * - East of the southern leg
      - ``m_axis``
-     - 102 um
+     - 101.79 um
      - 579
      - 0.18 um
    * - North of the western leg
      - ``rpt_axis``, ``s_axil``, clocks, resets, test
-     - 112 um
+     - 110.97 um
      - 721
-     - 0.16 um
+     - 0.15 um
 
 Pins on the west and east edges use M4 and M6, and pins on the north edge use
-M5 and M7. The densest edge needs a pin every 0.16 um, about three M5 tracks
+M5 and M7. The densest edge needs a pin every 0.15 um, about three M5 tracks
 (0.048 um pitch), and two layers leave ample room. The clock pins sit side by
-side.
+side at the middle of the north edge of the western leg, 0.48 um apart (ten
+M5 tracks), with no other pin beside them, so both trees start from one point
+and can be balanced to each other.
 
 Power grid
 ==========
@@ -680,33 +855,50 @@ Supply enters only from the package's staggered bump array, 50 um apart on
 each rail. VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at
 (50 + 50i, 50 + 50j) um from the die's lower left corner, each a 16 um square
 landing on M9. Only bumps wholly over the L feed the block, and bumps over the
-notch feed the neighbour. At the estimated outline that leaves 12 VDD and
+notch feed the neighbour. At the current outline that leaves 12 VDD and
 7 VSS bumps, since the VSS bump at (150, 100) straddles the notch edge. The
-bump list is generated from the outline and is the sign-off's set of supply
-sources.
+bump list is generated from the layout's outline and grid and is the
+sign-off's set of supply sources, with three feed points on each strap under
+a bump.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 66
+   :widths: 12 14 74
 
    * - Layer
      - Direction
      - Use
    * - M1, M2
      - horizontal
-     - Cell rails.
-   * - M5, M6
-     - vertical, horizontal
-     - Straps over the core and macro grids, 5.4 um pitch.
+     - Cell rails, 0.018 um.
+   * - M5
+     - vertical
+     - Straps of 0.12 um at 5.4 um pitch over the core, and at 1.08 um
+       pitch over each macro, where they cross its M4 supply pins.
+   * - M6
+     - horizontal
+     - Straps of 0.544 um at 5.4 um pitch.
    * - M7
      - vertical
-     - Straps at 10.8 um pitch that join M6 to M8.
+     - Straps of 0.544 um at 5.4 um pitch that join M6 to M8.
    * - M8
      - horizontal
-     - Wide straps under each bump row, no signals.
+     - Full mesh of 1.8 um straps, no signals.
    * - M9
      - vertical
-     - Wide straps under each bump column and the bump landings, no signals.
+     - Full mesh of 1.8 um straps, the block's supply pins where the bumps
+       land, no signals.
+
+M8 and M9 carry nothing but the supplies, so each is a full mesh over the L
+rather than a set of straps under the bump rows and columns. VDD and VSS
+straps alternate, and each rail repeats every 50 / 7 = 7.143 um, so
+neighbouring straps are 3.57 um apart. The pitch divides the bump pitch by
+seven, so every 16 um bump lies over three straps of its own rail, one of them
+under its centre. Our first estimate, with M8 and M9 straps only under the
+bump rows and columns, gave a static VSS drop of 22 mV at the southwest corner
+of the input buffer, against the 16.8 mV limit below. The mesh gives each
+bump's current many parallel paths to the M7 straps across the whole L. The
+sign-off IR check has not yet run on the mesh.
 
 The specification's limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the
 workload's power. Static drop scales with current, so at the workload's
