@@ -90,3 +90,11 @@ reason = "the register slave treats every protection type alike"
 [[rebuilt]]
 committed = "signoff/rems_frag.power.toml"
 built = "build/layout/power_sources.toml"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
