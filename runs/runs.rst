@@ -1,0 +1,103 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at the slow corner (SS) for
+setup and the worst of the fast corner (FF) in both modes for hold, from the flow's own
+extracted timing unless the row says sign-off. Area is standard cells and macros after
+repair, without fill. The records beside this file give the cause and fix of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 9 7 9 9 7 10 25
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - syn01
+     - RTL of ec8664c, window 128
+     - synthesis
+     - +2 (estimate)
+     - 0
+     -
+     -
+     -
+     - 12,794
+     - syn01
+   * - cts1
+     - syn01
+     - clock tree
+     - -249.7
+     -
+     - -323.5
+     -
+     -
+     -
+     - lay01
+   * - cts2
+     - syn01
+     - clock tree and repair
+     - +9.5
+     -
+     - -46.0
+     -
+     -
+     - 14,990
+     - lay01
+   * - cts5
+     - syn01
+     - clock tree and repair
+     - +17.1
+     - 0
+     - +5.3
+     -
+     -
+     - 14,432
+     - lay01
+   * - drt6
+     - syn01
+     - detailed route
+     - +31.8
+     - 0
+     - +6.4
+     - 0
+     - 13
+     - 14,530
+     - lay02
+   * - dev3
+     - syn01
+     - final and one ECO round
+     - +23.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 14,606
+     - lay02
+   * - dev7
+     - syn01
+     - final
+     - +35.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 14,645
+     - lay02
+   * - so01
+     - dev7 layout
+     - whole sign-off
+     - +45.6 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0
+     - 14,645
+     - so01
