@@ -160,3 +160,82 @@ doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
 # endpoint, macros must be legal and supplies connected (all in the placement
 # stage), and the placed design must meet the floorplan and scan targets.
 ci-layout: place check-floorplan check-floorplan-selftest
+
+# HAND-OFF VIEWS
+# Written from the final layout into a folder of their own. VIEWS_LAYOUT can
+# point them at a copy of the final layout while the flow rebuilds its own.
+VIEWS_DIR ?= build/views
+VIEWS_LAYOUT ?= $(LAYOUT_DIR)
+VIEW_THREADS = 4
+VIEW_CORNERS = ss tt ff
+VIEW_LIBS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/rems_frag_%.lib)
+VIEW_SPEF = $(VIEW_CORNERS:%=$(VIEWS_DIR)/rems_frag_%.spef)
+VIEW_SDC = $(VIEWS_DIR)/rems_frag_func.sdc $(VIEWS_DIR)/rems_frag_shift.sdc
+VIEW_FILES = $(VIEWS_DIR)/rems_frag.gds $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/rems_frag.v \
+  $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_SDC)
+
+.PHONY: views check-views-selftest
+
+# $(call view_session,SCRIPT,LOG,ENVIRONMENT)
+define view_session
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "views: $(2), log in $(VIEWS_DIR)/logs/$(2).log"
+	@LAYOUT_DIR=$(VIEWS_LAYOUT) VIEWS_DB=$(VIEWS_LAYOUT)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEW_THREADS=$(VIEW_THREADS) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) \
+	  $(PNR) -exit flow/$(1).tcl > $(VIEWS_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/logs/$(2).log; rm -f $@; exit 1; }
+endef
+
+$(VIEWS_DIR)/rems_frag.gds: $(VIEWS_LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/rems_frag.v: $(VIEWS_LAYOUT)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/work/rems_frag_raw.lef $(VIEW_SPEF) $(VIEW_SDC) &: \
+    $(VIEWS_LAYOUT)/final.odb flow/views.tcl $(ROUTE_COMMON)
+	$(call view_session,views,views)
+
+$(VIEWS_DIR)/rems_frag_%.lib: $(VIEWS_LAYOUT)/final.odb $(VIEWS_DIR)/rems_frag_%.spef $(VIEWS_DIR)/rems_frag_func.sdc \
+    flow/timing_model.tcl flow/settings.tcl
+	$(call view_session,timing_model,timing_model_$*,VIEW_CORNER=$*)
+
+# $(call check_views,LEF,LIBS,LOG)
+define check_views
+	CHECK_DIR=$(VIEWS_DIR)/work CHECK_DEF=$(VIEWS_LAYOUT)/final.def CHECK_LEF=$(1) CHECK_LIBS="$(2)" \
+	  $(OPENROAD) -exit flow/check_views.tcl > $(3) 2>&1
+endef
+
+# Every view must be there and not empty. The abstract must read back
+# without a warning, keep the notch free and carry the ports as placed, and
+# each timing model must have the abstract's pins.
+views: $(VIEW_FILES) $(VIEWS_LAYOUT)/final.def flow/check_views.tcl
+	@for view in $(VIEW_FILES); do \
+	  test -s $$view || { echo "views: $$view is missing or empty" >&2; exit 1; }; done
+	@$(call check_views,$(VIEWS_DIR)/rems_frag.lef,$(VIEW_LIBS),$(VIEWS_DIR)/logs/check.log) \
+	  || { tail -20 $(VIEWS_DIR)/logs/check.log; exit 1; }
+	@! grep -n "\[WARNING\|\[ERROR" $(VIEWS_DIR)/logs/check.log
+	@grep "^VIEWS PASS" $(VIEWS_DIR)/logs/check.log
+	@du -h $(VIEW_FILES)
+
+# The router's own abstract, which blocks the notch, and a copy of the
+# final one with the core_clk pin moved into the notch must both fail.
+check-views-selftest: $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/work/rems_frag_raw.lef $(VIEWS_LAYOUT)/final.def \
+    flow/check_views.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	@awk '/^  SIZE / {width = $$2; height = $$4} /^  PIN core_clk$$/ {moving = 1} \
+	  moving && /^ *RECT / {printf "        RECT %.3f %.3f %.3f %.3f ;\n", width - 1, height - 1, width, height; moving = 0; next} \
+	  {print}' $(VIEWS_DIR)/rems_frag.lef > $(VIEWS_DIR)/work/rems_frag_moved_pin.lef
+	@if $(call check_views,$(VIEWS_DIR)/work/rems_frag_raw.lef,,$(VIEWS_DIR)/logs/check_raw.log); then \
+	  echo "the abstract that blocks the notch passed" >&2; exit 1; fi
+	@grep -q "^FAIL obstruction in the notch on M1:" $(VIEWS_DIR)/logs/check_raw.log
+	@grep -q "^FAIL obstruction on OVERLAP covers 0.0 um2" $(VIEWS_DIR)/logs/check_raw.log
+	@if $(call check_views,$(VIEWS_DIR)/work/rems_frag_moved_pin.lef,,$(VIEWS_DIR)/logs/check_moved_pin.log); then \
+	  echo "the abstract with a pin in the notch passed" >&2; exit 1; fi
+	@grep "^FAIL" $(VIEWS_DIR)/logs/check_moved_pin.log
+	@grep -q "^FAIL pin core_clk in the notch:" $(VIEWS_DIR)/logs/check_moved_pin.log
+	@test $$(grep -c "^FAIL" $(VIEWS_DIR)/logs/check_moved_pin.log) -eq 2
+	@echo "check-views-selftest: both bad abstracts fail as planted"
