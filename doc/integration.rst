@@ -158,8 +158,9 @@ network adds to it, and must fit in the chip's own share.
 Hand-off views
 ==============
 
-``make finish`` builds the routed layout and ``make timing`` its timing
-reports, both under ``build/layout``.
+``make views`` writes every view into ``build/views`` from the finished layout, and checks
+that none is missing or empty, that the LEF reads back with no shape over the notch, and that
+each Liberty model has the LEF's pins.
 
 .. list-table::
    :header-rows: 1
@@ -169,36 +170,38 @@ reports, both under ``build/layout``.
      - File
      - Built by
    * - GDS
-     - ``build/layout/final.gds``
-     - ``make finish``
-   * - Routed netlist, fill cells removed
-     - ``build/layout/final.v``
-     - ``make finish``
-   * - Routed DEF
-     - ``build/layout/final.def``
-     - ``make finish``
-   * - SPEF
-     - ``build/layout/reports/final.spef``
-     - ``make timing``
-   * - SDC
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - in the repository
+     - ``rems_frag.gds``
+     - ``make views``
    * - LEF with the notch and pin order
-     -
-     - not yet built
-   * - Liberty timing model
-     -
-     - not yet built
+     - ``rems_frag.lef``
+     - ``make views``
+   * - Liberty timing models
+     - ``rems_frag_ss.lib``, ``rems_frag_tt.lib``, ``rems_frag_ff.lib``
+     - ``make views``
+   * - Routed netlist, fill cells removed
+     - ``rems_frag.v``
+     - ``make views``
+   * - SPEF
+     - ``rems_frag_ss.spef``, ``rems_frag_tt.spef``, ``rems_frag_ff.spef``
+     - ``make views``
+   * - SDC by mode
+     - ``rems_frag_func.sdc``, ``rems_frag_shift.sdc``
+     - ``make views``
 
 Note the following before using the views:
 
 - The PDK ships no layout of its SRAM macros, so the GDS holds the 14 macro
   cells empty.
-- The SPEF comes from the PDK's one set of extraction rules, which both
-  corners share.
-- Both SDC files take the mean clock arrival at the block's registers from a
-  procedure that the sign-off command installs (``at_mean_arrival``). A chip
-  flow that reads them needs that procedure, or the port delays restated
-  against its own clock arrival.
-- The LEF and the Liberty model are not built by make yet, so they are not
-  part of the hand-off until they are.
+- The LEF describes the L by an OVERLAP obstruction, which the chip's
+  technology LEF must define (the PDK's own LEF has it commented out). Its
+  routing obstructions cover the L only, never the notch.
+- The three SPEF files are the same extraction, because the PDK has one set of
+  extraction rules for all corners.
+- The Liberty models cover functional mode and already hold the block's 5%
+  derate and the SRAMs' 10%, so the chip should not derate the model cell
+  again. Each was written in a session with its corner alone loaded, from
+  constraints without a driving cell on the clock ports.
+- The hand-off SDC files need no procedure of the sign-off command. Their port
+  delays refer to clock pins of registers inside the block, so they apply to the
+  flat netlist. The SDC files under ``constraints/`` take the mean clock arrival
+  from the sign-off command's procedure (``at_mean_arrival``) instead.
