@@ -1,22 +1,22 @@
 {
   "top": "rems_frag",
   "files": [
-    "rtl/frag_clkrst.sv",
     "rtl/frag_clock_gate.sv",
     "rtl/frag_clock_mux.sv",
-    "rtl/frag_desc.sv",
-    "rtl/frag_egress.sv",
-    "rtl/frag_fifo.sv",
-    "rtl/frag_fragmenter.sv",
-    "rtl/frag_ingress.sv",
-    "rtl/frag_ram_fifo.sv",
-    "rtl/frag_ram_quote.sv",
-    "rtl/frag_ram_table.sv",
-    "rtl/frag_regs.sv",
-    "rtl/frag_report.sv",
     "rtl/frag_reset_sync.sv",
+    "rtl/frag_ram_fifo.sv",
+    "rtl/frag_ram_table.sv",
+    "rtl/frag_ram_quote.sv",
+    "rtl/frag_clkrst.sv",
+    "rtl/frag_ingress.sv",
     "rtl/frag_table.sv",
     "rtl/frag_walker.sv",
+    "rtl/frag_desc.sv",
+    "rtl/frag_fifo.sv",
+    "rtl/frag_fragmenter.sv",
+    "rtl/frag_report.sv",
+    "rtl/frag_egress.sv",
+    "rtl/frag_regs.sv",
     "rtl/rems_frag.sv"
   ],
   "inc": [],
@@ -53,20 +53,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=directed",
       "+test=latency",
       "+test=backpressure +seed=3",
-      "+test=ingress_gaps +seed=5",
+      "+test=ingress_gaps +seed=4",
       "+test=errors",
       "+test=reports",
       "+test=table",
-      "+test=reset_core +seed=7",
-      "+test=reset_cfg +seed=8",
-      "+test=reset_both +seed=9",
-      "+test=random +seed=11"
+      "+test=reset_core +seed=5",
+      "+test=reset_cfg +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=random +seed=8"
     ]
   },
   "spec": "doc/plan.rst",
@@ -80,7 +81,8 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
     ]
   },
   "goal": {
