@@ -31,7 +31,7 @@ signoff_step() {
   step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"' _ "$@"
 }
 
-signoff_step function run signoff/rems_frag.toml --only lock,design,bench --out "$log_dir/function"
+signoff_step function run signoff/rems_frag.toml --only lock,design,bench,coverage,mutants --out "$log_dir/function"
 step layout make ci-layout
 signoff_step early run signoff/rems_frag.toml --early build/layout/7_place.def --out "$log_dir/early"
 step equivalence make equiv EQUIV_NETLIST=build/layout/7_place.v
