@@ -2,15 +2,118 @@ source flow/load.tcl
 read_db $layout_dir/3_pins.odb
 source $layout_dir/outline.tcl
 
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# BUMP MESH
+# M8 and M9 carry nothing but the supplies. Their straps stand on slots that
+# divide the bump pitch, counted from the VSS bump lines, and each slot
+# belongs to one rail, so every bump lies over straps of its own rail. The
+# straps are drawn here and joined by the grid below, since the generator
+# keeps straps of separate definitions further apart than the deck asks.
+#
+# The staggered array puts the first VSS bumps 50 um in from the south and
+# west edges, against 25 um for VDD, and the FIFO macros draw most of the
+# block's current in that corner. Inside the corner box most slots go to
+# VSS, and straps that change rail at its edge are cut with a gap.
+set core_low $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+set core_inner_x [expr {$inner_x - $core_margin}]
+set core_inner_y [expr {$inner_y - $core_margin}]
+set slot_pitch [expr {$bump_pitch / [llength $mesh_pattern]}]
+set slot_origin [expr {fmod($vdd_bump_offset + $bump_pitch / 2, $bump_pitch)}]
+lassign $mesh_corner_size corner_x corner_y
+set half_width [expr {$mesh_width / 2}]
+set half_gap [expr {$mesh_split_gap / 2}]
+
+set mesh_wires {}
+set pin_boxes {VDD {} VSS {}}
+foreach net {VDD VSS} {
+  set net_object [$block findNet $net]
+  $net_object setSpecial
+  dict set mesh_wires $net [odb::dbSWire_create $net_object ROUTED]
+}
+
+proc dbu {value} {
+  global units
+  return [expr {round($value * $units)}]
+}
+
+# Draws one strap segment. Positions are the strap's centre line and its
+# two ends, in um.
+proc mesh_strap {net layer position low high} {
+  global mesh_wires pin_boxes tech half_width
+  if {$high - $low < 2 * $half_width} {
+    return
+  }
+  if {$layer eq "M9"} {
+    set box [list [dbu [expr {$position - $half_width}]] [dbu $low] [dbu [expr {$position + $half_width}]] [dbu $high]]
+    dict lappend pin_boxes $net $box
+  } else {
+    set box [list [dbu $low] [dbu [expr {$position - $half_width}]] [dbu $high] [dbu [expr {$position + $half_width}]]]
+  }
+  odb::dbSBox_create [dict get $mesh_wires $net] [$tech findLayer $layer] {*}$box STRIPE
+}
+
+foreach layer {M9 M8} {
+  set slot [expr {int(ceil(($core_low + $half_width - $slot_origin) / $slot_pitch))}]
+  while {1} {
+    set position [expr {$slot_origin + $slot * $slot_pitch}]
+    if {$position + $half_width > ($layer eq "M9" ? $core_right : $core_top) + 1e-6} {
+      break
+    }
+    set index [expr {$slot % [llength $mesh_pattern]}]
+    set rail [expr {[lindex $mesh_pattern $index] eq "P" ? "VDD" : "VSS"}]
+    set corner_rail [expr {[lindex $mesh_corner_pattern $index] eq "P" ? "VDD" : "VSS"}]
+
+    # Straps beside the notch stop at the inner corner.
+    if {$layer eq "M9"} {
+      set high [expr {$position + $half_width <= $core_inner_x ? $core_top : $core_inner_y}]
+      set in_corner [expr {$position < $corner_x}]
+      set corner_end $corner_y
+    } else {
+      set high [expr {$position + $half_width <= $core_inner_y ? $core_right : $core_inner_x}]
+      set in_corner [expr {$position < $corner_y}]
+      set corner_end $corner_x
+    }
+
+    if {!$in_corner || $corner_rail eq $rail} {
+      mesh_strap [expr {$in_corner ? $corner_rail : $rail}] $layer $position $core_low $high
+    } else {
+      mesh_strap $corner_rail $layer $position $core_low [expr {$corner_end - $half_gap}]
+      mesh_strap $rail $layer $position [expr {$corner_end + $half_gap}] $high
+    }
+    incr slot
+  }
+}
+
+# The M9 straps are the block's supply pins, where the bumps land.
+foreach net {VDD VSS} {
+  set net_object [$block findNet $net]
+  set port [$block findBTerm $net]
+  if {$port eq "NULL" || $port eq ""} {
+    set port [odb::dbBTerm_create $net_object $net]
+  }
+  $port setIoType INOUT
+  $port setSigType [$net_object getSigType]
+  $port setSpecial
+  set pin [odb::dbBPin_create $port]
+  foreach box [dict get $pin_boxes $net] {
+    odb::dbBox_create $pin [$tech findLayer M9] {*}$box
+  }
+  $pin setPlacementStatus FIRM
+}
+
 # CORE GRID
-# The M9 straps become the block's supply pins, where the bumps land.
-define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
@@ -18,30 +121,32 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
 }
 
-# BUMP MESH
-# M8 and M9 carry nothing but the supplies, so they are a dense mesh with VDD
-# and VSS alternating every half pitch. The pitch divides the bump pitch into
-# seven, so every bump lands on three straps of its own rail, one of them
-# under its centre. Offsets run from the core's corner to a strap's centre.
-lassign $bump_mesh width pitch
-set offset [expr {fmod($vdd_bump_offset - $core_margin, $pitch)}]
-foreach layer {M8 M9} {
-  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
-    -spacing [expr {$pitch / 2 - $width}] -starts_with POWER
-}
-
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# MACRO GRID
-# Macro supply pins run east to west on M4. Dense M5 straps cross them, since
-# a FIFO macro draws as much as a few thousand cells from an area of 8 x 28 um.
-define_pdn_grid -name macros -macro -cells $macro_names -voltage_domains CORE \
+# MESH VIAS
+define_pdn_grid -name bump_mesh -existing
+add_pdn_connect -grid bump_mesh -layers {M7 M8}
+add_pdn_connect -grid bump_mesh -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# FIFO MACRO GRID
+# A FIFO macro draws as much as a few thousand cells from 8 x 28 um, so its
+# M4 supply pins get wide M5 straps and twice the core's M6 straps.
+define_pdn_grid -name fifo_macros -macro -cells $fifo_macro -voltage_domains CORE \
   -halo $macro_grid_halo
+lassign $fifo_m5_strap width pitch offset
+add_pdn_stripe -grid fifo_macros -layer M5 -width $width -pitch $pitch -offset $offset
+lassign $fifo_m6_strap width pitch offset
+add_pdn_stripe -grid fifo_macros -layer M6 -width $width -pitch $pitch -offset $offset
+add_pdn_connect -grid fifo_macros -layers {M4 M5}
+add_pdn_connect -grid fifo_macros -layers {M5 M6}
+add_pdn_connect -grid fifo_macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+# OTHER MACRO GRIDS
+define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not $macro_names $fifo_macro] \
+  -voltage_domains CORE -halo $macro_grid_halo
 lassign $macro_m5_strap width pitch offset
 add_pdn_stripe -grid macros -layer M5 -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -71,14 +71,26 @@ set clock_pin_pitch 0.48                 ;# ten M5 tracks
 set rail_width 0.018
 set m5_strap {0.12 5.4 0.300}            ;# width, pitch, offset
 set m6_strap {0.544 5.4 0.513}
-set m7_strap {0.544 5.4 2.0}
+set m7_strap {0.544 2.7 2.0}             ;# twice the M6 density, since M7 joins every M6 strap to M8
 set bump_pitch 50.0                      ;# per rail
 set bump_size 16.0
 set bump_layer M9
 set bump_points_per_strap 3              ;# sign-off feed points along each strap under a bump
 set vdd_bump_offset 25.0                 ;# VDD bumps at 25 + 50i, VSS 25 um further
-set bump_mesh {1.8 7.143}                ;# M8 and M9 strap width and pitch, a seventh of the bump pitch
-set macro_m5_strap {0.12 1.08 0.54}      ;# over the macros
+
+# M8 and M9 straps on sixteen slots a bump pitch, slot 0 under a VSS bump
+# and slot 8 under a VDD bump, P for VDD and G for VSS. The width is the
+# deck's largest on both layers, and neighbours stand 1.125 um apart.
+set mesh_width 2.0
+set mesh_pattern        {G G P G P G P G P G P G P G P G}
+set mesh_corner_pattern {G G G G G G P G P G P G G G G G}
+set mesh_corner_size {60.0 60.0}         ;# south-west box, from the die's corner, holding the nearest VSS bump
+set mesh_split_gap 2.0                   ;# where a strap changes rail at the box edge
+
+set fifo_macro fakeregfile_64x64
+set fifo_m5_strap {0.408 1.08 0.54}      ;# width, pitch, offset over the FIFO macros
+set fifo_m6_strap {0.544 2.7 0.6}
+set macro_m5_strap {0.12 1.08 0.54}      ;# over the other macros
 set macro_grid_halo {1.0 0.5 1.0 0.5}  ;# left, bottom, right, top; within the rows' halo
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
