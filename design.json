@@ -53,7 +53,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -56,6 +56,7 @@ package frag_tb_pkg;
     frag_input packet;
     frag_result choices[$];
     int unsigned ident_after[$];
+    bit table_race;                      // choices differ in the table entry, so its identifier waits
     int chosen;
     int next_frame;
     longint first_out_edge;
@@ -77,7 +78,7 @@ package frag_tb_pkg;
     longint done_edge;
   endclass
 
-  // Ext headers as (type, size) pairs, then the upper-layer type.
+  // Extension headers as type and size lists, then the upper-layer type.
   function automatic byte_queue_t build_packet(frag_random rng, int total_bytes, byte unsigned types[$],
                                                int sizes[$], byte unsigned upper);
     byte_queue_t data;

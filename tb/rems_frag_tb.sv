@@ -122,6 +122,7 @@ module rems_frag_tb;
   int errors;
   longint edge_count;
   longint watchdog_edges;
+  longint progress_edge;                 // last handshake on any stream
   bit judging;                           // outputs are judged once the first reset has acted
   frag_random stimulus_random;
   frag_random ready_random;
@@ -261,7 +262,7 @@ module rems_frag_tb;
     foreach (result.counts[i])
       if (i != PKT_IN && i != RPT_SENT)
         counts_expected[i] += result.counts[i];
-    if (item.choices.size() > 1) begin
+    if (item.table_race) begin
       table_model[tunnel].ident = item.ident_after[choice];
       if (unresolved.exists(tunnel) && unresolved[tunnel] == item)
         unresolved.delete(tunnel);
@@ -279,6 +280,7 @@ module rems_frag_tb;
     counts_expected[PKT_IN]++;
     item = new();
     item.packet = packet;
+    item.table_race = 0;
     item.chosen = -1;
     item.next_frame = 0;
     if (!table_model.exists(tunnel)) begin
@@ -300,6 +302,7 @@ module rems_frag_tb;
       if (write.raced)
         fail($sformatf("bench: a second packet (%0d) races the same table write", packet.number));
       table_pending[tunnel].raced = 1;
+      item.table_race = 1;
       if (write.ident_write)
         item.ident_after[0] = write.value;
       result = process_packet(packet.data, written_entry(entry, write), report_config, WINDOW_BYTES);
@@ -320,11 +323,12 @@ module rems_frag_tb;
     if (result.ident_used)
       ident_taken_edge[tunnel] = edge_count;
     packet.walk_beat = (result.action == ACTION_FRAG) ? result.walk.last_byte / BEAT_BYTES : 0;
-    if (item.choices.size() == 1) begin
-      resolve(item, 0);
-      table_model[tunnel].ident = item.ident_after[0];
-    end else begin
+    if (item.table_race) begin
       unresolved[tunnel] = item;
+    end else begin
+      table_model[tunnel].ident = item.ident_after[0];
+      if (item.choices.size() == 1)
+        resolve(item, 0);
     end
 
     case (result.action)
@@ -527,7 +531,8 @@ module rems_frag_tb;
     if (count < 2 || report_done_edges[count - 1] <= item.packet.first_edge ||
         report_done_edges[count - 2] <= item.packet.first_edge)
       fail($sformatf("rpt_axis: no report for %s although a report slot was free", packet_text(item)));
-    resolve(item, 0);
+    if (item.chosen < 0)
+      resolve(item, 0);
     counts_expected[DROP_RPT_BUSY]++;
     reports_skipped++;
   endfunction
@@ -563,7 +568,8 @@ module rems_frag_tb;
     for (int j = 0; j < found; j++)
       skip_report(report_expect.pop_front());
     item = report_expect.pop_front();
-    resolve(item, choice);
+    if (item.chosen < 0)
+      resolve(item, choice);
     counts_expected[RPT_SENT]++;
     reports_delivered++;
     report_done_edges.push_back(edge_count);
@@ -707,6 +713,8 @@ module rems_frag_tb;
     ingress_edge();
     egress_edge();
     report_edge();
+    if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready) || (rpt_axis_tvalid && rpt_axis_tready))
+      progress_edge = edge_count;
 
     m_axis_tready <= ready_random.chance(m_ready_percent);
     rpt_axis_tready <= !rpt_hold && ready_random.chance(rpt_ready_percent);
@@ -733,6 +741,10 @@ module rems_frag_tb;
   semaphore axil_lock;
 
   always @(posedge cfg_clk) begin
+    bit write_waiting;
+    bit read_waiting;
+    bit address_phase;
+
     if (judging && !cfg_window() &&
         $isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
       fail("unknown value on an AXI4-Lite ready or valid");
@@ -754,9 +766,24 @@ module rems_frag_tb;
     axil_r_held = {s_axil_rvalid, s_axil_rresp, s_axil_rdata};
 
     // sample
+    write_waiting = 0;
+    read_waiting = 0;
+    if (axil_busy) begin
+      write_waiting = axil_active.write && axil_active.accepted;
+      read_waiting = !axil_active.write && axil_active.accepted;
+    end
+    if (judging && !axil_manual && !cfg_window()) begin
+      if (s_axil_bvalid && s_axil_bready && !write_waiting)
+        fail("AXI4-Lite: B response with no write outstanding");
+      if (s_axil_rvalid && s_axil_rready && !read_waiting)
+        fail("AXI4-Lite: R response with no read outstanding");
+    end
+    address_phase = 0;
+    if (axil_busy)
+      address_phase = !axil_active.accepted;
     if (axil_manual) begin
       axil_manual_edge();
-    end else if (axil_busy && !axil_active.accepted) begin
+    end else if (address_phase) begin
       if (axil_active.write) begin
         if (s_axil_awvalid && s_axil_awready)
           axil_address_done = 1;
@@ -791,9 +818,6 @@ module rems_frag_tb;
         axil_active = null;
         axil_busy = 0;
       end
-    end else if (judging && !axil_manual && !cfg_window() && ((s_axil_bvalid && s_axil_bready) ||
-                                                          (s_axil_rvalid && s_axil_rready))) begin
-      fail("AXI4-Lite: response with no request outstanding");
     end
 
     if (axil_busy && !cfg_window() && edge_count - axil_active_since > 2000) begin
@@ -845,8 +869,22 @@ module rems_frag_tb;
   bit [1:0] together_bresp;
   bit [1:0] together_rresp;
   bit [31:0] together_rdata;
+  bit together_start;
+  bit [7:0] together_address;
+  bit [31:0] together_value;
 
   task automatic axil_manual_edge();
+    if (together_start) begin
+      together_start = 0;
+      s_axil_awvalid <= 1'b1;
+      s_axil_awaddr <= together_address;
+      s_axil_wvalid <= 1'b1;
+      s_axil_wdata <= together_value;
+      s_axil_wstrb <= 4'hF;
+      s_axil_arvalid <= 1'b1;
+      s_axil_araddr <= together_address;
+      return;
+    end
     if (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready) begin
       together_write_edge = edge_count;
       s_axil_awvalid <= 1'b0;
@@ -876,15 +914,10 @@ module rems_frag_tb;
     together_read_edge = -1;
     together_b_edge = -1;
     together_r_edge = -1;
-    @(posedge cfg_clk);
+    together_address = address;
+    together_value = value;
+    together_start = 1;
     axil_manual = 1;
-    s_axil_awvalid <= 1'b1;
-    s_axil_awaddr <= address;
-    s_axil_wvalid <= 1'b1;
-    s_axil_wdata <= value;
-    s_axil_wstrb <= 4'hF;
-    s_axil_arvalid <= 1'b1;
-    s_axil_araddr <= address;
     start = edge_count;
     while ((together_b_edge < 0 || together_r_edge < 0) && edge_count - start < 400)
       @(posedge cfg_clk);
@@ -1103,11 +1136,11 @@ module rems_frag_tb;
   endfunction
 
   // Waits for every expected output; reports still missing at the end count as dropped for busy slots.
-  task automatic drain(int limit = 20000);
+  task automatic drain(int limit = 2000);
     longint start;
     string first_text;
     start = edge_count;
-    while (!streams_idle() && edge_count - start < limit) begin
+    while (!streams_idle() && edge_count - progress_edge < limit) begin
       if (ingress_queue.size() == 0 && !ingress_busy && egress_expect.size() == 0 &&
           egress_beats == 0 && report_beats == 0 && report_expect.size() > 0) begin
         if (edge_count - report_expect[report_expect.size() - 1].packet.last_edge > 400)
@@ -1116,7 +1149,7 @@ module rems_frag_tb;
       @(posedge core_clk);
     end
     while (report_expect.size() > 0 && ingress_queue.size() == 0 && !ingress_busy &&
-           egress_expect.size() == 0 && edge_count - start < limit)
+           egress_expect.size() == 0 && edge_count - progress_edge < limit)
       skip_report(report_expect.pop_front());
     if (!streams_idle()) begin
       first_text = "none";
@@ -1374,8 +1407,10 @@ module rems_frag_tb;
     sizes = '{65, 66, 100, 127, 128, 129, 191, 192, 193, 255, 256, 600, 1023, 1279, 1280};
     foreach (sizes[i])
       send(plain(sizes[i]), 10);
-    for (int size = 40; size <= 200; size += 3)
+    for (int size = 40; size <= 200; size++)
       send(plain(size), 10 + 256 * (size % 4));
+    for (int size = 1270; size <= 1300; size++)
+      send(plain(size), (size % 3 == 0) ? 15 : 10);
     send(plain(1280), 11);
     send(plain(700), 15);
     send(plain(1280), 15);
@@ -1462,7 +1497,6 @@ module rems_frag_tb;
     byte unsigned chain[$];
     int lengths[$];
 
-    latency_enforced = 1;
     program_tunnel(20, 0, 1280, 32'h0000_0100);
     program_tunnel(21, 0, 1500, 32'h0000_0200);
     program_tunnel(22, 0, 9000, 32'h0000_0300);
@@ -1536,6 +1570,7 @@ module rems_frag_tb;
   task automatic test_backpressure();
     byte unsigned source[16];
     backpressure_used = 1;
+    latency_enforced = 0;
     random_source(source);
     set_report_config(byte'(stimulus_random.next()), source);
     setup_mix(30, 32'h0100_0000 * seed);
@@ -1604,6 +1639,7 @@ module rems_frag_tb;
     byte unsigned source[16];
 
     backpressure_used = 1;
+    latency_enforced = 0;
     random_source(source);
     set_report_config(8'd255, source);
     program_tunnel(50, 0, 1280, 32'h0000_7000);
@@ -1839,11 +1875,11 @@ module rems_frag_tb;
     program_tunnel(7, 0, 1500, 32'h0700_0000);
     program_tunnel(8, 0, 1280, 32'h0800_0000);
 
-    // the reported case: MTU 1,500 and identifier 100, then MTU 1,400 while the write-back is pending
+    // MTU 1,500 and identifier 100, then an MTU write of 1,400 while the write-back is pending
     // Negative offsets put the lookup behind a write that is already crossing to the core clock.
     base = 100;
     for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = -6; offset <= 8; offset++) begin
+      for (int offset = -14; offset <= 8; offset++) begin
         table_race(kind, offset, base, covered);
         base += 1000;
       end
@@ -2113,6 +2149,7 @@ module rems_frag_tb;
     bit lost;
 
     backpressure_used = 1;
+    latency_enforced = 0;
     axil_ready_percent = 60;
     random_source(source);
     set_report_config(byte'(stimulus_random.next()), source);
@@ -2151,12 +2188,13 @@ module rems_frag_tb;
     errors = 0;
     judging = 0;
     packet_number = 0;
+    progress_edge = 0;
     max_latency = -1;
     latency_samples = 0;
     max_frag_cycles = -1;
     frag_samples = 0;
     backpressure_used = 0;
-    latency_enforced = 0;
+    latency_enforced = 1;
     ingress_current = null;
     ingress_busy = 0;
     ingress_beat = 0;
@@ -2174,6 +2212,7 @@ module rems_frag_tb;
     axil_active = null;
     axil_busy = 0;
     axil_manual = 0;
+    together_start = 0;
     axil_active_since = 0;
     axil_address_done = 0;
     axil_data_done = 0;
