@@ -101,3 +101,23 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 14,645
      - so01
+   * - ir01
+     - RTL of ddc1e8e
+     - final, sign-off power and ir
+     - +37.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     -
+     - ir01
+   * - so02
+     - ir01 layout
+     - whole sign-off, PASS
+     - +44.2 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 14,439
+     - so02
