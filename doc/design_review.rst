@@ -174,14 +174,13 @@ records list which runs have passed.
        header
      - Fixed in the plan and the RTL. Bench case open.
    * - R14
-     - Static IR drop with M8 and M9 straps only under the bump rows and
-       columns. The first estimate of the VSS drop at the southwest corner of
-       the input buffer was 22 mV against the 16.8 mV limit at the workload's
-       power.
+     - Static IR drop with M8 and M9 straps shared evenly between the rails.
+       The eight FIFO macros sit in the south-west corner, which has no VSS
+       bump nearer than (50, 50): sign-off read 34.8 mV of VSS drop there
+       against the 16.8 mV limit at the workload's power (run so01).
      - serious
-     - M8 and M9 are a full mesh of 1.8 um straps, VDD and VSS alternating,
-       each rail at a pitch of 50 / 7 um, so every bump lies over three
-       straps of its own rail.
+     - 2 um M8 and M9 straps on sixteen slots a bump pitch, most of them VSS in
+       a 60 x 60 um box at the south-west corner, M7 at twice the M6 density,
+       and wide M5 and M6 straps over the FIFO macros.
      - Sign-off IR check, IR map at 1.25 times the workload's power
-     - Fixed in the plan and the power grid script. The IR check has not yet
-       run on the mesh.
+     - Fixed in the power grid script: 16.3 mV (2.33%) in run so02.
