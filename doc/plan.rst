@@ -724,7 +724,7 @@ The floorplan script now derives the outline from the synthesized netlist,
 with every flop counted at the size of its scan twin. It sizes a square box
 so that the L-shaped core holds cells and macros at 52%, and puts every
 coordinate on a 0.27 um grid of whole rows and sites. The core margin is
-2.16 um (eight grid steps), wider than the 1.8 um M8 and M9 straps, so no
+2.16 um (eight grid steps), wider than the 2 um M8 and M9 straps, so no
 strap crosses the die edge. The current outline is:
 
 .. list-table::
@@ -880,25 +880,26 @@ a bump.
      - Straps of 0.544 um at 5.4 um pitch.
    * - M7
      - vertical
-     - Straps of 0.544 um at 5.4 um pitch that join M6 to M8.
+     - Straps of 0.544 um at 2.7 um pitch, twice the M6 density, that join M6 to M8.
    * - M8
      - horizontal
-     - Full mesh of 1.8 um straps, no signals.
+     - Mesh of 2 um straps, no signals.
    * - M9
      - vertical
-     - Full mesh of 1.8 um straps, the block's supply pins where the bumps
-       land, no signals.
+     - Mesh of 2 um straps, the block's supply pins where the bumps land, no
+       signals.
 
-M8 and M9 carry nothing but the supplies, so each is a full mesh over the L
-rather than a set of straps under the bump rows and columns. VDD and VSS
-straps alternate, and each rail repeats every 50 / 7 = 7.143 um, so
-neighbouring straps are 3.57 um apart. The pitch divides the bump pitch by
-seven, so every 16 um bump lies over three straps of its own rail, one of them
-under its centre. Our first estimate, with M8 and M9 straps only under the
-bump rows and columns, gave a static VSS drop of 22 mV at the southwest corner
-of the input buffer, against the 16.8 mV limit below. The mesh gives each
-bump's current many parallel paths to the M7 straps across the whole L. The
-sign-off IR check has not yet run on the mesh.
+M8 and M9 carry nothing but the supplies, so each is a mesh over the L rather
+than a set of straps under the bump rows and columns. Each bump pitch holds
+sixteen strap slots of 2 um, the widest the rules allow on both layers, with a
+slot under every VSS bump and one under every VDD bump. Elsewhere the rails
+alternate. The south-west corner holds the eight FIFO macros, the largest SRAM
+current, and has a VDD bump at (25, 25) but no VSS bump nearer than (50, 50),
+so in a 60 x 60 um box there most slots carry VSS. Wide M5 and M6 straps over
+the FIFO macros and M7 at twice the M6 density bring their current up to the
+mesh. With straps shared evenly the sign-off read 34.8 mV of VSS drop there
+(run so01); this grid reads 16.3 mV (run so02), an estimate, since the SRAM
+power is.
 
 The specification's limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the
 workload's power. Static drop scales with current, so at the workload's
