@@ -46,3 +46,11 @@ router's check found no violation. The margin to the 2.4% limit is small: 0.5 mV
 Macro power is 125 of the 147 mW, because sign-off adds the specification's SRAM figures to
 the power that the macros' Liberty views already state, so the drop is an estimate and likely
 a pessimistic one.
+
+Two further grids were measured after so02 and not taken (sign-off power and ir only, no
+whole run): ir03 added a VDD strap over the FIFO pairs and M5 and M6 at 2.7 um, giving VSS
+15.7 mV (2.25%) and VDD 8.75 mV (1.25%); ir04 widened the VSS box to 80 um and put M7 at
+1.8 um, giving VSS 14.0 mV (2.00%) and VDD 9.49 mV (1.36%), with setup +32.7 and hold +12.2 ps
+and no router violation. ir04 pushed signal wiring off M7 (62,025 to 12,350 um), raised the
+worst routing demand near the report macros from 123% to 137% and detailed routing from 24 to
+140 s. The signed-off grid stays that of ir01 until one of these has a whole sign-off run.
