@@ -31,7 +31,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIV_TOOL_FILES)
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 else
-floorplan place cts route finish check-floorplan picture:
+floorplan place cts route finish check-floorplan check-floorplan-final picture:
 	@echo "flow/layout.mk is missing, so '$@' cannot run" >&2
 	@exit 1
 endif
@@ -56,7 +56,7 @@ early: $(EARLY_DESIGN) $(FUNC_SDC) $(SHIFT_SDC)
 signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) | tee build/signoff.log
 	@tail -1 build/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
-	$(MAKE) checks checks-selftest ir-map
+	$(MAKE) checks checks-selftest check-floorplan-final ir-map
 
 # CONTINUOUS INTEGRATION
 

@@ -9,7 +9,7 @@ LAYOUT_COMMON = flow/settings.tcl flow/load.tcl
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-.PHONY: floorplan place cts global-route route eco finish timing check-floorplan check-floorplan-selftest picture power-sources ci-layout
+.PHONY: floorplan place cts global-route route eco finish timing check-floorplan check-floorplan-final check-floorplan-selftest picture power-sources ci-layout
 
 # Each stage reads the database of the one before and writes its own, so a
 # change restarts the flow at the first stage that it touches.
@@ -119,6 +119,10 @@ timing: $(LAYOUT_DIR)/reports/final_timing.rpt
 
 check-floorplan: $(LAYOUT_DIR)/7_place.def $(LAYOUT_DIR)/scan_chains.txt
 	$(PYTHON) -B scripts/check_floorplan.py $(LAYOUT_DIR)/7_place.def --chains $(LAYOUT_DIR)/scan_chains.txt
+
+# The same targets on the final layout, with its wires, grid and vias.
+check-floorplan-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/scan_chains.txt
+	$(PYTHON) -B scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt
 
 # The good case must pass and the bad one must fail on exactly its planted faults:
 # an instance in the notch and an ingress pin on the north edge.

@@ -156,10 +156,14 @@ def route_shapes(tokens, vias, scale, extend):
             index = end + 1
             continue
         if token == "RECT" and index + 1 < len(tokens) and tokens[index + 1] == "(" and last:
-            values = [int(value) / scale for value in tokens[index + 2:index + 8] if value not in "()"]
+            # A wire's RECT is one group of four offsets from the last point.
+            end = tokens.index(")", index + 1)
+            values = [int(value) / scale for value in tokens[index + 2:end]]
+            if len(values) != 4:
+                raise ValueError(f"unexpected RECT in a routed path: {' '.join(tokens[index:end + 1])}")
             shapes.append((layer, last[0] + values[0], last[1] + values[1],
                            last[0] + values[2], last[1] + values[3]))
-            index += 8
+            index = end + 1
             continue
         if token in vias and last is not None:
             for via_layer, x1, y1, x2, y2 in vias[token]:
