@@ -1,6 +1,6 @@
 // Fragmenter that turns each FIFO packet into egress beats, a report capture or nothing.
 module frag_fragmenter #(
-  parameter int HDR_WINDOW_BYTES = 128
+  parameter int HDR_WINDOW_BYTES = 192
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -1,6 +1,6 @@
 // Ingress port register, first-beat capture, lane decode and admission of packets.
 module frag_ingress #(
-  parameter  int HDR_WINDOW_BYTES = 128,
+  parameter  int HDR_WINDOW_BYTES = 192,
   localparam int HDR_LANES        = HDR_WINDOW_BYTES / 8,
   localparam int LANE_BITS        = $clog2(HDR_LANES + 1)
 ) (

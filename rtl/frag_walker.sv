@@ -1,6 +1,6 @@
 // Extension-chain walker that finds the unfragmentable part, one header per cycle.
 module frag_walker #(
-  parameter  int HDR_WINDOW_BYTES = 128,
+  parameter  int HDR_WINDOW_BYTES = 192,
   localparam int HDR_LANES        = HDR_WINDOW_BYTES / 8,
   localparam int LANE_BITS        = $clog2(HDR_LANES + 1)
 ) (

@@ -1,6 +1,6 @@
 // IPv6 outer fragmentation and path-MTU engine of one 400G egress port.
 module rems_frag #(
-  parameter int HDR_WINDOW_BYTES = 128
+  parameter int HDR_WINDOW_BYTES = 192
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         core_clk,
