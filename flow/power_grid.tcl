@@ -133,16 +133,13 @@ add_pdn_connect -grid bump_mesh -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # FIFO MACRO GRID
 # A FIFO macro draws as much as a few thousand cells from 8 x 28 um, so its
-# M4 supply pins get wide M5 straps and twice the core's M6 straps.
+# M4 supply pins get M5 straps more than three times the usual width.
 define_pdn_grid -name fifo_macros -macro -cells $fifo_macro -voltage_domains CORE \
   -halo $macro_grid_halo
 lassign $fifo_m5_strap width pitch offset
 add_pdn_stripe -grid fifo_macros -layer M5 -width $width -pitch $pitch -offset $offset
-lassign $fifo_m6_strap width pitch offset
-add_pdn_stripe -grid fifo_macros -layer M6 -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid fifo_macros -layers {M4 M5}
 add_pdn_connect -grid fifo_macros -layers {M5 M6}
-add_pdn_connect -grid fifo_macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 # OTHER MACRO GRIDS
 define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not $macro_names $fifo_macro] \

@@ -69,9 +69,9 @@ set clock_pin_pitch 0.48                 ;# ten M5 tracks
 
 # POWER GRID
 set rail_width 0.018
-set m5_strap {0.12 5.4 0.300}            ;# width, pitch, offset
-set m6_strap {0.544 5.4 0.513}
-set m7_strap {0.544 2.7 2.0}             ;# twice the M6 density, since M7 joins every M6 strap to M8
+set m5_strap {0.12 2.7 0.300}            ;# width, pitch, offset; every cell rail gets a via up within 2.7 um
+set m6_strap {0.544 2.7 0.513}
+set m7_strap {0.544 2.7 2.0}             ;# one M7 strap for each M6 strap on its way to M8
 set bump_pitch 50.0                      ;# per rail
 set bump_size 16.0
 set bump_layer M9
@@ -83,13 +83,12 @@ set vdd_bump_offset 25.0                 ;# VDD bumps at 25 + 50i, VSS 25 um fur
 # deck's largest on both layers, and neighbours stand 1.125 um apart.
 set mesh_width 2.0
 set mesh_pattern        {G G P G P G P G P G P G P G P G}
-set mesh_corner_pattern {G G G G G G P G P G P G G G G G}
+set mesh_corner_pattern {G G G G G G P G P G P G G P G G}   ;# slot 13 stays VDD over the FIFO pairs
 set mesh_corner_size {60.0 60.0}         ;# south-west box, from the die's corner, holding the nearest VSS bump
 set mesh_split_gap 2.0                   ;# where a strap changes rail at the box edge
 
 set fifo_macro fakeregfile_64x64
 set fifo_m5_strap {0.408 1.08 0.54}      ;# width, pitch, offset over the FIFO macros
-set fifo_m6_strap {0.544 2.7 0.6}
 set macro_m5_strap {0.12 1.08 0.54}      ;# over the other macros
 set macro_grid_halo {1.0 0.5 1.0 0.5}  ;# left, bottom, right, top; within the rows' halo
 set cut_pitch_m6_m7 0.078
