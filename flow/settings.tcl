@@ -129,8 +129,9 @@ set clock_balance_tolerance 10           ;# ps between the mean arrivals of core
 set clock_balance_most 12                ;# buffers behind the test clock mux
 set clock_tree_options {}                ;# the router's own, from its hook file
 # Sign-off times each corner in a session of its own, which moves the port
-# budgets' reference register and the hold slack by a few ps.
-set hold_margin 5
+# budgets' reference register. The AXI4-Lite input paths read 10 ps less
+# hold slack there than in the flow, so repair aims at 10 ps.
+set hold_margin 10
 # Delay cells, barred from setup repair as weak drivers, serve hold repair.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
