@@ -39,6 +39,7 @@ endif
 # OWN CHECKS
 
 include checks.mk
+include tools/window_sweep.mk
 
 # CONSTRAINT CHECK
 

@@ -6,7 +6,7 @@ package frag_model_pkg;
   localparam int MIN_MTU = 1280;
   localparam int QUOTE_BYTES = 1232;
   localparam int REPORT_BYTES = 1280;
-  localparam int WINDOW_BYTES = 128;    // HDR_WINDOW_BYTES as built
+  localparam int WINDOW_BYTES = 192;    // HDR_WINDOW_BYTES as built
 
   // NEXT-HEADER VALUES
   localparam byte unsigned NH_HOP_BY_HOP = 8'd0;
@@ -142,8 +142,12 @@ package frag_model_pkg;
           walk.overrun = 1;
           return walk;
         end
-        if (next == NH_ROUTING)
+
+        // The walk ends at a routing header, but its own next-header byte is still read.
+        if (next == NH_ROUTING) begin
+          walk.fragment_header = data[offset] == NH_FRAGMENT;
           return walk;
+        end
       end
 
       next = data[offset];

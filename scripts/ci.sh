@@ -32,6 +32,7 @@ signoff_step() {
 }
 
 signoff_step function run signoff/rems_frag.toml --only lock,design,bench,coverage,mutants --out "$log_dir/function"
+step window_sweep make window-sweep
 step layout make ci-layout
 signoff_step early run signoff/rems_frag.toml --early build/layout/7_place.def --out "$log_dir/early"
 step equivalence make equiv EQUIV_NETLIST=build/layout/7_place.v

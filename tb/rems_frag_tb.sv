@@ -1,4 +1,6 @@
-module rems_frag_tb;
+module rems_frag_tb #(
+  parameter int HDR_WINDOW_BYTES = frag_model_pkg::WINDOW_BYTES
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -70,7 +72,14 @@ module rems_frag_tb;
   logic [31:0]  s_axil_rdata;
   logic [1:0]   s_axil_rresp;
 
+  // Only the window sweep sets the design's parameter. The sign-off bench runs the design as built.
+`ifdef WINDOW_SWEEP
+  rems_frag #(
+    .HDR_WINDOW_BYTES (HDR_WINDOW_BYTES)
+  ) dut (
+`else
   rems_frag dut (
+`endif
     .core_clk        (core_clk),
     .cfg_clk         (cfg_clk),
     .core_rst_n      (core_rst_n),
@@ -292,7 +301,7 @@ module rems_frag_tb;
                      packet.number, tunnel));
 
     entry = table_model[tunnel];
-    result = process_packet(packet.data, entry, report_config, WINDOW_BYTES);
+    result = process_packet(packet.data, entry, report_config, HDR_WINDOW_BYTES);
     item.choices.push_back(result);
     item.ident_after.push_back(entry.ident + int'(result.ident_used));
 
@@ -305,12 +314,12 @@ module rems_frag_tb;
       item.table_race = 1;
       if (write.ident_write)
         item.ident_after[0] = write.value;
-      result = process_packet(packet.data, written_entry(entry, write), report_config, WINDOW_BYTES);
+      result = process_packet(packet.data, written_entry(entry, write), report_config, HDR_WINDOW_BYTES);
       item.choices.push_back(result);
       item.ident_after.push_back(written_entry(entry, write).ident + int'(result.ident_used));
     end else if (edge_count >= report_alt_first && edge_count <= report_alt_last &&
                  result.action == ACTION_REPORT) begin
-      result = process_packet(packet.data, entry, report_config_alt, WINDOW_BYTES);
+      result = process_packet(packet.data, entry, report_config_alt, HDR_WINDOW_BYTES);
       item.choices.push_back(result);
       item.ident_after.push_back(entry.ident);
     end
@@ -739,8 +748,17 @@ module rems_frag_tb;
   logic [34:0] axil_r_held;
   int axil_ready_percent;
   semaphore axil_lock;
+  bit registers_on_core_clock;           // test_mode is high, so the register domain runs on core_clk
 
-  always @(posedge cfg_clk) begin
+  always @(posedge cfg_clk)
+    if (!registers_on_core_clock)
+      axil_edge();
+
+  always @(posedge core_clk)
+    if (registers_on_core_clock)
+      axil_edge();
+
+  task automatic axil_edge();
     bit write_waiting;
     bit read_waiting;
     bit address_phase;
@@ -857,7 +875,7 @@ module rems_frag_tb;
     end
     s_axil_bready <= axil_random.chance(axil_ready_percent);
     s_axil_rready <= axil_random.chance(axil_ready_percent);
-  end
+  endtask
 
   // WRITE AND READ TOGETHER
   // The pins are driven directly, since the master above keeps one transaction at a time.
@@ -1273,6 +1291,25 @@ module rems_frag_tb;
 
   // MODEL CHECK
   // Hand-built cases for the model itself, run before any traffic.
+  function automatic void check_model_drop(string chain_text, byte unsigned types[$], int sizes[$],
+                                           byte unsigned upper, counter_t counter);
+    table_entry_t entry;
+    report_config_t settings;
+    frag_random local_random;
+    frag_result result;
+
+    local_random = new(11);
+    entry.policy = 0;
+    entry.mtu = 1280;
+    entry.ident = 32'h0A0B_0C0D;
+    settings.hop_limit = 64;
+    foreach (settings.source[i])
+      settings.source[i] = 8'h00;
+    result = process_packet(build_packet(local_random, 1500, types, sizes, upper), entry, settings, HDR_WINDOW_BYTES);
+    if (result.action != ACTION_DROP || result.drop_counter != counter || !result.ident_used)
+      fail($sformatf("model: %s must be dropped in %s and take an identifier", chain_text, counter.name()));
+  endfunction
+
   task automatic check_model();
     byte_queue_t data;
     frag_result result;
@@ -1293,7 +1330,7 @@ module rems_frag_tb;
 
     // 1,500 bytes at 1,280, U = 40
     data = plain_packet(local_random, 1500, 6);
-    result = process_packet(data, entry, settings, WINDOW_BYTES);
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
     if (result.action != ACTION_FRAG || result.frames.size() != 2 || result.frames[0].data.size() != 1280 ||
         result.frames[1].data.size() != 276)
       fail("model: 1,500 bytes at MTU 1,280 do not give fragments of 1,280 and 276 bytes");
@@ -1312,48 +1349,72 @@ module rems_frag_tb;
         fail("model: the example does not leave as 25 beats");
     end
 
-    // RFC 8200 order chains
+    // RFC 8200 order chains, sized from the window
     types = '{NH_DEST_OPTIONS};
     sizes = '{96};
     data = build_packet(local_random, 1500, types, sizes, 41);
-    result = process_packet(data, entry, settings, WINDOW_BYTES);
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
     if (result.action != ACTION_FRAG || result.walk.unfrag_bytes != 40 || result.frames[0].data[40] != 60)
       fail("model: destination options then 41 must give U = 40");
     types = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS, NH_ROUTING, NH_DEST_OPTIONS};
-    sizes = '{16, 24, 32, 8};
+    sizes = '{16, 24, HDR_WINDOW_BYTES - 80, 8};
     data = build_packet(local_random, 1500, types, sizes, 6);
-    result = process_packet(data, entry, settings, WINDOW_BYTES);
-    if (result.action != ACTION_FRAG || result.walk.unfrag_bytes != 112 || result.walk.nh_offset != 80 ||
-        result.frames[0].data[80] != 44 || result.frames[0].data[112] != 60 ||
-        result.frames[0].data.size() != 1280 || result.frames[1].data.size() != 1500 - 1280 + 112 + 8 + 8)
-      fail("model: 0-60-43-60-6 must give U = 112 with the routing header's next header rewritten");
-    sizes = '{16, 24, 56, 8};
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
+    if (result.action != ACTION_FRAG || result.walk.unfrag_bytes != HDR_WINDOW_BYTES || result.walk.nh_offset != 80 ||
+        result.frames[0].data[80] != 44 || result.frames[0].data[HDR_WINDOW_BYTES] != 60 ||
+        result.frames[0].data.size() != 1280 ||
+        result.frames[1].data.size() != 1500 - 1280 + HDR_WINDOW_BYTES + 8 + 8)
+      fail($sformatf("model: 0-60-43-60-6 must give U = %0d with the routing header's next header rewritten",
+                     HDR_WINDOW_BYTES));
+    sizes = '{16, 24, HDR_WINDOW_BYTES - 72, 8};
     data = build_packet(local_random, 1500, types, sizes, 6);
-    result = process_packet(data, entry, settings, WINDOW_BYTES);
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
     if (result.action != ACTION_DROP || result.drop_counter != DROP_CHAIN || !result.ident_used)
-      fail("model: U = 136 must overrun the window and still take an identifier");
+      fail($sformatf("model: U = %0d must overrun the window and still take an identifier", HDR_WINDOW_BYTES + 8));
     types = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS};
-    sizes = '{80, 8};
+    sizes = '{HDR_WINDOW_BYTES - 48, 8};
     data = build_packet(local_random, 1500, types, sizes, 6);
-    result = process_packet(data, entry, settings, WINDOW_BYTES);
-    if (result.action != ACTION_FRAG || result.walk.unfrag_bytes != 120 || result.frames[0].data[40] != 44)
-      fail("model: 0-60-6 with an 80-byte hop-by-hop header must give U = 120");
-    sizes = '{88, 8};
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
+    if (result.action != ACTION_FRAG || result.walk.unfrag_bytes != HDR_WINDOW_BYTES - 8 ||
+        result.frames[0].data[40] != 44)
+      fail($sformatf("model: 0-60-6 with destination options in the last 8 bytes of the window must give U = %0d",
+                     HDR_WINDOW_BYTES - 8));
+    sizes = '{HDR_WINDOW_BYTES - 40, 8};
     data = build_packet(local_random, 1500, types, sizes, 6);
-    result = process_packet(data, entry, settings, WINDOW_BYTES);
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
     if (result.action != ACTION_DROP || result.drop_counter != DROP_CHAIN)
       fail("model: destination options starting at the window edge must overrun");
     types = '{NH_DEST_OPTIONS, NH_HOP_BY_HOP};
     sizes = '{8, 8};
     data = build_packet(local_random, 1500, types, sizes, 6);
-    result = process_packet(data, entry, settings, WINDOW_BYTES);
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
     if (result.action != ACTION_DROP || result.drop_counter != DROP_CHAIN)
       fail("model: hop-by-hop after destination options must be a bad chain");
+
+    // fragment header behind the routing header
+    types = '{NH_ROUTING};
+    sizes = '{24};
+    check_model_drop("routing then 44", types, sizes, NH_FRAGMENT, DROP_FRAG_HDR);
+    types = '{NH_HOP_BY_HOP, NH_ROUTING};
+    sizes = '{16, 24};
+    check_model_drop("0-43-44", types, sizes, NH_FRAGMENT, DROP_FRAG_HDR);
+    types = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS, NH_ROUTING};
+    sizes = '{8, 16, 24};
+    check_model_drop("0-60-43-44", types, sizes, NH_FRAGMENT, DROP_FRAG_HDR);
+    types = '{NH_ROUTING};
+    sizes = '{HDR_WINDOW_BYTES - 32};
+    check_model_drop("a routing header past the window edge, then 44,", types, sizes, NH_FRAGMENT, DROP_CHAIN);
+    types = '{NH_DEST_OPTIONS, NH_DEST_OPTIONS};
+    sizes = '{8, 8};
+    data = build_packet(local_random, 1500, types, sizes, NH_FRAGMENT);
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
+    if (result.action != ACTION_FRAG || result.walk.unfrag_bytes != 40)
+      fail("model: 60-60-44 must be fragmented with U = 40, since the walk ends at the second 60");
 
     // Packet Too Big
     entry.policy = 1;
     data = plain_packet(local_random, 1500, 6);
-    result = process_packet(data, entry, settings, WINDOW_BYTES);
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
     if (result.action != ACTION_REPORT || result.frames[0].data.size() != 1280 ||
         !report_checksum_good(result.frames[0].data, total) || result.frames[0].data[48 + 1231] != data[1231] ||
         result.frames[0].data[24] != data[8] || {result.frames[0].data[46], result.frames[0].data[47]} != 16'd1280)
@@ -1441,42 +1502,57 @@ module rems_frag_tb;
 
     // 60-43-41, 0-60-6 and 0-60-43-60-6 just inside and just over the window
     chain = '{NH_DEST_OPTIONS, NH_ROUTING};
-    lengths = '{40, 48};
+    lengths = '{40, HDR_WINDOW_BYTES - 80};
     send_chain(1500, 10, chain, lengths, 41);
-    lengths = '{40, 56};
+    lengths = '{40, HDR_WINDOW_BYTES - 72};
     send_chain(1500, 10, chain, lengths, 41);
     chain = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS};
-    lengths = '{80, 16};
+    lengths = '{HDR_WINDOW_BYTES - 48, 16};
     send_chain(1500, 10, chain, lengths);
-    lengths = '{88, 16};
+    lengths = '{HDR_WINDOW_BYTES - 40, 16};
     send_chain(1500, 10, chain, lengths);
-    lengths = '{96, 16};
+    lengths = '{HDR_WINDOW_BYTES - 32, 16};
     send_chain(1500, 10, chain, lengths);
     chain = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS, NH_ROUTING, NH_DEST_OPTIONS};
-    lengths = '{8, 8, 72, 24};
+    lengths = '{8, 8, HDR_WINDOW_BYTES - 56, 24};
     send_chain(1500, 10, chain, lengths);
-    lengths = '{8, 8, 80, 24};
+    lengths = '{8, 8, HDR_WINDOW_BYTES - 48, 24};
     send_chain(1500, 10, chain, lengths);
-    lengths = '{24, 32, 32, 8};
+    lengths = '{24, 24, HDR_WINDOW_BYTES - 88, 8};
     send_chain(3000, 12, chain, lengths);
     drain();
 
     // second and third header at every 8-byte offset up to the window edge
     chain = '{NH_HOP_BY_HOP, NH_ROUTING};
-    for (int size = 8; size <= 88; size += 8) begin
-      lengths = '{size, 8};
+    for (int start = 48; start <= HDR_WINDOW_BYTES; start += 8) begin
+      lengths = '{start - 40, 8};
       send_chain(1400, 10, chain, lengths);
     end
     chain = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS, NH_ROUTING};
-    for (int size = 8; size <= 80; size += 8) begin
-      lengths = '{8, size, 8};
+    for (int start = 56; start <= HDR_WINDOW_BYTES; start += 8) begin
+      lengths = '{8, start - 48, 8};
+      send_chain(1400, 10, chain, lengths);
+    end
+    for (int start = 48; start <= HDR_WINDOW_BYTES; start += 8) begin
+      lengths = '{start - 40, 8, 8};
+      send_chain(1400, 10, chain, lengths);
+    end
+    chain = '{NH_DEST_OPTIONS, NH_ROUTING};
+    for (int start = 48; start <= HDR_WINDOW_BYTES; start += 8) begin
+      lengths = '{start - 40, 8};
       send_chain(1400, 10, chain, lengths);
     end
     chain = '{NH_ROUTING};
-    lengths = '{88};
+    lengths = '{HDR_WINDOW_BYTES - 40};
     send_chain(1400, 10, chain, lengths);
-    lengths = '{96};
+    lengths = '{HDR_WINDOW_BYTES - 32};
     send_chain(1400, 10, chain, lengths);
+
+    // hop-by-hop (88) and routing (24), U = 152 with the routing header in beat 2
+    chain = '{NH_HOP_BY_HOP, NH_ROUTING};
+    lengths = '{88, 24};
+    send_chain(1400, 10, chain, lengths);
+    send_chain(1500, 12, chain, lengths);
     drain();
 
     // identifiers per tunnel, interleaved, with a wrap on tunnel 14
@@ -1517,7 +1593,7 @@ module rems_frag_tb;
     send_chain(1500, 20, chain, lengths);
     drain();
     chain = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS, NH_ROUTING};
-    lengths = '{8, 8, 72};
+    lengths = '{8, 8, HDR_WINDOW_BYTES - 56};
     send_chain(1500, 20, chain, lengths);
     drain();
     send(plain(9000), 22);
@@ -1538,9 +1614,9 @@ module rems_frag_tb;
     send(plain(65), 22);
     drain();
 
-    // U = 128 adds six header beats to each 1,500-byte packet and fifteen to each 9,000-byte one
+    // U at the window edge repeats the most header bytes in every fragment
     chain = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS, NH_ROUTING};
-    lengths = '{8, 8, 72};
+    lengths = '{8, 8, HDR_WINDOW_BYTES - 56};
     for (int i = 0; i < 4; i++)
       send_chain(1500, 20, chain, lengths);
     send(plain(70), 21);
@@ -1676,15 +1752,55 @@ module rems_frag_tb;
     send_chain(1500, 50, chain, lengths);
     send(plain(1500), 50);
     chain = '{NH_HOP_BY_HOP};
-    lengths = '{96};
+    lengths = '{HDR_WINDOW_BYTES - 32};
     send_chain(1500, 50, chain, lengths);
     chain = '{NH_DEST_OPTIONS, NH_ROUTING};
-    lengths = '{88, 8};
+    lengths = '{HDR_WINDOW_BYTES - 40, 8};
     send_chain(1500, 50, chain, lengths);
     chain = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS};
-    lengths = '{88, 8};
+    lengths = '{HDR_WINDOW_BYTES - 40, 8};
     send_chain(1500, 50, chain, lengths);
     send(plain(1500), 50);
+    drain();
+    check_counters("after bad chains and overruns");
+
+    // fragment header behind the routing header, alone and after hop-by-hop and destination options
+    chain = '{NH_ROUTING};
+    lengths = '{24};
+    send_chain(1500, 50, chain, lengths, NH_FRAGMENT);
+    send(plain(1500), 50);
+    chain = '{NH_HOP_BY_HOP, NH_ROUTING};
+    lengths = '{16, 24};
+    send_chain(1500, 50, chain, lengths, NH_FRAGMENT);
+    send(plain(1500), 50);
+    chain = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS, NH_ROUTING};
+    lengths = '{8, 16, 24};
+    send_chain(1500, 50, chain, lengths, NH_FRAGMENT);
+    send(plain(1500), 50);
+
+    // A fragment header at the window edge is still seen, since its type is read from the header before it.
+    chain = '{NH_HOP_BY_HOP};
+    lengths = '{HDR_WINDOW_BYTES - 40};
+    send_chain(1500, 50, chain, lengths, NH_FRAGMENT);
+    chain = '{NH_DEST_OPTIONS, NH_ROUTING};
+    lengths = '{16, HDR_WINDOW_BYTES - 56};
+    send_chain(1500, 50, chain, lengths, NH_FRAGMENT);
+    send(plain(1500), 50);
+    drain();
+    check_counters("after fragment headers behind the routing header");
+
+    // The walk stops at an overrun, so a fragment header behind it counts as a chain drop.
+    chain = '{NH_ROUTING};
+    lengths = '{HDR_WINDOW_BYTES - 32};
+    send_chain(1500, 50, chain, lengths, NH_FRAGMENT);
+    chain = '{NH_HOP_BY_HOP};
+    send_chain(1500, 50, chain, lengths, NH_FRAGMENT);
+    send(plain(1500), 50);
+
+    // 44 behind a second destination-options header is not looked for
+    chain = '{NH_DEST_OPTIONS, NH_DEST_OPTIONS};
+    lengths = '{8, 8};
+    send_chain(1500, 50, chain, lengths, NH_FRAGMENT);
 
     // a bad chain or fragment header in a packet that fits passes unchanged
     chain = '{NH_HOP_BY_HOP, NH_HOP_BY_HOP};
@@ -1693,6 +1809,9 @@ module rems_frag_tb;
     chain = '{NH_FRAGMENT};
     lengths = '{8};
     send_chain(1400, 52, chain, lengths);
+    chain = '{NH_ROUTING};
+    lengths = '{24};
+    send_chain(1400, 52, chain, lengths, NH_FRAGMENT);
     drain();
     check_counters("after drops");
 
@@ -1862,6 +1981,72 @@ module rems_frag_tb;
     check_tunnel(5);
   endtask
 
+  // An identifier read of the tunnel, with the first beat of a packet planned for offset cycles before the
+  // read address is taken (size 0 sends none). Gives the cycles from the address to the response, and the
+  // offset that the packet really had.
+  task automatic timed_read(int tunnel, int size, int offset, int accept_delay, output longint cycles,
+                            output longint actual);
+    frag_input packet;
+    axil_request index_request;
+    axil_request request;
+    longint read_edge;
+
+    read_edge = edge_count + 40;
+    if (!cfg_edge(read_edge))
+      read_edge++;
+    if (size > 0) begin
+      packet = make_input(plain(size), tunnel);
+      packet.not_before = read_edge + accept_delay - offset;
+      ingress_queue.push_back(packet);
+    end
+    index_request = axil_new(1, REG_TBL_INDEX, tunnel, 4'hF);
+    request = axil_new(0, REG_TBL_ID, 0, 4'h0);
+    request.start_edge = read_edge;
+    axil_lock.get(1);
+    axil_issue(index_request);
+    axil_issue(request);
+    axil_lock.put(1);
+    drain();
+
+    cycles = request.done_edge - request.accept_edge;
+    actual = (size > 0) ? request.accept_edge - packet.first_edge : request.accept_edge - read_edge;
+    if (request.resp != RESP_OKAY || request.read_data != table_model[tunnel].ident)
+      fail($sformatf("table: tunnel %0d identifier read %0d (%b), expected %0d", tunnel, request.read_data,
+                     request.resp, table_model[tunnel].ident));
+  endtask
+
+  // A packet of at most 1,280 bytes cannot be oversize and reads nothing from the table, so it never
+  // delays an access to its entry.
+  task automatic short_packet_access();
+    longint idle_cycles;
+    longint cycles;
+    longint accept_delay;
+    longint actual;
+    bit covered[17];
+    int size;
+
+    foreach (covered[i])
+      covered[i] = 0;
+    program_tunnel(9, 0, 1500, 32'h0900_0000);
+    drain();
+    timed_read(9, 0, 0, 0, idle_cycles, accept_delay);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = -8; offset <= 8; offset++) begin
+        size = (pass == 0) ? 1280 : 1271 + offset;
+        timed_read(9, size, offset, int'(accept_delay), cycles, actual);
+        if (actual >= -8 && actual <= 8)
+          covered[actual + 8] = 1;
+        if (cycles != idle_cycles)
+          fail($sformatf("table: a %0d-byte packet %0d cycles ahead of an identifier read of its tunnel %s",
+                         size, actual, $sformatf("changes its response time from %0d to %0d cycles", idle_cycles,
+                                                 cycles)));
+      end
+    end
+    foreach (covered[i])
+      if (!covered[i])
+        fail($sformatf("bench: no short packet came %0d cycles ahead of an identifier read", i - 8));
+  endtask
+
   task automatic test_table();
     bit covered[2][9];
     bit [31:0] data;
@@ -1891,6 +2076,8 @@ module rems_frag_tb;
         else
           fail($sformatf("table: no MTU write landed %0d cycles after a lookup", j));
       end
+
+    short_packet_access();
 
     // policy change between packets
     send(plain(1500), 8);
@@ -2119,8 +2306,47 @@ module rems_frag_tb;
     end
   endtask
 
+  // TEST MODE
+  // The clock mux has no glitch guard, so test_mode only changes while both clocks are low.
+  task automatic switch_register_clock(bit core_clock);
+    axil_lock.get(1);
+    while (axil_busy || axil_queue.size() > 0)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    while (cfg_clk)
+      @(negedge core_clk);
+    test_mode = core_clock;
+    registers_on_core_clock = core_clock;
+    axil_lock.put(1);
+  endtask
+
+  // With test_mode high the register domain runs on core_clk and its reset follows the pin.
+  task automatic test_mode_phase();
+    switch_register_clock(1);
+    read_expect(REG_ID, ID_VALUE, "ID in test mode");
+    write_okay(REG_HOP_LIMIT, 32'h0000_005A);
+    read_expect(REG_HOP_LIMIT, 32'h0000_005A, "RPT_HOP_LIMIT in test mode");
+    write_okay(REG_TBL_INDEX, 32'h0000_0133);
+    read_expect(REG_TBL_INDEX, 32'h0000_0133, "TBL_INDEX in test mode");
+
+    cfg_low_first = edge_count + 4;
+    cfg_low_last = cfg_low_first + RESET_CYCLES - 1;
+    wait_until_edge(cfg_low_first - 1);
+    @(negedge core_clk);
+    cfg_rst_n = 1'b0;
+    wait_until_edge(cfg_low_last);
+    @(negedge core_clk);
+    cfg_rst_n = 1'b1;
+    read_expect(REG_HOP_LIMIT, 32'h0000_00FF, "RPT_HOP_LIMIT after a cfg reset in test mode");
+    read_expect(REG_TBL_INDEX, 32'h0000_0000, "TBL_INDEX after a cfg reset in test mode");
+    switch_register_clock(0);
+    read_expect(REG_ID, ID_VALUE, "ID after test mode");
+  endtask
+
   task automatic test_reset(bit core, bit cfg);
     byte unsigned source[16];
+    if (cfg && !core)
+      test_mode_phase();
     random_source(source);
     set_report_config(8'd99, source);
     setup_mix(70, 32'h0300_0000 * seed);
@@ -2220,6 +2446,7 @@ module rems_frag_tb;
     axil_r_stalled = 0;
     axil_ready_percent = 100;
     axil_lock = new(1);
+    registers_on_core_clock = 0;
     mix_gap_percent = 0;
     mix_gap_max = 0;
     traffic_on = 0;
@@ -2271,6 +2498,8 @@ module rems_frag_tb;
     core_low_last = 24;
     cfg_low_first = 1;
     cfg_low_last = 24;
+    if (HDR_WINDOW_BYTES < 96 || HDR_WINDOW_BYTES > 192 || HDR_WINDOW_BYTES % 8 != 0)
+      fail($sformatf("bench: a header window of %0d bytes is not one that the design takes", HDR_WINDOW_BYTES));
     check_model();
     wait_until_edge(CORE_GRACE + 1);
     judging = 1;
@@ -2308,8 +2537,8 @@ module rems_frag_tb;
         fail("no fragmented packet left the block");
       $display("FIGURE frag_cycles %0d", max_frag_cycles);
     end
-    $display("test %s seed %0d: %0d packets, %0d reports sent, %0d dropped for busy slots, %0d edges", test_name,
-             seed, packet_number, reports_delivered, reports_skipped, edge_count);
+    $display("test %s seed %0d window %0d: %0d packets, %0d reports sent, %0d dropped for busy slots, %0d edges",
+             test_name, seed, HDR_WINDOW_BYTES, packet_number, reports_delivered, reports_skipped, edge_count);
     if (errors == 0)
       $display("BENCH PASS");
     else
