@@ -54,8 +54,10 @@ early: $(EARLY_DESIGN) $(FUNC_SDC) $(SHIFT_SDC)
 # The whole sign-off, then the project's own checks on the final layout and
 # the IR map drawn from the sign-off run's drop files. A verdict of FAIL or
 # ERROR stops here; OPEN goes on, since its misses are listed as pending.
+SIGNOFF_OPTIONS ?=
+
 signoff: finish views
-	signoff run $(SIGNOFF_CONFIG) | tee build/signoff.log
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff.log
 	@tail -1 build/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) checks checks-selftest check-floorplan-final ir-map
 
