@@ -56,7 +56,7 @@ early: $(EARLY_DESIGN) $(FUNC_SDC) $(SHIFT_SDC)
 # ERROR stops here; OPEN goes on, since its misses are listed as pending.
 SIGNOFF_OPTIONS ?=
 
-signoff: finish views
+signoff: finish views $(LAYOUT_DIR)/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff.log
 	@tail -1 build/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) checks checks-selftest check-floorplan-final ir-map

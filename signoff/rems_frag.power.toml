@@ -29,15 +29,15 @@ sources.VDD = [
   ["M9", 31.250, 119.667],
   ["M9", 31.250, 125.000],
   ["M9", 31.250, 130.333],
-  ["M9", 18.750, 169.497],
-  ["M9", 18.750, 174.490],
-  ["M9", 18.750, 179.483],
-  ["M9", 25.000, 169.497],
-  ["M9", 25.000, 174.490],
-  ["M9", 25.000, 179.483],
-  ["M9", 31.250, 169.497],
-  ["M9", 31.250, 174.490],
-  ["M9", 31.250, 179.483],
+  ["M9", 18.750, 169.667],
+  ["M9", 18.750, 175.000],
+  ["M9", 18.750, 180.333],
+  ["M9", 25.000, 169.667],
+  ["M9", 25.000, 175.000],
+  ["M9", 25.000, 180.333],
+  ["M9", 31.250, 169.667],
+  ["M9", 31.250, 175.000],
+  ["M9", 31.250, 180.333],
   ["M9", 68.750, 19.667],
   ["M9", 68.750, 25.000],
   ["M9", 68.750, 30.333],
@@ -65,15 +65,15 @@ sources.VDD = [
   ["M9", 81.250, 119.667],
   ["M9", 81.250, 125.000],
   ["M9", 81.250, 130.333],
-  ["M9", 68.750, 169.497],
-  ["M9", 68.750, 174.490],
-  ["M9", 68.750, 179.483],
-  ["M9", 75.000, 169.497],
-  ["M9", 75.000, 174.490],
-  ["M9", 75.000, 179.483],
-  ["M9", 81.250, 169.497],
-  ["M9", 81.250, 174.490],
-  ["M9", 81.250, 179.483],
+  ["M9", 68.750, 169.667],
+  ["M9", 68.750, 175.000],
+  ["M9", 68.750, 180.333],
+  ["M9", 75.000, 169.667],
+  ["M9", 75.000, 175.000],
+  ["M9", 75.000, 180.333],
+  ["M9", 81.250, 169.667],
+  ["M9", 81.250, 175.000],
+  ["M9", 81.250, 180.333],
   ["M9", 118.750, 19.667],
   ["M9", 118.750, 25.000],
   ["M9", 118.750, 30.333],
@@ -98,12 +98,18 @@ sources.VDD = [
   ["M9", 175.000, 19.667],
   ["M9", 175.000, 25.000],
   ["M9", 175.000, 30.333],
+  ["M9", 181.250, 19.667],
+  ["M9", 181.250, 25.000],
+  ["M9", 181.250, 30.333],
   ["M9", 168.750, 69.667],
   ["M9", 168.750, 75.000],
   ["M9", 168.750, 80.333],
   ["M9", 175.000, 69.667],
   ["M9", 175.000, 75.000],
   ["M9", 175.000, 80.333],
+  ["M9", 181.250, 69.667],
+  ["M9", 181.250, 75.000],
+  ["M9", 181.250, 80.333],
 ]
 sources.VSS = [
   ["M9", 43.750, 44.667],
