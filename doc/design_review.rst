@@ -102,9 +102,11 @@ records list which runs have passed.
        waits a cycle for beat 2 when it must. The fragment length comes from
        the MTU alone. The longest walk at these windows ends at edge 5, for a
        latency of 9.
-     - ``directed`` at the 128-byte window. The other windows need a bench
-       build with the parameter set.
-     - Fixed in the plan and the RTL. Test open for 96, 160 and 192.
+     - ``directed`` at the 192-byte window as built, and ``make
+       window-sweep`` (``directed``, ``errors``, ``latency``) at 96, 128, 160
+       and 192. The ``U = 152`` case fragments at 160 and 192 and overruns at
+       96 and 128.
+     - Fixed in the plan and the RTL. Tested at every window.
    * - R8
      - At a 186 um box the west third of the southern leg is about
        62 x 102 um. The twelve buffer and table macros cover 4,682 um2 before
@@ -170,9 +172,11 @@ records list which runs have passed.
      - The step that ends the walk at a routing header also reads that
        header's next-header class, and a fragment header there drops the
        packet (``DROP_FRAG_HDR``).
-     - ``errors``, once it holds a routing header followed by a fragment
-       header
-     - Fixed in the plan and the RTL. Bench case open.
+     - ``errors``: routing then fragment, hop-by-hop, routing, fragment and
+       hop-by-hop, destination options, routing, fragment, each followed by
+       a good packet, with the drop counted. Model self-checks of the same
+       chains.
+     - Fixed in the plan, the RTL and the model.
    * - R14
      - Static IR drop with M8 and M9 straps shared evenly between the rails.
        The eight FIFO macros sit in the south-west corner, which has no VSS
@@ -180,7 +184,9 @@ records list which runs have passed.
        against the 16.8 mV limit at the workload's power (run so01).
      - serious
      - 2 um M8 and M9 straps on sixteen slots a bump pitch, most of them VSS in
-       a 60 x 60 um box at the south-west corner, M7 at twice the M6 density,
-       and wide M5 and M6 straps over the FIFO macros.
+       a 60 x 60 um box at the south-west corner with one VDD slot over the
+       FIFO pairs, core M5, M6 and M7 straps at 2.7 um, and wide M5 straps
+       over the FIFO macros.
      - Sign-off IR check, IR map at 1.25 times the workload's power
-     - Fixed in the power grid script: 16.3 mV (2.33%) in run so02.
+     - Fixed in the power grid script: 16.3 mV (2.33%) in run so02, 15.7 mV
+       (2.25%) in run so04.

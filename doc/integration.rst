@@ -11,9 +11,9 @@ Outline and placement
 =====================
 
 The outline is an L, a square box with a notch cut from its northeast corner.
-The current layout has a box of 184.95 x 184.95 um and a notch of
-73.98 x 83.16 um, with the inner corner at (110.97, 101.79) um. These are the
-figures of the current outline, which is fixed at RTL freeze.
+The box is 186.03 x 186.03 um and the notch 74.52 x 83.70 um, with the inner
+corner at (111.51, 102.33) um. This outline is fixed, since the RTL is
+frozen.
 
 - The notch holds no shape of the block, so the MAC's timestamp unit is placed
   there.
@@ -89,7 +89,7 @@ inside the block, and each ``tready`` that enters it lands in a register.
 The MAC's timestamp correction can rely on a latency of at most 10
 ``core_clk`` cycles from a packet's first beat in to its first beat out,
 while ``m_axis_tready`` stays high and the header editor does not pause inside
-the first ``HDR_WINDOW_BYTES`` bytes (128) of a packet.
+the first ``HDR_WINDOW_BYTES`` bytes (192) of a packet.
 
 Resets
 ======

@@ -356,7 +356,7 @@ Latency is counted in ``core_clk`` cycles from the handshake of a packet's
 first beat on ``s_axis`` to the handshake of its first beat on ``m_axis``. It
 is at most 10 cycles for every packet while ``m_axis_tready`` stays high.
 Backpressure on ``rpt_axis`` does not change it. The bound assumes that the
-beats holding a packet's first ``HDR_WINDOW_BYTES`` bytes (128 as built)
+beats holding a packet's first ``HDR_WINDOW_BYTES`` bytes (192 as built)
 arrive without a pause. A pause there delays a packet that is fragmented by as
 many cycles as it lasts, because its unfragmentable length is not known before
 those beats arrive.

@@ -160,7 +160,11 @@ and leave the walker as bytes.
      - 80
      - 56
      - fragmented
-   * - hop-by-hop (88), routing (24) at a 128-byte window
+   * - hop-by-hop (88), routing (24), TCP
+     - 152
+     - 128
+     - fragmented
+   * - hop-by-hop (144), routing (16), TCP
      -
      -
      - overrun
@@ -176,7 +180,7 @@ and leave the walker as bytes.
      -
      -
      - fragment header
-   * - hop-by-hop (128), fragment at a 128-byte window
+   * - hop-by-hop (152), fragment
      -
      -
      - overrun
@@ -399,13 +403,14 @@ A packet that passes leaves 7 cycles after it entered. Its descriptor is
 complete with the decision at edge 3 and does not wait for the walker. A
 fragmented packet waits for the walk, which ends at edge 2 when ``U`` is 40
 and one edge later for each further step. It leaves after 7 cycles when the
-walk ends by edge 3, and after 8 when the walk takes three steps, which is the
-longest walk at the 128-byte window. At windows of 160 and 192 bytes a header
-can start in beat 2, and a step that needs it waits one cycle for beat 2's
-decode. A hop-by-hop header of 88 bytes followed by a destination-options
-header, which then starts at byte 128, is such a case. Its walk ends at
-edge 5, and the packet leaves after 9 cycles, one under the bound of 10. Reports and drops
-take their descriptors at the same edges but send nothing on ``m_axis``.
+walk ends by edge 3, and after 8 when the walk takes three steps. With the
+192-byte window a header can start in beat 2 (byte 128 on), and a step that
+needs it waits one cycle for beat 2's decode. A hop-by-hop header of 88 bytes
+followed by a destination-options header, which then starts at byte 128, is
+such a case. Its walk ends at edge 5, and the packet leaves after 9 cycles,
+one under the bound of 10. At a 128-byte window no header starts in beat 2,
+and the longest walk leaves after 8. Reports and drops take their descriptors
+at the same edges but send nothing on ``m_axis``.
 
 The walker starts on each packet and restarts on each first beat. Its result
 counts only for oversize packets, which are at least 21 beats long, so no
@@ -685,8 +690,8 @@ out to 512-bit enables.
 Three paths need watching:
 
 - The walker step must close in one cycle, because pipelining cannot split
-  the loop. It is a lane select (16-way at the 128-byte window, 24-way at
-  192) into the walker's state, with no adder, since the lane decode has
+  the loop. It is a lane select (24-way at the 192-byte window, 16-way at
+  128) into the walker's state, with no adder, since the lane decode has
   already found where each header ends.
 - The table word arrives 218 ps after edge 1, 240 ps with the derate
   (estimate), and is registered at edge 2. The oversize compare then takes a
@@ -725,28 +730,49 @@ with every flop counted at the size of its scan twin. It sizes a square box
 so that the L-shaped core holds cells and macros at 52%, and puts every
 coordinate on a 0.27 um grid of whole rows and sites. The core margin is
 2.16 um (eight grid steps), wider than the 2 um M8 and M9 straps, so no
-strap crosses the die edge. The current outline is:
+strap crosses the die edge.
+
+The outline is fixed at RTL freeze (see below), from the synthesis of the
+frozen RTL with the 192-byte header window:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Item
-     - Current layout
-   * - Standard cells (flops as scan flops) and macros
-     - 5,933 um2 and 7,794 um2
-   * - Die box
-     - 184.95 x 184.95 um
+     - At the floorplan
+     - Final layout
+   * - Die bounding box
+     - 186.03 x 186.03 um
+     - same
    * - Notch
-     - 73.98 x 83.16 um, inner corner at (110.97, 101.79) um
+     - 74.52 x 83.70 um, inner corner at (111.51, 102.33) um
+     - same
    * - L-shaped core
-     - 26,475 um2, 51.8% at the floorplan
+     - 26,781 um2
+     - same
+   * - Standard cells
+     - 6,123 um2 (flops as scan flops)
+     - 7,188 um2 with taps, clock tree and repair buffers
+   * - Macros
+     - 7,794 um2
+     - 7,794 um2
+   * - Utilization of the L core
+     - 52.0%
+     - 55.9%
    * - Core margin
      - 2.16 um
+     - same
 
-These are the figures of the current outline. It is fixed at RTL freeze,
-from the synthesis of the frozen RTL, and then joins the specification's
-limits.
+RTL freeze
+----------
+
+The RTL is frozen at the 192-byte header window. The window was set from the
+first synthesis, as the accepted value nearest 48,000 placed instances: 31,347
+cells at 128 bytes and 31,791 at 192, and 44,001 instances in the final layout
+at 192 (taps, fill and decap not counted). Later RTL changes need a reason from
+a report, a review or a failing test. The outline above then joins the
+specification's limits.
 
 Regions
 -------
@@ -827,17 +853,17 @@ Pins
      - Pitch needed
    * - West
      - ``s_axis``
-     - 184.95 um
+     - 186.03 um
      - 589
-     - 0.31 um
+     - 0.32 um
    * - East of the southern leg
      - ``m_axis``
-     - 101.79 um
+     - 102.33 um
      - 579
      - 0.18 um
    * - North of the western leg
      - ``rpt_axis``, ``s_axil``, clocks, resets, test
-     - 110.97 um
+     - 111.51 um
      - 721
      - 0.15 um
 
@@ -873,14 +899,17 @@ a bump.
      - Cell rails, 0.018 um.
    * - M5
      - vertical
-     - Straps of 0.12 um at 5.4 um pitch over the core, and at 1.08 um
-       pitch over each macro, where they cross its M4 supply pins.
+     - Straps of 0.12 um at 2.7 um pitch over the core, so every cell rail
+       has a via up within 2.7 um, and at 1.08 um pitch over each macro,
+       where they cross its M4 supply pins (0.408 um wide over the FIFO
+       macros).
    * - M6
      - horizontal
-     - Straps of 0.544 um at 5.4 um pitch.
+     - Straps of 0.544 um at 2.7 um pitch.
    * - M7
      - vertical
-     - Straps of 0.544 um at 2.7 um pitch, twice the M6 density, that join M6 to M8.
+     - Straps of 0.544 um at 2.7 um pitch, one for each M6 strap, that join M6
+       to M8.
    * - M8
      - horizontal
      - Mesh of 2 um straps, no signals.
@@ -895,11 +924,12 @@ sixteen strap slots of 2 um, the widest the rules allow on both layers, with a
 slot under every VSS bump and one under every VDD bump. Elsewhere the rails
 alternate. The south-west corner holds the eight FIFO macros, the largest SRAM
 current, and has a VDD bump at (25, 25) but no VSS bump nearer than (50, 50),
-so in a 60 x 60 um box there most slots carry VSS. Wide M5 and M6 straps over
-the FIFO macros and M7 at twice the M6 density bring their current up to the
-mesh. With straps shared evenly the sign-off read 34.8 mV of VSS drop there
-(run so01); this grid reads 16.3 mV (run so02), an estimate, since the SRAM
-power is.
+so in a 60 x 60 um box there most slots carry VSS, with one VDD slot kept over
+the FIFO pairs. Wide M5 straps over the FIFO macros and the core's M5, M6 and
+M7 at 2.7 um bring their current up to the mesh. With straps shared evenly
+the sign-off read 34.8 mV of VSS drop there (run so01). The grid of run so02
+read 16.3 mV, and this one reads 15.7 mV on VSS and 8.7 mV on VDD (run so04),
+estimates, since the SRAM power is.
 
 The specification's limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the
 workload's power. Static drop scales with current, so at the workload's
@@ -958,19 +988,26 @@ runs, under 40 s together.
    * - ``ingress_gaps``
      - Random ingress pauses, inside extension chains too.
    * - ``errors``
-     - Runt, broken chains, fragment header, window overrun, report slots
-       busy, each in its counter.
+     - Runt, broken chains, fragment header (first, after hop-by-hop, after
+       a routing header), window overrun, report slots busy, each in its
+       counter.
    * - ``reports``
      - Every report byte, with the checksum recomputed from ``rpt_axis``
        alone. Two and three back-to-back reporting packets.
    * - ``table``
      - Register and table access during traffic. Both kinds of table write at
        each cycle offset 0 to 8 after a lookup on a fragmenting tunnel.
-       Counters read against their increments.
+       Counters read against their increments. Table reads keep their idle
+       timing while packets of 1,263 to 1,280 bytes pass, which make no
+       lookup.
    * - ``reset_core``, ``reset_cfg``, ``reset_both``
      - Each reset alone and both together in mid-traffic, at the minimum
        length, from a random start state, released in either phase of
        ``cfg_clk``, with an access in the first cycle after release.
+       ``reset_cfg`` first raises ``test_mode`` for a short phase, changed
+       only while both clocks are low. The register block then runs on
+       ``core_clk`` and must answer reads and writes, and a cfg reset in that
+       phase follows the pin.
    * - ``random``
      - Random mix of everything with random backpressure.
 
@@ -998,7 +1035,8 @@ FF, the layout, power and IR drop. Our own short checks cover the rest:
 - the SLVT share and the instance count as placed
 - the IR map at 1.25 times the workload's power
 
-The sign-off bench cannot set parameters and runs the 128-byte window
-only. Windows of 96, 160 and 192 bytes need a build of the bench with the
-parameter set, which is not yet in the flow. The run records list what has
-run and what has passed.
+The sign-off bench cannot set parameters and runs the window as built, 192
+bytes. ``make window-sweep`` builds the same bench with the simulator at
+windows of 96, 128, 160 and 192 bytes and runs ``directed``, ``errors`` and
+``latency`` at each. Every window-edge case of the bench follows the window.
+CI runs the sweep. The run records list what has run and what has passed.

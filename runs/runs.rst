@@ -121,3 +121,43 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 14,439
      - so02
+   * - win01a
+     - RTL of 0100744, window 192, grid ir03
+     - final, sign-off slack
+     - +31.6 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 0
+     - 0
+     -
+     - win01
+   * - win01b
+     - as win01a, hold repair to 10 ps
+     - final, sign-off slack
+     - +29.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     -
+     - win01
+   * - so03
+     - win01b layout, commit 9625f6f
+     - whole sign-off, FAIL (rebuilt)
+     - +29.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 14,892
+     - so04
+   * - so04
+     - win01b layout, commit 925fc23
+     - whole sign-off
+     - +29.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 14,892
+     - so04
