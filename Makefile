@@ -1,5 +1,8 @@
 include tools/tools.mk
 
+# The flow's scripts find the kit's platform through FLOW_HOME.
+export FLOW_HOME
+
 RTL = $(wildcard rtl/*.sv)
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
