@@ -22,7 +22,7 @@ frozen.
   report stream, the register port, the clocks, the resets and the test
   ports are on the north edge of the western leg.
 - The two clock pins sit side by side on M5 at the middle of the north edge of
-  the western leg (x = 55.50 and 55.98 um in the current layout).
+  the western leg (x = 55.74 um for core_clk and 56.22 um for cfg_clk).
 - The block routes its signals on M1 to M7 and its supply mesh on M8 and M9,
   so the chip routes nothing across the L.
 
@@ -129,10 +129,9 @@ Scan test
 
 - 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The scan flops have
   only an inverted output, so chains invert. The layout writes the chain
-  order to ``build/layout/scan_chains.txt``. In the current layout chain 0
-  holds the 287 flops of the register domain and chains 1 to 15 hold 676 or
-  677 core flops each.
-- Shift runs at 10 ns on ``core_clk``, and the longest chain loads in 6.77 us.
+  order to ``build/layout/scan_chains.txt``. Chain 0 holds the 287 flops of
+  the register domain and chains 1 to 15 hold 716 or 717 core flops each.
+- Shift runs at 10 ns on ``core_clk``, and the longest chain loads in 7.17 us.
 - ``test_mode`` is static: 1 for the whole of scan test and 0 in operation.
   It moves the register domain onto ``core_clk`` and lets each reset pin drive
   its domain directly.

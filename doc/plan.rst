@@ -586,9 +586,9 @@ Scan and clock gating
 - Full scan. The ``SDFH`` scan flops have only a QN output, so chains invert.
   They are swapped in after the floorplan and stitched by location after
   global placement.
-- 16 chains. The current layout has 10,441 scan flops: one chain of 287
-  register-domain flops and 15 core chains of 676 or 677. The longest chain
-  loads in 677 shift cycles, 6.77 us at 100 MHz.
+- 16 chains. The frozen layout has 11,041 scan flops: one chain of 287
+  register-domain flops and 15 core chains of 716 or 717. The longest chain
+  loads in 717 shift cycles, 7.17 us at 100 MHz.
 - No chain mixes the core and register domains, and no chain ends on the
   first stage of a synchronizer.
 - Clock gates are ``ICG`` cells behind a wrapper, with the test enable on
@@ -753,13 +753,13 @@ frozen RTL with the 192-byte header window:
      - same
    * - Standard cells
      - 6,123 um2 (flops as scan flops)
-     - 7,188 um2 with taps, clock tree and repair buffers
+     - 7,241 um2 with taps, clock tree and repair buffers
    * - Macros
      - 7,794 um2
      - 7,794 um2
    * - Utilization of the L core
      - 52.0%
-     - 55.9%
+     - 56.1%
    * - Core margin
      - 2.16 um
      - same
