@@ -83,3 +83,10 @@ max = 26
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# OUTLINE
+
+# bounding box of the L, fixed at RTL freeze: 52% starting utilization of the frozen netlist gives 186.03 um square with the notch cut out
+[[goal]]
+figure = "die_area_um2"
+max = 34610
