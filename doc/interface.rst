@@ -342,13 +342,17 @@ reset takes it back. The header editor must follow the same rule on
   ``rpt_axis`` in the order of their packets. The two output streams have no
   order between them.
 
-The block assumes, and does not check, that every packet on ``s_axis`` is an
-IPv6 packet whose payload length field equals its length less 40, with
-``tkeep`` as above. A packet of one beat is dropped and counted.
+The block assumes that every packet on ``s_axis`` is an IPv6 packet with
+``tkeep`` as above. A packet of one beat is dropped and counted. The payload
+length field should equal the packet's length less 40. What the block does
+with a packet whose field disagrees with its beats is given under Length
+errors.
 
 ``s_axis_tready`` also falls between packets. The block holds a packet's first
 beat while the packets ahead of it owe too many output beats for the latency
-bound, and holds any beat while its input buffer is full. Beats inside a
+bound, or while the decision of a packet ahead whose field gives more than
+1,280 bytes is not complete, and holds any beat while its input buffer is
+full. Beats inside a
 packet are never held for latency. The admission rule is in the Rems-FRAG
 specification, section Admission.
 
@@ -360,6 +364,57 @@ beats holding a packet's first ``HDR_WINDOW_BYTES`` bytes (192 as built)
 arrive without a pause. A pause there delays a packet that is fragmented by as
 many cycles as it lasts, because its unfragmentable length is not known before
 those beats arrive.
+
+Length errors
+=============
+
+The block decides on a packet from its first beats, so it takes the packet's
+length from the payload length field and does not compare the field with the
+beats that follow. Here ``Lf`` is 40 plus the payload length field and ``Ls``
+is the number of bytes sent up to ``tlast``. When the two differ, the packet
+is decided from ``Lf`` exactly as if it were ``Lf`` bytes long, and its beats
+are handled as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Decision
+     - ``Ls`` more than ``Lf``
+     - ``Ls`` less than ``Lf``
+   * - Pass
+     - The packet leaves exactly as sent, all ``Ls`` bytes, with its field
+       unchanged.
+     - The same.
+   * - Fragment
+     - The fragments are those of a packet of ``Lf`` bytes, built from its
+       first ``Lf`` bytes. The bytes past ``Lf`` are dropped.
+     - The fragments are those of a packet of ``Lf`` bytes. Every fragment
+       byte that would come from packet offset ``Ls`` or later is not
+       specified.
+   * - Report
+     - The report quotes bytes 0 to 1,231 as sent.
+     - Quote bytes that would come from packet offset ``Ls`` or later are not
+       specified. The checksum is correct for the report as it leaves.
+   * - Drop
+     - Every beat is dropped.
+     - The same.
+
+A walk that needs a header in a beat that was never sent ends as a broken
+chain, and the packet is dropped into ``DROP_CHAIN``. Bytes of the last beat
+outside ``tkeep`` are read as they are on ``tdata``.
+
+For such a packet, in every case:
+
+- The block never stalls. The packets ahead of it and behind it keep their
+  content, their order and the latency bound.
+- A decision to fragment takes exactly one identifier from the tunnel, so no
+  identifier is handed out twice.
+- Fragments and reports have the lengths, header fields, offsets and M flags
+  that ``Lf`` gives, with ``tkeep`` as for any packet. Bytes that are not
+  specified are sent in their place.
+- The counters count the packet by its decision, as for any packet. No
+  counter records the mismatch itself.
 
 Packet formats
 ==============
