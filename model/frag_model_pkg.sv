@@ -7,6 +7,7 @@ package frag_model_pkg;
   localparam int QUOTE_BYTES = 1232;
   localparam int REPORT_BYTES = 1280;
   localparam int WINDOW_BYTES = 192;    // HDR_WINDOW_BYTES as built
+  localparam byte unsigned FILL_BYTE = 8'hA5;  // tdata outside tkeep, xor the lane
 
   // NEXT-HEADER VALUES
   localparam byte unsigned NH_HOP_BY_HOP = 8'd0;
@@ -58,8 +59,23 @@ package frag_model_pkg;
     int last_byte;                       // highest byte offset the walk reads
   } walk_t;
 
+  // A byte that is not specified may leave with any value, X included.
   class frag_frame;
     byte_queue_t data;
+    bit unspecified[$];
+
+    function void add(byte unsigned value, bit not_specified = 0);
+      data.push_back(value);
+      unspecified.push_back(not_specified);
+    endfunction
+
+    function void mark_unspecified(int index);
+      unspecified[index] = 1;
+    endfunction
+
+    function bit specified(int index);
+      return !unspecified[index];
+    endfunction
   endclass
 
   class frag_result;
@@ -85,6 +101,27 @@ package frag_model_pkg;
 
   function automatic int payload_length(byte_queue_t data);
     return int'({data[4], data[5]});
+  endfunction
+
+  // BYTES SENT
+
+  function automatic byte unsigned fill_byte(int lane);
+    return FILL_BYTE ^ byte'(lane);
+  endfunction
+
+  // The walker reads whole beats, so the last beat is completed with what tdata holds outside tkeep.
+  function automatic byte_queue_t sent_beats(byte_queue_t data);
+    byte_queue_t beats;
+    beats = data;
+    while (beats.size() % BEAT_BYTES != 0)
+      beats.push_back(fill_byte(beats.size() % BEAT_BYTES));
+    return beats;
+  endfunction
+
+  function automatic byte unsigned packet_byte(byte_queue_t data, int index);
+    if (index < data.size())
+      return data[index];
+    return 8'h00;
   endfunction
 
   // EXTENSION-CHAIN WALK
@@ -130,6 +167,12 @@ package frag_model_pkg;
         walk.overrun = 1;
         return walk;
       end
+
+      // A header in a beat that never came breaks the chain.
+      if (offset >= data.size()) begin
+        walk.bad_chain = 1;
+        return walk;
+      end
       walk.last_byte = offset + 1;
       size = (int'(data[offset + 1]) + 1) * 8;
 
@@ -159,33 +202,36 @@ package frag_model_pkg;
 
   // FRAGMENTS
 
-  function automatic byte_queue_t build_fragment(byte_queue_t data, int unfrag_bytes, int nh_offset,
-                                                 int first_byte, int payload_bytes, int unsigned ident,
-                                                 bit more);
-    byte_queue_t frame;
+  // Every byte taken from packet offset data.size() or later is not specified.
+  function automatic frag_frame build_fragment(byte_queue_t data, int unfrag_bytes, int nh_offset,
+                                               int first_byte, int payload_bytes, int unsigned ident,
+                                               bit more);
+    frag_frame frame;
     int total;
     int offset_units;
 
+    frame = new();
     total = unfrag_bytes + 8 + payload_bytes;
     offset_units = (first_byte - unfrag_bytes) / 8;
 
     for (int i = 0; i < unfrag_bytes; i++)
-      frame.push_back(data[i]);
-    frame[4] = byte'((total - IPV6_BYTES) >> 8);
-    frame[5] = byte'(total - IPV6_BYTES);
-    frame[nh_offset] = NH_FRAGMENT;
+      frame.add(packet_byte(data, i), i >= data.size());
+    frame.data[4] = byte'((total - IPV6_BYTES) >> 8);
+    frame.data[5] = byte'(total - IPV6_BYTES);
+    frame.data[nh_offset] = NH_FRAGMENT;
+    frame.unspecified[nh_offset] = 0;
 
-    frame.push_back(data[nh_offset]);
-    frame.push_back(8'h00);
-    frame.push_back(byte'(offset_units >> 5));
-    frame.push_back(byte'(((offset_units & 31) << 3) | int'(more)));
-    frame.push_back(ident[31:24]);
-    frame.push_back(ident[23:16]);
-    frame.push_back(ident[15:8]);
-    frame.push_back(ident[7:0]);
+    frame.add(packet_byte(data, nh_offset), nh_offset >= data.size());
+    frame.add(8'h00);
+    frame.add(byte'(offset_units >> 5));
+    frame.add(byte'(((offset_units & 31) << 3) | int'(more)));
+    frame.add(ident[31:24]);
+    frame.add(ident[23:16]);
+    frame.add(ident[15:8]);
+    frame.add(ident[7:0]);
 
-    for (int i = 0; i < payload_bytes; i++)
-      frame.push_back(data[first_byte + i]);
+    for (int i = first_byte; i < first_byte + payload_bytes; i++)
+      frame.add(packet_byte(data, i), i >= data.size());
     return frame;
   endfunction
 
@@ -217,36 +263,45 @@ package frag_model_pkg;
 
   // PACKET TOO BIG
 
-  function automatic byte_queue_t build_report(byte_queue_t data, int mtu, report_config_t settings);
-    byte_queue_t frame;
+  // A quote byte past the bytes sent is not specified, and so is the checksum that covers it.
+  function automatic frag_frame build_report(byte_queue_t data, int mtu, report_config_t settings);
+    frag_frame frame;
     bit [15:0] checksum;
     int unsigned mtu_word;
 
+    frame = new();
     mtu_word = mtu;
-    frame = '{8'h60, 8'h00, 8'h00, 8'h00};
-    frame.push_back(byte'((REPORT_BYTES - IPV6_BYTES) >> 8));
-    frame.push_back(byte'(REPORT_BYTES - IPV6_BYTES));
-    frame.push_back(NH_ICMPV6);
-    frame.push_back(settings.hop_limit);
+    frame.add(8'h60);
+    frame.add(8'h00);
+    frame.add(8'h00);
+    frame.add(8'h00);
+    frame.add(byte'((REPORT_BYTES - IPV6_BYTES) >> 8));
+    frame.add(byte'(REPORT_BYTES - IPV6_BYTES));
+    frame.add(NH_ICMPV6);
+    frame.add(settings.hop_limit);
     for (int i = 0; i < 16; i++)
-      frame.push_back(settings.source[i]);
+      frame.add(settings.source[i]);
     for (int i = 8; i < 24; i++)
-      frame.push_back(data[i]);
+      frame.add(packet_byte(data, i), i >= data.size());
 
-    frame.push_back(8'd2);
-    frame.push_back(8'd0);
-    frame.push_back(8'h00);
-    frame.push_back(8'h00);
-    frame.push_back(mtu_word[31:24]);
-    frame.push_back(mtu_word[23:16]);
-    frame.push_back(mtu_word[15:8]);
-    frame.push_back(mtu_word[7:0]);
+    frame.add(8'd2);
+    frame.add(8'd0);
+    frame.add(8'h00);
+    frame.add(8'h00);
+    frame.add(mtu_word[31:24]);
+    frame.add(mtu_word[23:16]);
+    frame.add(mtu_word[15:8]);
+    frame.add(mtu_word[7:0]);
     for (int i = 0; i < QUOTE_BYTES; i++)
-      frame.push_back(data[i]);
+      frame.add(packet_byte(data, i), i >= data.size());
 
-    checksum = icmpv6_checksum(frame);
-    frame[42] = checksum[15:8];
-    frame[43] = checksum[7:0];
+    checksum = icmpv6_checksum(frame.data);
+    frame.data[42] = checksum[15:8];
+    frame.data[43] = checksum[7:0];
+    if (data.size() < QUOTE_BYTES) begin
+      frame.mark_unspecified(42);
+      frame.mark_unspecified(43);
+    end
     return frame;
   endfunction
 
@@ -281,13 +336,15 @@ package frag_model_pkg;
       return result;
     end
 
+    // The field decides, even where the beats sent disagree with it.
     packet_bytes = IPV6_BYTES + payload_length(data);
     result.oversize = packet_bytes > result.mtu;
     if (!result.oversize) begin
       result.action = ACTION_PASS;
       result.counts[PKT_PASS] = 1;
       frame = new();
-      frame.data = data;
+      foreach (data[i])
+        frame.add(data[i]);
       result.frames.push_back(frame);
       return result;
     end
@@ -295,15 +352,13 @@ package frag_model_pkg;
     if (entry.policy) begin
       result.action = ACTION_REPORT;
       result.counts[RPT_SENT] = 1;
-      frame = new();
-      frame.data = build_report(data, result.mtu, settings);
-      result.frames.push_back(frame);
+      result.frames.push_back(build_report(data, result.mtu, settings));
       return result;
     end
 
     // Every oversize packet on a fragmenting tunnel takes an identifier, also one the walk drops.
     result.ident_used = 1;
-    result.walk = walk_chain(data, window);
+    result.walk = walk_chain(sent_beats(data), window);
     if (result.walk.fragment_header) begin
       result.action = ACTION_DROP;
       result.drop_counter = DROP_FRAG_HDR;
@@ -325,10 +380,8 @@ package frag_model_pkg;
     for (int k = 0; k < count; k++) begin
       first_byte = result.walk.unfrag_bytes + k * fragment_payload;
       payload_bytes = (k < count - 1) ? fragment_payload : fragmentable - (count - 1) * fragment_payload;
-      frame = new();
-      frame.data = build_fragment(data, result.walk.unfrag_bytes, result.walk.nh_offset,
-                                  first_byte, payload_bytes, entry.ident, k < count - 1);
-      result.frames.push_back(frame);
+      result.frames.push_back(build_fragment(data, result.walk.unfrag_bytes, result.walk.nh_offset,
+                                             first_byte, payload_bytes, entry.ident, k < count - 1));
     end
     result.counts[FRAG_OUT] = count;
     return result;

@@ -45,6 +45,7 @@ package frag_tb_pkg;
     longint last_edge;
     int walk_beat;                       // last beat the walk reads, for a fragmented packet
     bit walk_delayed;                    // a bench gap came before that beat
+    bit length_error;                    // payload length field disagrees with the beats sent
 
     function int beats();
       return (data.size() + BEAT_BYTES - 1) / BEAT_BYTES;
@@ -133,11 +134,19 @@ package frag_tb_pkg;
     return sum == 16'hFFFF;
   endfunction
 
-  function automatic string hex_bytes(byte_queue_t data, int first, int count);
+  function automatic string expected_bytes(frag_frame frame, int first, int count);
+    string text;
+    text = "";
+    for (int i = first; i < first + count && i < frame.data.size(); i++)
+      text = {text, frame.specified(i) ? $sformatf("%02x", frame.data[i]) : "--"};
+    return text;
+  endfunction
+
+  function automatic string seen_bytes(byte_queue_t data, bit unknown[$], int first, int count);
     string text;
     text = "";
     for (int i = first; i < first + count && i < data.size(); i++)
-      text = {text, $sformatf("%02x", data[i])};
+      text = {text, unknown[i] ? "xx" : $sformatf("%02x", data[i])};
     return text;
   endfunction
 

@@ -235,6 +235,8 @@ module rems_frag_tb #(
   frag_expect report_expect[$];
   byte_queue_t egress_bytes;
   byte_queue_t report_bytes;
+  bit egress_unknown[$];                 // X or Z in the byte as received
+  bit report_unknown[$];
   int egress_beats;
   int report_beats;
   bit egress_stalled;
@@ -361,29 +363,35 @@ module rems_frag_tb #(
   endfunction
 
   function automatic string packet_text(frag_expect item);
-    return $sformatf("packet %0d (tunnel %0d, %0d bytes, %s)", item.packet.number, item.packet.tunnel,
-                     item.packet.data.size(), action_name(item.choices[0].action));
+    string size_text;
+    size_text = $sformatf("%0d bytes", item.packet.data.size());
+    if (item.packet.length_error)
+      size_text = $sformatf("%0d bytes sent, field %0d", item.packet.data.size(),
+                            IPV6_BYTES + payload_length(item.packet.data));
+    return $sformatf("packet %0d (tunnel %0d, %s, %s)", item.packet.number, item.packet.tunnel, size_text,
+                     action_name(item.choices[0].action));
   endfunction
 
-  function automatic string difference(byte_queue_t expected, byte_queue_t seen);
+  // Bytes that the model leaves unspecified are skipped, whatever arrived there.
+  function automatic string difference(frag_frame expected, byte_queue_t seen, bit unknown[$]);
     int first;
     int count;
     first = -1;
     count = 0;
-    for (int i = 0; i < expected.size() && i < seen.size(); i++) begin
-      if (expected[i] != seen[i]) begin
+    for (int i = 0; i < expected.data.size() && i < seen.size(); i++) begin
+      if (expected.specified(i) && (unknown[i] || expected.data[i] != seen[i])) begin
         if (first < 0)
           first = i;
         count++;
       end
     end
-    if (first < 0 && expected.size() == seen.size())
+    if (first < 0 && expected.data.size() == seen.size())
       return "";
     if (first < 0)
-      return $sformatf("length expected %0d seen %0d", expected.size(), seen.size());
+      return $sformatf("length expected %0d seen %0d", expected.data.size(), seen.size());
     return $sformatf("byte %0d (beat %0d lane %0d) expected %s seen %s, %0d bytes differ, length expected %0d seen %0d",
-                     first, first / BEAT_BYTES, first % BEAT_BYTES, hex_bytes(expected, first, 8),
-                     hex_bytes(seen, first, 8), count, expected.size(), seen.size());
+                     first, first / BEAT_BYTES, first % BEAT_BYTES, expected_bytes(expected, first, 8),
+                     seen_bytes(seen, unknown, first, 8), count, expected.data.size(), seen.size());
   endfunction
 
   function automatic void check_keep(string port, logic [63:0] keep, logic last);
@@ -400,7 +408,7 @@ module rems_frag_tb #(
   // EGRESS SCOREBOARD
   function automatic bit first_frame_matches(frag_expect item, output int choice);
     foreach (item.choices[i])
-      if (difference(item.choices[i].frames[0].data, egress_bytes) == "") begin
+      if (difference(item.choices[i].frames[0], egress_bytes, egress_unknown) == "") begin
         choice = i;
         return 1;
       end
@@ -441,7 +449,7 @@ module rems_frag_tb #(
       resolve(item, choice);
     end
     result = item.choices[item.chosen];
-    text = difference(result.frames[item.next_frame].data, egress_bytes);
+    text = difference(result.frames[item.next_frame], egress_bytes, egress_unknown);
     if (text != "")
       fail($sformatf("m_axis: %s, output %0d of %0d: %s", packet_text(item), item.next_frame + 1,
                      result.frames.size(), text));
@@ -501,7 +509,7 @@ module rems_frag_tb #(
       first_beat = 0;
     if (first_beat) begin
       egress_expect[0].first_out_edge = edge_count;
-      if (!egress_expect[0].packet.walk_delayed) begin
+      if (!egress_expect[0].packet.walk_delayed && !egress_expect[0].packet.length_error) begin
         latency = int'(edge_count - egress_expect[0].packet.first_edge);
         latency_samples++;
         if (latency > max_latency)
@@ -512,20 +520,23 @@ module rems_frag_tb #(
       end
     end
     for (int i = 0; i < 64; i++)
-      if (m_axis_tkeep[i])
+      if (m_axis_tkeep[i]) begin
         egress_bytes.push_back(m_axis_tdata[8 * i +: 8]);
+        egress_unknown.push_back($isunknown(m_axis_tdata[8 * i +: 8]));
+      end
     egress_beats++;
     if (m_axis_tlast) begin
       egress_frame_done();
       egress_bytes.delete();
+      egress_unknown.delete();
       egress_beats = 0;
     end
   endtask
 
   // REPORT SCOREBOARD
-  function automatic bit report_matches(frag_expect item, byte_queue_t frame, output int choice);
+  function automatic bit report_matches(frag_expect item, output int choice);
     foreach (item.choices[i])
-      if (difference(item.choices[i].frames[0].data, frame) == "") begin
+      if (difference(item.choices[i].frames[0], report_bytes, report_unknown) == "") begin
         choice = i;
         return 1;
       end
@@ -548,13 +559,17 @@ module rems_frag_tb #(
 
   function automatic void report_frame_done();
     bit [15:0] total;
+    int unknown;
     int found;
     int choice;
     frag_expect item;
 
+    unknown = 0;
+    foreach (report_unknown[i])
+      unknown += report_unknown[i];
     if (!report_checksum_good(report_bytes, total))
-      fail($sformatf("rpt_axis: ICMPv6 checksum %02x%02x of a %0d-byte report is wrong (sum %h)",
-                     report_bytes[42], report_bytes[43], report_bytes.size(), total));
+      fail($sformatf("rpt_axis: ICMPv6 checksum %02x%02x of a %0d-byte report is wrong (sum %h, %0d bytes unknown)",
+                     report_bytes[42], report_bytes[43], report_bytes.size(), total, unknown));
     if (report_bytes.size() != REPORT_BYTES)
       fail($sformatf("rpt_axis: report of %0d bytes", report_bytes.size()));
     if (report_expect.size() == 0) begin
@@ -564,13 +579,13 @@ module rems_frag_tb #(
 
     found = -1;
     foreach (report_expect[j])
-      if (report_matches(report_expect[j], report_bytes, choice)) begin
+      if (report_matches(report_expect[j], choice)) begin
         found = j;
         break;
       end
     if (found < 0) begin
       fail($sformatf("rpt_axis: %s: %s", packet_text(report_expect[0]),
-                     difference(report_expect[0].choices[0].frames[0].data, report_bytes)));
+                     difference(report_expect[0].choices[0].frames[0], report_bytes, report_unknown)));
       found = 0;
       choice = 0;
     end
@@ -608,12 +623,15 @@ module rems_frag_tb #(
 
     check_keep("rpt_axis", rpt_axis_tkeep, rpt_axis_tlast);
     for (int i = 0; i < 64; i++)
-      if (rpt_axis_tkeep[i])
+      if (rpt_axis_tkeep[i]) begin
         report_bytes.push_back(rpt_axis_tdata[8 * i +: 8]);
+        report_unknown.push_back($isunknown(rpt_axis_tdata[8 * i +: 8]));
+      end
     report_beats++;
     if (rpt_axis_tlast) begin
       report_frame_done();
       report_bytes.delete();
+      report_unknown.delete();
       report_beats = 0;
     end
   endtask
@@ -679,7 +697,7 @@ module rems_frag_tb #(
         word[8 * i +: 8] = ingress_current.data[index];
         keep[i] = 1'b1;
       end else begin
-        word[8 * i +: 8] = 8'hA5 ^ 8'(i);
+        word[8 * i +: 8] = fill_byte(i);
         keep[i] = 1'b0;
       end
     end
@@ -701,6 +719,8 @@ module rems_frag_tb #(
     unresolved.delete();
     egress_bytes.delete();
     report_bytes.delete();
+    egress_unknown.delete();
+    report_unknown.delete();
     egress_beats = 0;
     report_beats = 0;
     egress_stalled = 0;
@@ -1121,6 +1141,7 @@ module rems_frag_tb #(
     packet.not_before = 0;
     packet.walk_delayed = 0;
     packet.walk_beat = 0;
+    packet.length_error = 0;
     for (int b = 0; b < packet.beats(); b++)
       packet.gaps.push_back((gap_percent > 0 && stimulus_random.chance(gap_percent)) ? stimulus_random.range(1, gap_max) : 0);
     return packet;
@@ -1420,6 +1441,58 @@ module rems_frag_tb #(
         result.frames[0].data[24] != data[8] || {result.frames[0].data[46], result.frames[0].data[47]} != 16'd1280)
       fail("model: Packet Too Big format or checksum wrong");
 
+    // payload length field against the beats sent
+    entry.policy = 0;
+    data = plain_packet(local_random, 1500, 6);
+    while (data.size() > 320)
+      void'(data.pop_back());
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
+    if (result.action != ACTION_FRAG || result.frames.size() != 2 || result.frames[1].data.size() != 276 ||
+        !result.frames[0].specified(327) || result.frames[0].specified(328) || !result.frames[1].specified(47) ||
+        result.frames[1].specified(48))
+      fail("model: a field of 1,500 with 320 bytes sent must give both fragments, specified up to packet byte 319");
+    data = plain_packet(local_random, 1500, 6);
+    for (int i = 0; i < 420; i++)
+      data.push_back(8'hEE);
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
+    if (result.action != ACTION_FRAG || result.frames.size() != 2 || result.frames[1].data.size() != 276 ||
+        result.frames[1].data[275] != data[1499] || !result.frames[1].specified(275))
+      fail("model: a field of 1,500 with 1,920 bytes sent must end the last fragment at packet byte 1,499");
+    types = '{NH_HOP_BY_HOP, NH_ROUTING};
+    sizes = '{88, 24};
+    data = build_packet(local_random, 1500, types, sizes, 6);
+    while (data.size() > 100)
+      void'(data.pop_back());
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
+    if (result.action != ACTION_DROP || result.drop_counter != DROP_CHAIN ||
+        result.walk.bad_chain != (HDR_WINDOW_BYTES >= 136))
+      fail("model: a routing header in beat 2 of a 2-beat packet must break the chain");
+    types = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS};
+    sizes = '{32, 8};
+    data = build_packet(local_random, 1500, types, sizes, 6);
+    while (data.size() > 70)
+      void'(data.pop_back());
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
+    if (result.action != ACTION_FRAG || result.walk.unfrag_bytes != 72 || result.frames[0].data[72] != 60 ||
+        !result.frames[0].specified(72) || result.frames[0].specified(70))
+      fail("model: destination options read from tdata outside tkeep must end the walk with U = 72");
+    entry.policy = 1;
+    data = plain_packet(local_random, 1500, 6);
+    while (data.size() > 100)
+      void'(data.pop_back());
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
+    if (result.action != ACTION_REPORT || !result.frames[0].specified(48 + 99) ||
+        result.frames[0].specified(48 + 100) || result.frames[0].specified(42) || result.frames[0].specified(43) ||
+        !result.frames[0].specified(44))
+      fail("model: a report of 100 bytes sent must leave the quote from byte 100 and the checksum unspecified");
+    data = plain_packet(local_random, 1500, 6);
+    while (data.size() > 1240)
+      void'(data.pop_back());
+    result = process_packet(data, entry, settings, HDR_WINDOW_BYTES);
+    if (result.action != ACTION_REPORT || !result.frames[0].specified(42) || !result.frames[0].specified(1279) ||
+        !report_checksum_good(result.frames[0].data, total))
+      fail("model: a report of 1,240 bytes sent quotes in full");
+
     // RFC 1071 example words, as ICMPv6 body words
     data.delete();
     for (int i = 0; i < 40; i++)
@@ -1704,6 +1777,134 @@ module rems_frag_tb #(
     check_counters("after ingress gaps");
   endtask
 
+  // LENGTH ERRORS
+  localparam int LENGTH_TUNNEL = 54;           // fragmenting, MTU 1,280, bank 0
+  localparam int LENGTH_PAIR_TUNNEL = 55;      // fragmenting, MTU 1,280, bank 0
+  localparam int LENGTH_BANK_TUNNEL = 310;     // fragmenting, MTU 1,280, bank 1
+  localparam int LENGTH_REPORT_TUNNEL = 567;   // reporting, MTU 1,400, bank 2
+  localparam int LENGTH_WIDE_TUNNEL = 823;     // fragmenting, MTU 9,000, bank 3
+
+  // The payload length field stays as built while the packet is cut or extended with random bytes.
+  function automatic byte_queue_t resized(byte_queue_t data, int sent_bytes);
+    while (data.size() > sent_bytes)
+      void'(data.pop_back());
+    while (data.size() < sent_bytes)
+      data.push_back(byte'(stimulus_random.next()));
+    return data;
+  endfunction
+
+  task automatic send_faulty(byte_queue_t data, int sent_bytes, int tunnel);
+    frag_input packet;
+    packet = make_input(resized(data, sent_bytes), tunnel);
+    packet.length_error = 1;
+    ingress_queue.push_back(packet);
+  endtask
+
+  task automatic consistent_behind();
+    send(plain(stimulus_random.range(65, 600)), LENGTH_TUNNEL);
+    send(plain(1500), LENGTH_TUNNEL);
+    send(plain(1500), LENGTH_REPORT_TUNNEL);
+  endtask
+
+  // A consistent packet goes ahead of the faulty one, and a passed, a fragmented and a reported one follow it.
+  task automatic length_case(byte_queue_t ahead, byte_queue_t data, int sent_bytes, int tunnel);
+    send(ahead, LENGTH_TUNNEL);
+    send_faulty(data, sent_bytes, tunnel);
+    consistent_behind();
+    drain();
+  endtask
+
+  // A short packet whose beat 2 leaves a header record in a lane, for a later packet that never sends beat 2.
+  function automatic byte_queue_t stale_lane(int offset, byte unsigned next, byte unsigned length);
+    byte_queue_t data;
+    data = plain(200);
+    data[offset] = next;
+    data[offset + 1] = length;
+    return data;
+  endfunction
+
+  task automatic short_burst(int tunnels[$], int count);
+    for (int i = 0; i < count; i++)
+      send_faulty(plain(1500), stimulus_random.range(65, 128), tunnels[i % tunnels.size()]);
+    consistent_behind();
+    drain();
+  endtask
+
+  task automatic test_length_errors();
+    byte unsigned chain[$];
+    int lengths[$];
+    int tunnels[$];
+
+    latency_enforced = 1;
+    program_tunnel(LENGTH_TUNNEL, 0, 1280, 32'h0000_A000);
+    program_tunnel(LENGTH_PAIR_TUNNEL, 0, 1280, 32'h0000_B000);
+    program_tunnel(LENGTH_BANK_TUNNEL, 0, 1280, 32'h0000_C000);
+    program_tunnel(LENGTH_REPORT_TUNNEL, 1, 1400, 32'h0000_D000);
+    program_tunnel(LENGTH_WIDE_TUNNEL, 0, 9000, 32'h0000_E000);
+
+    // passed as sent, with and without a lookup
+    length_case(plain(130), plain(300), 640, LENGTH_TUNNEL);
+    length_case(plain(130), plain(1000), 170, LENGTH_TUNNEL);
+    length_case(plain(130), plain(200), 3000, LENGTH_TUNNEL);
+    length_case(plain(130), plain(4000), 300, LENGTH_WIDE_TUNNEL);
+    length_case(plain(130), plain(2000), 2560, LENGTH_WIDE_TUNNEL);
+    check_counters("after passed length errors");
+
+    // fragmented as the field gives
+    length_case(plain(130), plain(1500), 1920, LENGTH_TUNNEL);
+    length_case(plain(130), plain(1500), 320, LENGTH_TUNNEL);
+    length_case(plain(130), plain(9000), 120, LENGTH_TUNNEL);
+    chain = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS};
+    lengths = '{32, 8};
+    length_case(plain(130), chain_packet(1500, chain, lengths), 70, LENGTH_TUNNEL);
+    chain = '{NH_HOP_BY_HOP};
+    lengths = '{HDR_WINDOW_BYTES - 40};
+    length_case(plain(130), chain_packet(1500, chain, lengths), 80, LENGTH_TUNNEL);
+    check_counters("after fragmented length errors");
+
+    // reported, with a full quote and with one cut short
+    length_case(plain(130), plain(1500), 1920, 51);
+    length_case(plain(130), plain(1300), 2000, 51);
+    length_case(plain(130), plain(1500), 640, 51);
+    length_case(plain(130), plain(1500), 1240, LENGTH_REPORT_TUNNEL);
+    length_case(plain(130), plain(1500), 100, 51);
+    check_counters("after reported length errors");
+
+    // Dropped, including walks that need beat 2 of a 2-beat packet. The packet ahead leaves a short header
+    // in lane 16, so a stale record there would let the walk go on. Below a window of 136 the same chains
+    // overrun instead, which counts the same.
+    chain = '{NH_FRAGMENT};
+    lengths = '{8};
+    length_case(plain(130), chain_packet(1500, chain, lengths), 100, LENGTH_TUNNEL);
+    chain = '{NH_HOP_BY_HOP, NH_HOP_BY_HOP};
+    lengths = '{16, 8};
+    length_case(plain(130), chain_packet(1500, chain, lengths), 2560, LENGTH_TUNNEL);
+    chain = '{NH_HOP_BY_HOP, NH_ROUTING};
+    lengths = '{88, 24};
+    length_case(stale_lane(128, 8'd6, 8'd0), chain_packet(1500, chain, lengths), 100, LENGTH_TUNNEL);
+    chain = '{NH_HOP_BY_HOP, NH_DEST_OPTIONS};
+    lengths = '{88, 8};
+    length_case(stale_lane(128, 8'd6, 8'd0), chain_packet(1500, chain, lengths), 128, LENGTH_TUNNEL);
+    check_counters("after dropped length errors");
+
+    // 2-beat packets back to back, on one tunnel, two in a bank, two banks, and between reports
+    tunnels = '{LENGTH_TUNNEL};
+    short_burst(tunnels, 6);
+    tunnels = '{LENGTH_TUNNEL, LENGTH_PAIR_TUNNEL};
+    short_burst(tunnels, 8);
+    tunnels = '{LENGTH_TUNNEL, LENGTH_BANK_TUNNEL};
+    short_burst(tunnels, 8);
+    tunnels = '{LENGTH_TUNNEL, 51, LENGTH_BANK_TUNNEL, LENGTH_REPORT_TUNNEL, LENGTH_PAIR_TUNNEL};
+    short_burst(tunnels, 10);
+
+    check_tunnel(LENGTH_TUNNEL);
+    check_tunnel(LENGTH_PAIR_TUNNEL);
+    check_tunnel(LENGTH_BANK_TUNNEL);
+    check_tunnel(LENGTH_WIDE_TUNNEL);
+    check_counters("after length errors");
+    latency_enforced = 0;
+  endtask
+
   // TEST: ERRORS
   task automatic test_errors();
     byte unsigned chain[$];
@@ -1871,6 +2072,8 @@ module rems_frag_tb #(
     drain();
     check_tunnel(52);
     check_counters("after register errors");
+
+    test_length_errors();
   endtask
 
   // TEST: REPORTS
