@@ -228,6 +228,13 @@ the buffer read meanwhile. So the data path has one word shifter of 8
 positions and a three-way select per word, in place of the two 512-bit
 shifters of the first plan.
 
+The fragmenter follows the descriptor, not ``tlast``, so a payload length
+field that disagrees with the beats cannot move the framing of later packets.
+When the descriptor ends first, the rest of the packet is read out and
+dropped. When the input ends first, the fragments and the report go on to
+their full length without reading the buffer, and those output beats are not
+counted as owed work, since no input beat added them.
+
 Reports
 -------
 
@@ -413,8 +420,10 @@ and the longest walk leaves after 8. Reports and drops take their descriptors
 at the same edges but send nothing on ``m_axis``.
 
 The walker starts on each packet and restarts on each first beat. Its result
-counts only for oversize packets, which are at least 21 beats long, so no
-later packet can cut such a walk short.
+counts only for oversize packets. An oversize packet is at least 21 beats long,
+or else ends early and holds the next first beat (section Admission), so no
+later packet cuts such a walk short. A walk whose next header lies in a beat that never came,
+because the packet ended first, ends as a broken chain.
 
 Admission
 ---------
@@ -446,6 +455,17 @@ its walk is done. The packet brings more than 16 input beats for each
 fragment but the last, since ``F`` is at least 1,080 bytes, so the sum is in
 the count long before the next first beat is offered. A first beat is not
 accepted in the cycle in which the sum is added.
+
+A packet whose field gives more than 1,280 bytes, the only kind that looks up
+its tunnel, can end before the beats that its field gives (Rems-FRAG interface
+document, section Length errors). Its fragments or its report then go on past
+its last input beat, and those output beats are in no owed count. Ingress
+sees such a packet when its ``tlast`` comes early. It does not take the next
+first beat in the cycle after, and holds every first beat after that until
+the owed count is 0 and the fragmenter is idle. The packets behind therefore
+enter an empty block and keep the latency bound, and the short packet's walk,
+identifier write-back and extra-beat sum cannot overlap the next packet's.
+A packet with a consistent field is never held by this.
 
 Each packet waiting in the descriptor queue owes at least one unit. With at
 most 8 owed at admission, no more than 9 of the 16 entries are ever in use,
@@ -990,7 +1010,9 @@ runs, under 40 s together.
    * - ``errors``
      - Runt, broken chains, fragment header (first, after hop-by-hop, after
        a routing header), window overrun, report slots busy, each in its
-       counter.
+       counter. Payload length fields above and below the bytes sent, for
+       each decision and back to back, between consistent packets that keep
+       their content, order and latency.
    * - ``reports``
      - Every report byte, with the checksum recomputed from ``rpt_axis``
        alone. Two and three back-to-back reporting packets.

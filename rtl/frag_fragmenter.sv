@@ -24,6 +24,7 @@ module frag_fragmenter #(
   input  logic [31:0]  desc_ident,
   input  logic [13:0]  desc_mtu,
   output logic         work_step,
+  output logic         frag_idle,
 
   // REPORT CAPTURE
   input  logic         rpt_slot_free,
@@ -74,6 +75,7 @@ module frag_fragmenter #(
   logic         extract_more;
   logic [31:0]  extract_ident;
   logic [511:0] extract_data;
+  logic         extract_paid;              // counts as a unit of owed work
   logic         retire;
   logic         can_load;
 
@@ -115,6 +117,8 @@ module frag_fragmenter #(
   logic pop;
   logic packet_end;
   logic drain;
+  logic input_end;
+  logic report_end;
   logic finish;
   logic desc_load;
   logic is_frag;
@@ -124,11 +128,15 @@ module frag_fragmenter #(
   assign pop           = go && pops_head && !input_done;
   assign fifo_rd_ready = pop;
 
-  // A fragmented packet whose descriptor ends before its last input beat
-  // drains the rest as DROP, so a wrong payload length never moves the
-  // framing of the packets behind it.
-  assign packet_end = go && (is_frag ? beat_last && last_fragment : fifo_rd_last);
-  assign drain      = is_frag && !input_done && !(pop && fifo_rd_last);
+  // A payload length field that disagrees with the beats must never move
+  // the framing of the packets behind. A fragmented packet whose descriptor
+  // ends before its last input beat drains the rest as DROP. A fragmented or
+  // reported packet whose input ends first goes on without popping, and
+  // those beats are not counted as owed work, since no input beat added them.
+  assign input_end  = input_done || (pop && fifo_rd_last);
+  assign report_end = report_count >= REPORT_BEATS - 5'd1;
+  assign packet_end = go && (is_frag ? beat_last && last_fragment : action == REPORT ? input_end && report_end : fifo_rd_last);
+  assign drain      = is_frag && !input_end;
   assign finish     = packet_end && !drain;
   assign desc_load  = desc_valid && (!active || finish);
   assign desc_pop   = desc_load;
@@ -432,8 +440,10 @@ module frag_fragmenter #(
   always_ff @(posedge clk) begin
     if (rst) begin
       extract_valid <= 1'b0;
+      extract_paid  <= 1'b0;
     end else if (go) begin
       extract_valid <= 1'b1;
+      extract_paid  <= !(pops_head && input_done);
     end else if (retire) begin
       extract_valid <= 1'b0;
     end
@@ -514,7 +524,8 @@ module frag_fragmenter #(
   assign rpt_cap_mtu   = mtu;
 
   // EVENTS
-  assign work_step      = retire;
+  assign work_step      = retire && extract_paid;
+  assign frag_idle      = !active && !extract_valid;
   assign count_frag_out = retire && extract_output && extract_fragment && extract_last;
 
   always_ff @(posedge clk) begin

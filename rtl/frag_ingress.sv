@@ -35,6 +35,7 @@ module frag_ingress #(
 
   // LANE DECODE
   output logic [2:0]                     lane_valid,
+  output logic                           lane_final,
   output logic [HDR_LANES*4-1:0]         lane_type,
   output logic [HDR_LANES*LANE_BITS-1:0] lane_end,
   output logic [HDR_LANES-1:0]           lane_outside,
@@ -44,6 +45,7 @@ module frag_ingress #(
   input  logic                           extra_valid,
   input  logic [9:0]                     extra_beats,
   input  logic                           work_step,
+  input  logic                           frag_idle,
 
   // EVENTS
   output logic                           count_pkt_in
@@ -155,6 +157,15 @@ module frag_ingress #(
     end
   end
 
+  // The walker ends a walk whose next header lies in a beat that never came.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_final <= 1'b0;
+    end else if (port_valid) begin
+      lane_final <= port_last;
+    end
+  end
+
   for (genvar beat = 0; beat < HDR_BEATS; beat++) begin : g_beat
     logic beat_clk;
 
@@ -212,6 +223,49 @@ module frag_ingress #(
     end
   end
 
+  // SHORT PACKET HOLD
+  // A packet whose field gives more than 1,280 bytes but whose tlast comes
+  // before the beats that the field gives makes the fragmenter send beats
+  // that no input beat added to the owed count. Nothing is admitted behind
+  // such a packet until the block has emptied, so the latency bound holds
+  // for the packets after it, and its walk, table write-back and extra-beat
+  // sum never overlap those of the next packet.
+  logic [10:0] beat_count;       // beats of this packet taken before this cycle, holds at 2047
+  logic        long_packet;
+  logic [10:0] claimed_last;     // index of the last beat that the field gives
+  logic        early_if_last;
+  logic        short_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_count <= '0;
+    end else if (accept) begin
+      beat_count <= s_axis_tlast ? 11'd0 : &beat_count ? beat_count : beat_count + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pkt_start) begin
+      long_packet  <= lookup_valid;
+      claimed_last <= 11'((17'(pkt_payload_len) + 17'd39) >> 6);
+    end
+  end
+
+  // A second beat taken while the first sits in the port register is always
+  // early for a long packet, which has at least 21 beats. The registers
+  // describe the packet of this beat only from its second beat on.
+  assign early_if_last = pkt_start ? lookup_valid : beat_count != '0 && long_packet && beat_count < claimed_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      short_hold <= 1'b0;
+    end else if (accept && s_axis_tlast && early_if_last) begin
+      short_hold <= 1'b1;
+    end else if (owed == '0 && frag_idle) begin
+      short_hold <= 1'b0;
+    end
+  end
+
   // READY
   // The limit is checked by comparing the owed count with constants for
   // each case of the beat counted and the unit retired in this cycle, so no
@@ -232,8 +286,8 @@ module frag_ingress #(
   assign within_limit           = port_valid ? owed < OWED_LIMIT : owed <= OWED_LIMIT;
   assign within_limit_plus_one  = port_valid ? owed <= OWED_LIMIT : owed <= OWED_LIMIT + 10'd1;
 
-  assign owed_room_taken = !extra_valid && (work_step ? within_limit : within_limit_minus_one);
-  assign owed_room_idle  = !extra_valid && (work_step ? within_limit_plus_one : within_limit);
+  assign owed_room_taken = !extra_valid && !short_hold && (work_step ? within_limit : within_limit_minus_one);
+  assign owed_room_idle  = !extra_valid && !short_hold && (work_step ? within_limit_plus_one : within_limit);
   assign fifo_room_taken = fifo_free > 7'(port_valid) + 7'd1;
   assign fifo_room_idle  = fifo_free > 7'(port_valid);
 
@@ -241,7 +295,7 @@ module frag_ingress #(
 
   always_comb begin
     if (accept) begin
-      ready_next = fifo_room_taken && (!next_first || owed_room_taken);
+      ready_next = fifo_room_taken && (!next_first || (owed_room_taken && !early_if_last));
     end else begin
       ready_next = fifo_room_idle && (!next_first || owed_room_idle);
     end

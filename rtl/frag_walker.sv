@@ -11,6 +11,7 @@ module frag_walker #(
   input  logic                           pkt_start,
   input  logic [3:0]                     pkt_first_type,
   input  logic [2:0]                     lane_valid,
+  input  logic                           lane_final,
   input  logic [HDR_LANES*4-1:0]         lane_type,
   input  logic [HDR_LANES*LANE_BITS-1:0] lane_end,
   input  logic [HDR_LANES-1:0]           lane_outside,
@@ -104,6 +105,10 @@ module frag_walker #(
         walk_done <= 1'b1;
         active    <= 1'b0;
       end else if (!needs_lane) begin
+        walk_done <= 1'b1;
+        active    <= 1'b0;
+      end else if (!select_ready && lane_final) begin
+        bad_chain <= 1'b1;
         walk_done <= 1'b1;
         active    <= 1'b0;
       end else if (select_ready && counted && (select_over || header_type[TYPE_ROUTE])) begin

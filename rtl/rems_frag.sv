@@ -119,6 +119,7 @@ module rems_frag #(
   logic [15:0]                    pkt_payload_len;
   logic [3:0]                     pkt_first_type;
   logic [2:0]                     lane_valid;
+  logic                           lane_final;
   logic [HDR_LANES*4-1:0]         lane_type;
   logic [HDR_LANES*LANE_BITS-1:0] lane_end;
   logic [HDR_LANES-1:0]           lane_outside;
@@ -129,6 +130,7 @@ module rems_frag #(
   logic                           walk_bad_chain;
   logic                           walk_frag_header;
   logic                           extra_valid;
+  logic                           frag_idle;
   logic [9:0]                     extra_beats;
 
   // TABLE ACCESS FROM REGISTERS
@@ -185,6 +187,7 @@ module rems_frag #(
     .pkt_payload_len (pkt_payload_len),
     .pkt_first_type  (pkt_first_type),
     .lane_valid      (lane_valid),
+    .lane_final      (lane_final),
     .lane_type       (lane_type),
     .lane_end        (lane_end),
     .lane_outside    (lane_outside),
@@ -192,6 +195,7 @@ module rems_frag #(
     .extra_valid     (extra_valid),
     .extra_beats     (extra_beats),
     .work_step       (work_step),
+    .frag_idle       (frag_idle),
     .count_pkt_in    (count_event[0])
   );
 
@@ -225,6 +229,7 @@ module rems_frag #(
     .pkt_start        (pkt_start),
     .pkt_first_type   (pkt_first_type),
     .lane_valid       (lane_valid),
+    .lane_final       (lane_final),
     .lane_type        (lane_type),
     .lane_end         (lane_end),
     .lane_outside     (lane_outside),
@@ -309,6 +314,7 @@ module rems_frag #(
     .desc_ident          (desc_ident),
     .desc_mtu            (desc_mtu),
     .work_step           (work_step),
+    .frag_idle           (frag_idle),
     .rpt_slot_free       (rpt_slot_free),
     .rpt_cap_valid       (rpt_cap_valid),
     .rpt_cap_data        (rpt_cap_data),
