@@ -115,6 +115,31 @@ finish: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds
 timing: $(LAYOUT_DIR)/reports/final_timing.rpt
 	@cat $<
 
+# SIGN-OFF PATHS
+# The worst paths of the final layout on the sign-off run's parasitics, one
+# mode and corner a session: setup at the slow corner in functional mode with
+# the known-risk path families, and hold at the fast corner in both modes.
+SIGNOFF_PARASITICS ?= build/signoff/rems_frag/parasitics
+PATHS_DIR = build/paths
+PATHS_SCENES = func_slow func_fast shift_fast
+
+.PHONY: signoff-paths
+
+$(PATHS_DIR)/%.txt: $(LAYOUT_DIR)/final.def $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef \
+    flow/report_paths.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(PATHS_DIR)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  spef=$(SIGNOFF_PARASITICS)/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	  test -s $$spef || { echo "paths: $$spef is missing" >&2; exit 1; }; \
+	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DEF=$< PATHS_SPEF=$$spef \
+	  PATHS_SDC=constraints/$$mode.sdc PATHS_REPORT=$@.part LAYOUT_DIR=$(LAYOUT_DIR) \
+	  $(OPENROAD) -no_init -exit flow/report_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(PATHS_DIR)/$*.log; exit 1; }
+	@mv $@.part $@
+
+signoff-paths: $(PATHS_SCENES:%=$(PATHS_DIR)/%.txt)
+	@cat $^
+
 # FLOORPLAN AND SCAN CHECK
 
 check-floorplan: $(LAYOUT_DIR)/7_place.def $(LAYOUT_DIR)/scan_chains.txt
