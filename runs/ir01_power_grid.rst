@@ -47,10 +47,33 @@ Macro power is 125 of the 147 mW, because sign-off adds the specification's SRAM
 the power that the macros' Liberty views already state, so the drop is an estimate and likely
 a pessimistic one.
 
-Two further grids were measured after so02 and not taken (sign-off power and ir only, no
-whole run): ir03 added a VDD strap over the FIFO pairs and M5 and M6 at 2.7 um, giving VSS
-15.7 mV (2.25%) and VDD 8.75 mV (1.25%); ir04 widened the VSS box to 80 um and put M7 at
-1.8 um, giving VSS 14.0 mV (2.00%) and VDD 9.49 mV (1.36%), with setup +32.7 and hold +12.2 ps
-and no router violation. ir04 pushed signal wiring off M7 (62,025 to 12,350 um), raised the
-worst routing demand near the report macros from 123% to 137% and detailed routing from 24 to
-140 s. The signed-off grid stays that of ir01 until one of these has a whole sign-off run.
+Two denser grids were measured after so02 with sign-off power and ir only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Change from ir01
+     - VSS drop
+     - VDD drop
+     - Routing
+   * - ir03
+     - a VDD strap over the FIFO pairs, M5 and M6 at 2.7 um
+     - 15.7 mV (2.25%)
+     - 8.75 mV (1.25%)
+     - no change
+   * - ir04
+     - ir03 with the VSS box widened to 80 um and M7 at 1.8 um
+     - 14.0 mV (2.00%)
+     - 9.49 mV (1.36%)
+     - M7 signal wire 62,025 to 12,350 um, worst demand 123% to 137%,
+       detailed routing 24 to 140 s
+
+ir03 was taken and is the grid that run so04 signed off: on the 1.25-times IR map its worst
+drop is 19.7 mV (2.81%) on VSS, over the FIFO pairs in the south-west corner, where the nearest
+VSS bump is farthest away. ir04 buys 1.7 mV on VSS at the workload's power, about 2 mV on the
+map, but it does so by taking M7 from the signals. The report macros' pin channel and the
+inner corner, where the routing demand peaks, then route on M2 to M6 alone. That is a routing
+cost, so the grid stays at ir03. The VSS margin on the map is 1.3 mV, and it rests on SRAM
+power figures that are estimates and likely pessimistic, since sign-off adds the
+specification's SRAM figures to the power that the macros' views already state.
