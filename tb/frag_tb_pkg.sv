@@ -43,6 +43,7 @@ package frag_tb_pkg;
     longint not_before;                  // earliest edge for the first handshake
     longint first_edge;
     longint last_edge;
+    longint done_edge;                   // last output handshake on m_axis
     int walk_beat;                       // last beat the walk reads, for a fragmented packet
     bit walk_delayed;                    // a bench gap came before that beat
     bit length_error;                    // payload length field disagrees with the beats sent

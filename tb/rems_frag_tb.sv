@@ -469,6 +469,7 @@ module rems_frag_tb #(
     item.next_frame++;
     if (item.next_frame == result.frames.size()) begin
       item.done_edge = edge_count;
+      item.packet.done_edge = edge_count;
       if (result.action == ACTION_FRAG) begin
         frag_samples++;
         if (edge_count - item.first_out_edge + 1 > max_frag_cycles)
@@ -1139,6 +1140,7 @@ module rems_frag_tb #(
     packet.tunnel = tunnel;
     packet.data = data;
     packet.not_before = 0;
+    packet.done_edge = -1;
     packet.walk_delayed = 0;
     packet.walk_beat = 0;
     packet.length_error = 0;
@@ -1830,6 +1832,46 @@ module rems_frag_tb #(
     drain();
   endtask
 
+  // Only a packet whose field gives more than 1,280 bytes and whose tlast comes early holds the next first beat,
+  // and then until the block is empty. Any other packet lets the next one in at 8 owed units, before its own
+  // last output beat.
+  task automatic hold_case(int payload_bytes, int sent_beats);
+    byte_queue_t data;
+    frag_input packet;
+    frag_input behind;
+    int field_beats;
+    int first_behind;
+    bit held;
+    string text;
+
+    data = plain(IPV6_BYTES + payload_bytes);
+    field_beats = (data.size() + BEAT_BYTES - 1) / BEAT_BYTES;
+    held = sent_beats < field_beats;
+    if (sent_beats == field_beats) begin
+      packet = make_input(data, LENGTH_TUNNEL);
+    end else begin
+      packet = make_input(resized(data, (sent_beats - 1) * BEAT_BYTES + stimulus_random.range(1, BEAT_BYTES)),
+                          LENGTH_TUNNEL);
+      packet.length_error = 1;
+    end
+    ingress_queue.push_back(packet);
+    first_behind = ingress_queue.size();
+    consistent_behind();
+    behind = ingress_queue[first_behind];
+    drain();
+
+    text = $sformatf("s_axis: packet %0d behind a field of %0d bytes sent in %0d of %0d beats", behind.number,
+                     payload_bytes, sent_beats, field_beats);
+    if (packet.done_edge < 0 || behind.first_edge <= packet.first_edge)
+      fail($sformatf("%s: the packet ahead left nothing on m_axis, or the packet behind never entered", text));
+    else if (held && behind.first_edge <= packet.done_edge)
+      fail($sformatf("%s entered at edge %0d, before the packet ahead had left at %0d", text, behind.first_edge,
+                     packet.done_edge));
+    else if (!held && behind.first_edge >= packet.done_edge)
+      fail($sformatf("%s waited until edge %0d, after the packet ahead had left at %0d", text, behind.first_edge,
+                     packet.done_edge));
+  endtask
+
   task automatic test_length_errors();
     byte unsigned chain[$];
     int lengths[$];
@@ -1861,6 +1903,19 @@ module rems_frag_tb #(
     lengths = '{HDR_WINDOW_BYTES - 40};
     length_case(plain(130), chain_packet(1500, chain, lengths), 80, LENGTH_TUNNEL);
     check_counters("after fragmented length errors");
+
+    // Long fields cut short, sent in full and one beat over. The sizes are chosen so that any bit from 0 to 10
+    // of the last beat index, given by the field or sent, stuck at 0 or 1 moves one case across the boundary.
+    hold_case(20000, 100);
+    hold_case(40000, 200);
+    hold_case(65535, 600);
+    hold_case(3000, 47);
+    hold_case(3000, 48);
+    hold_case(3000, 49);
+    hold_case(62450, 976);
+    hold_case(62450, 977);
+    hold_case(65535, 1026);
+    check_counters("after long fields around their last beat");
 
     // reported, with a full quote and with one cut short
     length_case(plain(130), plain(1500), 1920, 51);
