@@ -40,8 +40,9 @@ Targets
      - At most 10 cycles from first beat in to first beat out, without
        backpressure.
    * - Size
-     - About 48,000 instances and 14 SRAM macros as placed, an estimate until
-       the first synthesis.
+     - 44,807 instances and 14 SRAM macros as placed (32,045 cells from
+       synthesis). The first estimate was about 48,000. See section RTL
+       freeze.
    * - Utilization
      - 52% at the start.
    * - Vt mix
@@ -793,6 +794,18 @@ cells at 128 bytes and 31,791 at 192, and 44,001 instances in the final layout
 at 192 (taps, fill and decap not counted). Later RTL changes need a reason from
 a report, a review or a failing test. The outline above then joins the
 specification's limits.
+
+The planned size is therefore that of the frozen netlist, not the first
+estimate of about 48,000. The window is at the top of its accepted range, and
+every unit and macro of the plan is complete, so no logic is added to reach
+48,000 and none is removed.
+
+One change was made after the freeze, for failing tests. The ``errors`` run
+gained packets whose payload length field disagrees with their beats
+(Rems-FRAG interface document, section Length errors), and the frozen RTL
+stalled, lost reports and mis-walked on them. The fix (run record len01) adds
+26 registers and brings the design to 32,045 cells from synthesis and 44,807
+instances as placed, in the same outline.
 
 Regions
 -------

@@ -41,9 +41,9 @@ set notch_width_share 0.40               ;# of the die's width, northeast
 set notch_height_share 0.45              ;# of the die's height
 set core_margin 2.16                     ;# die edge to core; over the M8 and M9 strap width, so no strap crosses the edge
 
-# Die width and height in um. Empty until the outline is frozen, so the box
-# follows the netlist's area at the start utilization.
-set fixed_die_size {}
+# Die width and height in um, frozen with the RTL. Empty before the freeze,
+# when the box follows the netlist's area at the start utilization.
+set fixed_die_size {186.03 186.03}
 
 # MACROS
 set macro_row_halo {1.08 0.54}            ;# rows kept off each macro, x and y
