@@ -40,7 +40,7 @@ Targets
      - At most 10 cycles from first beat in to first beat out, without
        backpressure.
    * - Size
-     - 44,807 instances and 14 SRAM macros as placed (32,045 cells from
+     - 42,709 instances and 14 SRAM macros as placed (32,045 cells from
        synthesis). The first estimate was about 48,000. See section RTL
        freeze.
    * - Utilization
@@ -753,8 +753,9 @@ coordinate on a 0.27 um grid of whole rows and sites. The core margin is
 2.16 um (eight grid steps), wider than the 2 um M8 and M9 straps, so no
 strap crosses the die edge.
 
-The outline is fixed at RTL freeze (see below), from the synthesis of the
-frozen RTL with the 192-byte header window:
+The outline was fixed at RTL freeze (see below), from the synthesis of the
+frozen RTL with the 192-byte header window. The figures are those of the
+current netlist in that outline:
 
 .. list-table::
    :header-rows: 1
@@ -773,14 +774,14 @@ frozen RTL with the 192-byte header window:
      - 26,781 um2
      - same
    * - Standard cells
-     - 6,123 um2 (flops as scan flops)
-     - 7,241 um2 with taps, clock tree and repair buffers
+     - 6,146 um2 (flops as scan flops)
+     - 7,155 um2 with taps, clock tree and repair buffers
    * - Macros
      - 7,794 um2
      - 7,794 um2
    * - Utilization of the L core
      - 52.0%
-     - 56.1%
+     - 55.8%
    * - Core margin
      - 2.16 um
      - same
@@ -804,7 +805,7 @@ One change was made after the freeze, for failing tests. The ``errors`` run
 gained packets whose payload length field disagrees with their beats
 (Rems-FRAG interface document, section Length errors), and the frozen RTL
 stalled, lost reports and mis-walked on them. The fix (run record len01) adds
-26 registers and brings the design to 32,045 cells from synthesis and 44,807
+26 registers and brings the design to 32,045 cells from synthesis and 42,709
 instances as placed, in the same outline.
 
 Regions
