@@ -54,15 +54,17 @@ early: $(EARLY_DESIGN) $(FUNC_SDC) $(SHIFT_SDC)
 
 # SIGN-OFF
 
-# The whole sign-off, then the project's own checks on the final layout and
-# the IR map drawn from the sign-off run's drop files. A verdict of FAIL or
-# ERROR stops here; OPEN goes on, since its misses are listed as pending.
+# The whole sign-off, then the project's own checks on the final layout,
+# the IR map drawn from the sign-off run's drop files, the IR part of the
+# hand-off views, the self-tests of the views' checks and the worst paths on
+# the sign-off parasitics. A verdict of FAIL or ERROR stops here; OPEN goes
+# on, since its misses are listed as pending.
 SIGNOFF_OPTIONS ?=
 
 signoff: finish views $(LAYOUT_DIR)/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff.log
 	@tail -1 build/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
-	$(MAKE) checks checks-selftest check-floorplan-final ir-map
+	$(MAKE) checks checks-selftest check-floorplan-final ir-map ir-views check-views-selftest ir-views-selftest signoff-paths
 
 # CONTINUOUS INTEGRATION
 

@@ -4,8 +4,10 @@ Rems-FRAG integration notes
 
 Rems-FRAG is delivered as one flat hard block, ``rems_frag``, in ASAP7. Each
 of the 32 egress ports has one copy, between its header editor and its MAC.
-These notes list what the chip must provide around the block. The signals,
-packet formats and registers are in the Rems-FRAG interface document.
+These notes list what the chip must provide around the block and what it may
+assume. The signals, packet formats and registers are in the Rems-FRAG
+interface document. Every figure below comes from the layout of run so04,
+which signed off, and from the hand-off views written from it.
 
 Outline and placement
 =====================
@@ -15,16 +17,55 @@ The box is 186.03 x 186.03 um and the notch 74.52 x 83.70 um, with the inner
 corner at (111.51, 102.33) um. This outline is fixed, since the RTL is
 frozen.
 
-- The notch holds no shape of the block, so the MAC's timestamp unit is placed
-  there.
-- The ingress stream is on the west edge, where the header editor abuts. The
-  egress stream is on the east edge of the southern leg, toward the MAC. The
-  report stream, the register port, the clocks, the resets and the test
-  ports are on the north edge of the western leg.
-- The two clock pins sit side by side on M5 at the middle of the north edge of
-  the western leg (x = 55.74 um for core_clk and 56.22 um for cfg_clk).
+- The notch holds no shape of the block on any layer, so the MAC's timestamp
+  unit is placed there. The LEF blocks the L alone and leaves the notch open.
 - The block routes its signals on M1 to M7 and its supply mesh on M8 and M9,
-  so the chip routes nothing across the L.
+  so the chip routes nothing across the L. Above M9 the LEF blocks nothing,
+  which leaves the bump connections to the chip.
+
+Pins
+====
+
+The ingress stream is on the west edge, where the header editor abuts. The
+egress stream is on the east edge of the southern leg, toward the MAC. The
+report stream, the register port, the clocks, the resets and the test ports
+are on the north edge of the western leg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 18 18
+
+   * - Edge, counted from
+     - Ports
+     - Pins
+     - Span (um)
+     - Layers
+   * - West, from the south
+     - ``s_axis_*``
+     - 589
+     - 6.83 to 77.33
+     - M4, M6
+   * - East of the southern leg, from the south
+     - ``m_axis_*``
+     - 579
+     - 60.78 to 100.24
+     - M4, M6
+   * - North of the western leg, from the west
+     - ``rpt_axis_*``, ``s_axil_*``, clocks, resets, ``test_mode``,
+       ``scan_*``
+     - 721
+     - 2.03 to 109.45
+     - M5, M7
+
+The router placed the pins of each edge for short wires inside the block, not
+in bit order, so the chip must take the order from the pin list
+``rems_frag_pins.csv``, which gives every pin's edge, place in the order,
+layer and centre. On the north edge the report stream takes 24.30 to
+86.03 um and the register port 83.34 to 109.26 um. The resets and
+``test_mode`` sit at 102.5 to 103.0 um. The scan inputs are spread over the
+whole edge, and the scan outputs sit at its east end, from 105.49 um. The two
+clock pins sit side by side on M5 at the middle of the edge (x = 55.74 um for
+``core_clk`` and 56.22 um for ``cfg_clk``), with no other pin between them.
 
 Clocks
 ======
@@ -41,6 +82,27 @@ synchronizer, which makes the skew between the pins part of its timing:
   clocks in both directions, and its two trees are balanced to each other
   inside.
 
+The chip's clock tree should allow for the block's own insertion delay, from
+the pin to the clock pins of its registers and SRAMs. The Liberty models give
+it without derates, at a sharp edge on the pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``core_clk``
+     - ``cfg_clk``
+   * - SS
+     - 221.9 to 255.0 ps
+     - 227.5 to 253.4 ps
+   * - TT
+     - 166.4 to 195.3 ps
+     - 168.2 to 187.5 ps
+   * - FF
+     - 134.3 to 161.9 ps
+     - 134.7 to 151.6 ps
+
 In scan test ``cfg_clk`` clocks nothing, since ``test_mode`` moves the
 register domain onto ``core_clk``.
 
@@ -51,6 +113,8 @@ A budget is the part of the cycle that the chip takes on a port, counted from
 the mean arrival of the port's clock at the block's registers. An input must
 be valid at most that long after the rising edge, and an output is used that
 long before the next one. The minimum delay, for hold, is 0 on every port.
+The block meets the rest of the cycle in its own sign-off, so the chip must
+deliver each input and take each output within the budget.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +140,13 @@ long before the next one. The minimum delay, for hold, is 0 on every port.
      - ``cfg_clk``
      - 890 ps
      - 4.0 ns on ``core_clk``
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - ``core_clk``
-     - ``scan_en`` held at 0
+     - 444 ps, no data
+     - 4.0 ns
+   * - ``scan_en``
+     - ``core_clk``
+     - held at 0
      - 4.0 ns
 
 The block's timing assumes that each input is driven by a
@@ -91,14 +159,43 @@ The MAC's timestamp correction can rely on a latency of at most 10
 while ``m_axis_tready`` stays high and the header editor does not pause inside
 the first ``HDR_WINDOW_BYTES`` bytes (192) of a packet.
 
+Timing against the model
+========================
+
+The Liberty models (``rems_frag_ss.lib``, ``rems_frag_tt.lib``,
+``rems_frag_ff.lib``) cover the functional mode. Each was written in a session
+with its corner alone loaded, from the hand-off constraints less their
+driving cells, so no arc carries the delay of a driver on the clock pins.
+
+- The setup and hold arcs of the inputs already hold the block's 5% derate and
+  the SRAMs' 10%. The clock-to-output arcs and the insertion delays are written
+  without them. The chip's own 5% derate on cell delays, which leaves timing
+  checks alone as ``set_timing_derate -cell_delay`` does, must therefore apply
+  to the model cell too. The SRAM derate needs no repeat.
+- With that derate, ``make views`` holds every port's setup and hold slack
+  through the model within 10 ps of the flat block's, timed with the routed
+  netlist and its extracted wires in OpenROAD. The model is written from the
+  router's timing, which reads the block's ports up to 9.2 ps more
+  optimistically than OpenROAD at SS (9.1 ps for hold at ``scan_in[0]``),
+  5.5 ps at TT and 3.7 ps at FF.
+- The chip top should therefore keep at least 10 ps of hold slack, on top of
+  its own clock uncertainty, on every path into or out of the block that it
+  times against the model, and the same margin for setup.
+
+The SRAM macros have typical timing views only, so every arc through an SRAM,
+at every corner, is an estimate.
+
 Resets
 ======
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each
-enters a synchronizer in its own domain. Either may be asserted alone or with
-the other, and each must stay low for at least 16 ``core_clk`` cycles
-(8 ``cfg_clk`` cycles) with both clocks running. During a core reset
-``s_axis_tready`` is low and neither output stream drives ``tvalid``.
+enters a synchronizer in its own domain. Each must stay low for at least 16
+``core_clk`` cycles (8 ``cfg_clk`` cycles) with both clocks running. At
+power-up both must be asserted, since no register has a known value before.
+After that either may be asserted alone or with the other, and no order is
+required between them. They may be released in either order and in either
+phase of ``cfg_clk``. During a core reset ``s_axis_tready`` is low and
+neither output stream drives ``tvalid``.
 
 A core reset in mid-traffic discards every packet inside the block, so both
 neighbours must handle a cut packet:
@@ -127,52 +224,108 @@ Software
 Scan test
 =========
 
-- 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The scan flops have
-  only an inverted output, so chains invert. The layout writes the chain
-  order to ``build/layout/scan_chains.txt``. Chain 0 holds the 287 flops of
-  the register domain and chains 1 to 15 hold 716 or 717 core flops each.
-- Shift runs at 10 ns on ``core_clk``, and the longest chain loads in 7.17 us.
+The block has full scan in 16 chains of 11,041 scan flops in all. Chain ``i``
+runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes the two clock
+domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Chains
+     - Ports
+     - Flops each
+     - Domain
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 287
+     - register (``cfg_clk``)
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 716
+     - core (``core_clk``)
+   * - 2 to 15
+     - ``scan_in[15:2]``, ``scan_out[15:2]``
+     - 717
+     - core (``core_clk``)
+
+The scan flops have only an inverted output, so chains invert. The order of
+the flops in every chain is in ``rems_frag_scan_chains.txt``.
+
 - ``test_mode`` is static: 1 for the whole of scan test and 0 in operation.
   It moves the register domain onto ``core_clk`` and lets each reset pin drive
-  its domain directly.
-- ``scan_en``, ``scan_in`` and ``scan_out`` are timed against ``core_clk`` in
-  shift mode, with the budgets above. ``scan_en`` is also the test enable of
-  every clock gate, and it must be 0 in operation.
+  its domain directly. The chip drives it from its test controller, or ties it
+  to 0 where the block is not tested.
+- ``scan_en`` is 0 in operation. In scan test it is a timed input on
+  ``core_clk`` with the 4.0 ns budget, and it is also the test enable of every
+  clock gate.
+- Shift runs at 10 ns on ``core_clk``, and the longest chain loads in 717
+  cycles, 7.17 us. Both reset pins are held still while the chains shift.
 
 Supply
 ======
 
-Supply enters only from the package's bumps over the L, each a 16 um square
-on a 50 um staggered array. VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS
-bumps at (50 + 50i, 50 + 50j) um from the die's lower left corner. Only bumps
-wholly over the L feed the block, 12 VDD and 7 VSS at the current outline, and
-bumps over the notch feed the neighbour. Each bump lands on M9 over three
-straps of its own rail. M8 and M9 over the L carry the block's supply mesh
-and no signal.
+Supply enters only from the package's bumps, each a 16 um square on a 50 um
+staggered array, which land on M9 over three straps of their own rail. VDD
+bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j)
+um from the die's lower left corner. Only bumps wholly over the L feed the
+block:
+
+- VDD at x = 25 and 75 um with y = 25, 75, 125 and 175 um, and at x = 125 and
+  175 um with y = 25 and 75 um (12 bumps).
+- VSS at x = 50 and 100 um with y = 50, 100 and 150 um, and at (150, 50) um
+  (7 bumps).
+
+The bumps over the notch feed the neighbour. They are VDD at (125, 125),
+(125, 175), (175, 125) and (175, 175) um and VSS at (150, 150) um. The VSS
+bump at (150, 100) um straddles the notch edge, and the block does not land
+on it.
+M8 and M9 over the L carry the block's supply mesh and no signal.
 
 The block's static IR drop is measured from the bumps and held to the
-specification's limit there. Any drop in the package and the chip's bump
+specification's limit there, 3% of 0.7 V (21 mV) per rail at 1.25 times the
+workload's power. At that power (184.65 mW) the worst drop of run so04 is
+19.68 mV (2.81%) on VSS and 10.91 mV (1.56%) on VDD, both at FIFO SRAMs in the
+south-west of the southern leg. Any drop in the package and the chip's bump
 network adds to it, and must fit in the chip's own share.
+
+These figures are estimates. Of the 147.72 mW at the workload's power,
+125.28 mW is in the SRAMs, taken from their Liberty views plus the
+specification's figures for one access per port per cycle.
+
+The power and the drop rest on the activity that the sign-off run gave its
+power analysis, that of the testbench's sustained workload on the final
+netlist over 4,192 ns, with power taken at TT. ``rems_frag_workload.saif`` is
+that activity, written pin by pin as SAIF from the run's own activity file,
+and no new simulation was run for it. ``make signoff`` checks that the SAIF
+read back into OpenROAD gives every pin the run's activity.
 
 Hand-off views
 ==============
 
-``make views`` writes every view into ``build/views`` from the finished layout, and checks
-that none is missing or empty, that the LEF reads back with no shape over the notch, and that
-each Liberty model has the LEF's pins.
+``make views`` writes every view from the finished layout into ``build/views``
+and checks it. After the sign-off run, ``make signoff`` adds the IR part with
+``make ir-views``. The folder's ``MANIFEST`` lists each file with the target
+and the script that wrote it, its size and its SHA-256.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 30 44 26
 
    * - View
      - File
      - Built by
+   * - Routed database and DEF
+     - ``rems_frag.odb``, ``rems_frag.def``
+     - ``make views``
    * - GDS
      - ``rems_frag.gds``
      - ``make views``
-   * - LEF with the notch and pin order
+   * - LEF with the notch
      - ``rems_frag.lef``
+     - ``make views``
+   * - Pin order
+     - ``rems_frag_pins.csv``
      - ``make views``
    * - Liberty timing models
      - ``rems_frag_ss.lib``, ``rems_frag_tt.lib``, ``rems_frag_ff.lib``
@@ -186,20 +339,36 @@ each Liberty model has the LEF's pins.
    * - SDC by mode
      - ``rems_frag_func.sdc``, ``rems_frag_shift.sdc``
      - ``make views``
+   * - Scan chain order
+     - ``rems_frag_scan_chains.txt``
+     - ``make views``
+   * - IR map at 1.25 times the workload's power
+     - ``rems_frag_ir.png``, ``rems_frag_ir.txt``
+     - ``make ir-views``
+   * - Activity of the IR map's power
+     - ``rems_frag_workload.saif``
+     - ``make ir-views``
+
+The checks of ``make views`` are these:
+
+- The LEF reads back without a warning, has the die's size, blocks the L and
+  not the notch, and carries every port with the shapes of the layout, each on
+  its interface's edge and in the order of the pin list.
+- Each Liberty model has the LEF's signal pins, and agrees with the flat block
+  at its corner within 10 ps as above. Its clock pins' loads agree within 2%
+  and their insertion delays within 10 ps, and no minimum period is more than
+  10 ps shorter than the block's.
+- Each SDC reads into a fresh session with the routed netlist without a
+  message, so every port, pin, cell and clock that it names exists.
 
 Note the following before using the views:
 
 - The PDK ships no layout of its SRAM macros, so the GDS holds the 14 macro
   cells empty.
 - The LEF describes the L by an OVERLAP obstruction, which the chip's
-  technology LEF must define (the PDK's own LEF has it commented out). Its
-  routing obstructions cover the L only, never the notch.
+  technology LEF must define (the PDK's own LEF has it commented out).
 - The three SPEF files are the same extraction, because the PDK has one set of
   extraction rules for all corners.
-- The Liberty models cover functional mode and already hold the block's 5%
-  derate and the SRAMs' 10%, so the chip should not derate the model cell
-  again. Each was written in a session with its corner alone loaded, from
-  constraints without a driving cell on the clock ports.
 - The hand-off SDC files need no procedure of the sign-off command. Their port
   delays refer to clock pins of registers inside the block, so they apply to the
   flat netlist. The SDC files under ``constraints/`` take the mean clock arrival

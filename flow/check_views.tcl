@@ -179,6 +179,67 @@ foreach name [dict keys $placed] {
 }
 puts "lef: $pin_count pins, obstructions on [dict size $area_by_layer] layers"
 
+# EDGES AND ORDER
+# Each interface keeps to its edge: ingress on the west, egress on the east
+# edge of the southern leg and every other signal on the north edge of the
+# western leg. Along each edge the pins come in the order of the pin list.
+set along_edge {west {} east {} north {}}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$mterm getName]
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+  if {$left == [$die xMin]} {
+    set edge west
+    set along [expr {$bottom + $top}]
+  } elseif {$right == [$die xMax]} {
+    set edge east
+    set along [expr {$bottom + $top}]
+  } elseif {$top == [$die yMax]} {
+    set edge north
+    set along [expr {$left + $right}]
+  } else {
+    lappend failures "pin $name is on no edge of the die"
+    continue
+  }
+  switch -glob -- $name {
+    s_axis_* {set wanted west}
+    m_axis_* {set wanted east}
+    default {set wanted north}
+  }
+  if {$edge ne $wanted} {
+    lappend failures "pin $name is on the $edge edge, its interface on the $wanted edge"
+  }
+  dict lappend along_edge $edge [list $along $name]
+}
+
+set listed {west {} east {} north {}}
+set stream [open $::env(CHECK_PINS)]
+gets $stream
+while {[gets $stream line] >= 0} {
+  lassign [split $line ,] name direction edge order
+  dict lappend listed $edge [list $order $name]
+}
+close $stream
+dict for {edge pins} $along_edge {
+  set lef_order [lmap pin [lsort -integer -index 0 [lsort -index 1 $pins]] {lindex $pin 1}]
+  set list_order [lmap pin [lsort -integer -index 0 [dict get $listed $edge]] {lindex $pin 1}]
+  if {$lef_order ne $list_order} {
+    set position 0
+    while {[lindex $lef_order $position] eq [lindex $list_order $position]} {
+      incr position
+    }
+    set names [lmap order [list $lef_order $list_order] {
+      expr {$position < [llength $order] ? [lindex $order $position] : "none"}
+    }]
+    lappend failures [format "order on the %s edge: pin %d is %s in the abstract and %s in %s" $edge \
+      [expr {$position + 1}] {*}$names $::env(CHECK_PINS)]
+  }
+  puts "edge $edge: [llength $lef_order] pins in the abstract, [llength $list_order] in the pin list"
+}
+
 # TIMING MODELS
 # Each model must have every signal pin of the abstract, in the same
 # direction, and no other. A model's library is named after its file.
@@ -227,4 +288,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "VIEWS PASS: $lef_file keeps the notch free and matches the layout"
+puts "VIEWS PASS: $lef_file keeps the notch free and matches the layout, pins in the order of $::env(CHECK_PINS)"

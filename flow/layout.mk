@@ -197,13 +197,17 @@ VIEWS_DIR ?= build/views
 VIEWS_LAYOUT ?= $(LAYOUT_DIR)
 VIEW_THREADS = 4
 VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_COPIES = $(addprefix $(VIEWS_DIR)/rems_frag,.odb .def .gds .v)
 VIEW_LIBS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/rems_frag_%.lib)
 VIEW_SPEF = $(VIEW_CORNERS:%=$(VIEWS_DIR)/rems_frag_%.spef)
-VIEW_SDC = $(VIEWS_DIR)/rems_frag_func.sdc $(VIEWS_DIR)/rems_frag_shift.sdc
-VIEW_FILES = $(VIEWS_DIR)/rems_frag.gds $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/rems_frag.v \
-  $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_SDC)
+VIEW_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/rems_frag_%.sdc)
+VIEW_FILES = $(VIEW_COPIES) $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/rems_frag_pins.csv $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_SDC) \
+  $(VIEWS_DIR)/rems_frag_scan_chains.txt
+VIEW_CHECKS = $(VIEWS_DIR)/logs/check.log $(VIEW_CORNERS:%=$(VIEWS_DIR)/logs/check_model_%.log) \
+  $(VIEW_MODES:%=$(VIEWS_DIR)/logs/check_sdc_%.log)
 
-.PHONY: views check-views-selftest
+.PHONY: views check-views-selftest ir-views ir-views-selftest
 
 # $(call view_session,SCRIPT,LOG,ENVIRONMENT)
 define view_session
@@ -216,15 +220,15 @@ define view_session
 	  || { tail -30 $(VIEWS_DIR)/logs/$(2).log; rm -f $@; exit 1; }
 endef
 
-$(VIEWS_DIR)/rems_frag.gds: $(VIEWS_LAYOUT)/final.gds
+$(VIEW_COPIES): $(VIEWS_DIR)/rems_frag.%: $(VIEWS_LAYOUT)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/rems_frag.v: $(VIEWS_LAYOUT)/final.v
+$(VIEWS_DIR)/rems_frag_scan_chains.txt: $(VIEWS_LAYOUT)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/work/rems_frag_raw.lef $(VIEW_SPEF) $(VIEW_SDC) &: \
+$(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/work/rems_frag_raw.lef $(VIEWS_DIR)/rems_frag_pins.csv $(VIEW_SPEF) $(VIEW_SDC) &: \
     $(VIEWS_LAYOUT)/final.odb flow/views.tcl $(ROUTE_COMMON)
 	$(call view_session,views,views)
 
@@ -232,39 +236,192 @@ $(VIEWS_DIR)/rems_frag_%.lib: $(VIEWS_LAYOUT)/final.odb $(VIEWS_DIR)/rems_frag_%
     flow/timing_model.tcl flow/settings.tcl
 	$(call view_session,timing_model,timing_model_$*,VIEW_CORNER=$*)
 
-# $(call check_views,LEF,LIBS,LOG)
-define check_views
-	CHECK_DIR=$(VIEWS_DIR)/work CHECK_DEF=$(VIEWS_LAYOUT)/final.def CHECK_LEF=$(1) CHECK_LIBS="$(2)" \
-	  $(OPENROAD) -exit flow/check_views.tcl > $(3) 2>&1
+# CHECKS OF THE VIEWS
+# Each check runs in OpenROAD in a session of its own and keeps its log only
+# when it passes.
+
+# $(call check_session,SCRIPT,LOG,ENVIRONMENT)
+define check_session
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
+	@$(3) $(OPENROAD) -exit -no_splash -threads $(VIEW_THREADS) flow/$(1).tcl > $(2).part 2>&1 \
+	  || { grep "^FAIL" $(2).part || tail -20 $(2).part; exit 1; }
+	@mv $(2).part $(2)
 endef
 
-# Every view must be there and not empty. The abstract must read back
-# without a warning, keep the notch free and carry the ports as placed, and
-# each timing model must have the abstract's pins.
-views: $(VIEW_FILES) $(VIEWS_LAYOUT)/final.def flow/check_views.tcl
+# $(call check_views,LEF,LIBS,LOG,FOLDER)
+define check_views
+	CHECK_DIR=$(4) CHECK_DEF=$(VIEWS_LAYOUT)/final.def CHECK_LEF=$(1) CHECK_LIBS="$(2)" \
+	  CHECK_PINS=$(VIEWS_DIR)/rems_frag_pins.csv $(OPENROAD) -exit flow/check_views.tcl > $(3) 2>&1
+endef
+
+# The abstract must read back without a warning, keep the notch free, carry
+# the ports as placed, each on its edge in the pin list's order, and each
+# timing model must have the abstract's pins.
+$(VIEWS_DIR)/logs/check.log $(VIEWS_DIR)/work/tech_overlap.lef &: $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/rems_frag_pins.csv \
+    $(VIEW_LIBS) $(VIEWS_LAYOUT)/final.def flow/check_views.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(call check_views,$(VIEWS_DIR)/rems_frag.lef,$(VIEW_LIBS),$(VIEWS_DIR)/logs/check.part,$(VIEWS_DIR)/work) \
+	  || { tail -20 $(VIEWS_DIR)/logs/check.part; exit 1; }
+	@! grep -n "\[WARNING\|\[ERROR" $(VIEWS_DIR)/logs/check.part
+	@mv $(VIEWS_DIR)/logs/check.part $(VIEWS_DIR)/logs/check.log
+
+# Each Liberty model in a top of its own against the flat routed netlist
+# with its extracted wires, at the model's corner: setup and hold at every
+# port, and the load, insertion delay and shortest period of each clock pin.
+MODEL_CHECK_ENVIRONMENT = CHECK_DIR=$(VIEWS_DIR)/work CHECK_NETLIST=$(VIEWS_DIR)/rems_frag.v \
+  CHECK_SDC=$(VIEWS_DIR)/rems_frag_func.sdc CHECK_LEF=$(VIEWS_DIR)/rems_frag.lef CHECK_TECH=$(VIEWS_DIR)/work/tech_overlap.lef
+
+$(VIEWS_DIR)/logs/check_model_%_flat.log: $(VIEWS_DIR)/rems_frag.v $(VIEWS_DIR)/rems_frag_%.spef \
+    $(VIEWS_DIR)/rems_frag_func.sdc flow/check_model.tcl flow/settings.tcl
+	$(call check_session,check_model,$@,$(MODEL_CHECK_ENVIRONMENT) CHECK_SIDE=flat CHECK_CORNER=$* \
+	  CHECK_SPEF=$(VIEWS_DIR)/rems_frag_$*.spef)
+
+# The flat side's figures serve the self-test too, so make keeps them.
+.SECONDARY: $(VIEW_CORNERS:%=$(VIEWS_DIR)/logs/check_model_%_flat.log)
+
+$(VIEWS_DIR)/logs/check_model_%.log: $(VIEWS_DIR)/rems_frag_%.lib $(VIEWS_DIR)/logs/check_model_%_flat.log \
+    $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/work/tech_overlap.lef flow/check_model.tcl
+	$(call check_session,check_model,$@,$(MODEL_CHECK_ENVIRONMENT) CHECK_SIDE=model CHECK_CORNER=$* CHECK_LIB=$<)
+
+# Each hand-off SDC read into a fresh session with the routed netlist.
+$(VIEWS_DIR)/logs/check_sdc_%.log: $(VIEWS_DIR)/rems_frag_%.sdc $(VIEWS_DIR)/rems_frag.v flow/check_sdc.tcl
+	$(call check_session,check_sdc,$@,CHECK_NETLIST=$(VIEWS_DIR)/rems_frag.v CHECK_SDC=$<)
+
+# MANIFEST
+# Every hand-off file with the make target and the source that wrote it.
+# The IR part exists only once make signoff has run ir-views.
+VIEW_MANIFEST = $(VIEWS_DIR)/MANIFEST
+MANIFEST_ROWS = $(foreach view,$(VIEW_COPIES),$(view)@views@$(VIEWS_LAYOUT)/final$(suffix $(view))) \
+  $(VIEWS_DIR)/rems_frag_scan_chains.txt@views@$(VIEWS_LAYOUT)/scan_chains.txt \
+  $(foreach view,$(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/rems_frag_pins.csv $(VIEW_SPEF) $(VIEW_SDC),$(view)@views@flow/views.tcl) \
+  $(foreach view,$(VIEW_LIBS),$(view)@views@flow/timing_model.tcl) \
+  $(foreach view,$(VIEWS_DIR)/rems_frag_ir.png $(VIEWS_DIR)/rems_frag_ir.txt,$(view)@ir-views@scripts/ir_map.py) \
+  $(VIEWS_DIR)/rems_frag_workload.saif@ir-views@scripts/activity_saif.py
+
+define write_manifest
+	@printf "file\tmake target\twritten by\tbytes\tsha256\n" > $(VIEW_MANIFEST).part
+	@for row in $(MANIFEST_ROWS); do \
+	  file=$${row%%@*}; rest=$${row#*@}; target=$${rest%%@*}; source=$${rest#*@}; \
+	  if [ -s $$file ]; then \
+	    size=$$(stat -c %s $$file); hash=$$(sha256sum $$file | cut -c1-64); \
+	  else \
+	    size="not built"; hash=""; \
+	  fi; \
+	  printf "%s\tmake %s\t%s\t%s\t%s\n" "$$(basename $$file)" "$$target" "$$source" "$$size" "$$hash"; \
+	done >> $(VIEW_MANIFEST).part
+	@mv $(VIEW_MANIFEST).part $(VIEW_MANIFEST)
+endef
+
+# Every view must be there, not empty, and pass its checks.
+views: $(VIEW_FILES) $(VIEW_CHECKS)
 	@for view in $(VIEW_FILES); do \
 	  test -s $$view || { echo "views: $$view is missing or empty" >&2; exit 1; }; done
-	@$(call check_views,$(VIEWS_DIR)/rems_frag.lef,$(VIEW_LIBS),$(VIEWS_DIR)/logs/check.log) \
-	  || { tail -20 $(VIEWS_DIR)/logs/check.log; exit 1; }
-	@! grep -n "\[WARNING\|\[ERROR" $(VIEWS_DIR)/logs/check.log
-	@grep "^VIEWS PASS" $(VIEWS_DIR)/logs/check.log
+	@grep -h "PASS" $(VIEW_CHECKS)
+	$(write_manifest)
 	@du -h $(VIEW_FILES)
 
-# The router's own abstract, which blocks the notch, and a copy of the
-# final one with the core_clk pin moved into the notch must both fail.
-check-views-selftest: $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/work/rems_frag_raw.lef $(VIEWS_LAYOUT)/final.def \
-    flow/check_views.tcl
-	@mkdir -p $(VIEWS_DIR)/logs
+# IR MAP AND ITS ACTIVITY
+# From the sign-off run that make signoff has just made: its drop files, the
+# power that it solved them with, and the activity that its power analysis
+# was given, which goes out as SAIF.
+SIGNOFF_RUN_DIR = $(patsubst %/,%,$(dir $(patsubst %/,%,$(IR_DIR))))
+
+ir-views: $(VIEWS_DIR)/rems_frag.v $(VIEWS_LAYOUT)/final.def scripts/ir_map.py scripts/activity_saif.py \
+    flow/check_activity.tcl
+	$(PYTHON) -B scripts/activity_saif.py $(SIGNOFF_RUN_DIR)/activity/activity.tcl \
+	  --signoff-report $(SIGNOFF_RUN_DIR)/report.json -o $(VIEWS_DIR)/rems_frag_workload.saif
+	$(PYTHON) -B scripts/ir_map.py $(IR_DIR) --def $(VIEWS_LAYOUT)/final.def -o $(VIEWS_DIR)/rems_frag_ir.png \
+	  --report $(VIEWS_DIR)/rems_frag_ir.txt --signoff-report $(SIGNOFF_RUN_DIR)/report.json \
+	  --activity $(VIEWS_DIR)/rems_frag_workload.saif
+	$(call check_session,check_activity,$(VIEWS_DIR)/logs/check_activity.log,CHECK_NETLIST=$(VIEWS_DIR)/rems_frag.v \
+	  CHECK_SOURCE=$(SIGNOFF_RUN_DIR)/activity/activity.tcl CHECK_SAIF=$(VIEWS_DIR)/rems_frag_workload.saif)
+	@grep -h "^activity:\|PASS" $(VIEWS_DIR)/logs/check_activity.log
+	$(write_manifest)
+	@cat $(VIEWS_DIR)/rems_frag_ir.txt
+
+# SELF-TESTS
+# Bad copies of the views under the work folder, each of which must fail on
+# exactly its planted fault:
+# - the router's own abstract, which blocks the notch
+# - the abstract with the core_clk pin moved into the notch
+# - the abstract with the first pin of the west edge moved to its top end
+# - the TT model with the setup and hold arcs of s_axis_tvalid swapped, and
+#   the earliest and latest insertion delay of core_clk
+# - the functional SDC with the port m_axis_tlast misspelt in its load
+SELFTEST_DIR = $(VIEWS_DIR)/work/selftest
+
+check-views-selftest: $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/work/rems_frag_raw.lef $(VIEWS_DIR)/rems_frag_pins.csv \
+    $(VIEWS_LAYOUT)/final.def $(VIEWS_DIR)/rems_frag_tt.lib $(VIEWS_DIR)/logs/check_model_tt_flat.log \
+    $(VIEWS_DIR)/work/tech_overlap.lef $(VIEWS_DIR)/rems_frag_func.sdc $(VIEWS_DIR)/rems_frag.v \
+    flow/check_views.tcl flow/check_model.tcl flow/check_sdc.tcl
+	@mkdir -p $(SELFTEST_DIR)
+	@if $(call check_views,$(VIEWS_DIR)/work/rems_frag_raw.lef,,$(SELFTEST_DIR)/raw.log,$(SELFTEST_DIR)); then \
+	  echo "the abstract that blocks the notch passed" >&2; exit 1; fi
+	@grep -q "^FAIL obstruction in the notch on M1:" $(SELFTEST_DIR)/raw.log
+	@grep -q "^FAIL obstruction on OVERLAP covers 0.0 um2" $(SELFTEST_DIR)/raw.log
+
 	@awk '/^  SIZE / {width = $$2; height = $$4} /^  PIN core_clk$$/ {moving = 1} \
 	  moving && /^ *RECT / {printf "        RECT %.3f %.3f %.3f %.3f ;\n", width - 1, height - 1, width, height; moving = 0; next} \
-	  {print}' $(VIEWS_DIR)/rems_frag.lef > $(VIEWS_DIR)/work/rems_frag_moved_pin.lef
-	@if $(call check_views,$(VIEWS_DIR)/work/rems_frag_raw.lef,,$(VIEWS_DIR)/logs/check_raw.log); then \
-	  echo "the abstract that blocks the notch passed" >&2; exit 1; fi
-	@grep -q "^FAIL obstruction in the notch on M1:" $(VIEWS_DIR)/logs/check_raw.log
-	@grep -q "^FAIL obstruction on OVERLAP covers 0.0 um2" $(VIEWS_DIR)/logs/check_raw.log
-	@if $(call check_views,$(VIEWS_DIR)/work/rems_frag_moved_pin.lef,,$(VIEWS_DIR)/logs/check_moved_pin.log); then \
+	  {print}' $(VIEWS_DIR)/rems_frag.lef > $(SELFTEST_DIR)/moved_pin.lef
+	@if $(call check_views,$(SELFTEST_DIR)/moved_pin.lef,,$(SELFTEST_DIR)/moved_pin.log,$(SELFTEST_DIR)); then \
 	  echo "the abstract with a pin in the notch passed" >&2; exit 1; fi
-	@grep "^FAIL" $(VIEWS_DIR)/logs/check_moved_pin.log
-	@grep -q "^FAIL pin core_clk in the notch:" $(VIEWS_DIR)/logs/check_moved_pin.log
-	@test $$(grep -c "^FAIL" $(VIEWS_DIR)/logs/check_moved_pin.log) -eq 2
-	@echo "check-views-selftest: both bad abstracts fail as planted"
+	@grep "^FAIL" $(SELFTEST_DIR)/moved_pin.log
+	@grep -q "^FAIL pin core_clk in the notch:" $(SELFTEST_DIR)/moved_pin.log
+	@grep -q "^FAIL pin core_clk is on the east edge, its interface on the north edge" $(SELFTEST_DIR)/moved_pin.log
+	@test $$(grep -c "^FAIL" $(SELFTEST_DIR)/moved_pin.log) -eq 5
+
+	@first=$$(awk -F, '$$3 == "west" && $$4 == 1 {print $$1}' $(VIEWS_DIR)/rems_frag_pins.csv); \
+	  awk -v pin="$$first" '/^  SIZE / {height = $$4} $$0 == "  PIN " pin {moving = 1} \
+	    moving && /^ *RECT / {printf "        RECT %s %.3f %s %.3f ;\n", $$2, height - 1, $$4, height - 1 + $$5 - $$3; moving = 0; next} \
+	    {print}' $(VIEWS_DIR)/rems_frag.lef > $(SELFTEST_DIR)/shifted_pin.lef
+	@if $(call check_views,$(SELFTEST_DIR)/shifted_pin.lef,,$(SELFTEST_DIR)/shifted_pin.log,$(SELFTEST_DIR)); then \
+	  echo "the abstract with a pin out of order passed" >&2; exit 1; fi
+	@grep "^FAIL" $(SELFTEST_DIR)/shifted_pin.log
+	@grep -q "^FAIL order on the west edge: pin 1 is " $(SELFTEST_DIR)/shifted_pin.log
+	@test $$(grep -c "^FAIL" $(SELFTEST_DIR)/shifted_pin.log) -eq 2
+
+	@awk '/^    pin\(/ {arcs = /"s_axis_tvalid"/; clock = /"core_clk"/} \
+	  arcs && sub(/setup_rising/, "hold_rising") {print; next} arcs && sub(/hold_rising/, "setup_rising") {print; next} \
+	  clock && sub(/min_clock_tree_path/, "max_clock_tree_path") {print; next} \
+	  clock && sub(/max_clock_tree_path/, "min_clock_tree_path") {print; next} {print}' \
+	  $(VIEWS_DIR)/rems_frag_tt.lib > $(SELFTEST_DIR)/rems_frag_tt.lib
+	@if $(MODEL_CHECK_ENVIRONMENT) CHECK_SIDE=model CHECK_CORNER=tt CHECK_LIB=$(SELFTEST_DIR)/rems_frag_tt.lib \
+	    $(OPENROAD) -exit -no_splash -threads $(VIEW_THREADS) flow/check_model.tcl > $(SELFTEST_DIR)/model.log 2>&1; then \
+	  echo "the model with swapped arcs passed" >&2; exit 1; fi
+	@grep "^FAIL" $(SELFTEST_DIR)/model.log
+	@test $$(grep -c "^FAIL setup at s_axis_tvalid\|^FAIL hold at s_axis_tvalid" $(SELFTEST_DIR)/model.log) -eq 4
+	@test $$(grep -c "^FAIL core_clk insertion delay" $(SELFTEST_DIR)/model.log) -eq 2
+	@test $$(grep -c "^FAIL" $(SELFTEST_DIR)/model.log) -eq 6
+
+	@sed 's/^\(set_load .*\)\[get_ports {m_axis_tlast}\]$$/\1[get_ports {m_axis_last}]/' $(VIEWS_DIR)/rems_frag_func.sdc \
+	  > $(SELFTEST_DIR)/rems_frag_func.sdc
+	@if CHECK_NETLIST=$(VIEWS_DIR)/rems_frag.v CHECK_SDC=$(SELFTEST_DIR)/rems_frag_func.sdc \
+	    $(OPENROAD) -exit -no_splash -threads $(VIEW_THREADS) flow/check_sdc.tcl > $(SELFTEST_DIR)/sdc.log 2>&1; then \
+	  echo "the SDC with an unknown port passed" >&2; exit 1; fi
+	@grep "^FAIL" $(SELFTEST_DIR)/sdc.log
+	@grep -q "^FAIL .*port 'm_axis_last' not found" $(SELFTEST_DIR)/sdc.log
+	@test $$(grep -c "^FAIL" $(SELFTEST_DIR)/sdc.log) -eq 1
+	@echo "check-views-selftest: every bad view fails as planted"
+
+# A copy of the SAIF with one instance renamed must fail the activity check,
+# and the IR report must refuse a layout that the sign-off run did not read.
+ir-views-selftest: $(VIEWS_DIR)/rems_frag_workload.saif $(VIEWS_DIR)/rems_frag.v flow/check_activity.tcl \
+    scripts/ir_map.py tests/cases/cells_slvt_bad.def
+	@mkdir -p $(SELFTEST_DIR)
+	@if $(PYTHON) -B scripts/ir_map.py $(IR_DIR) --def tests/cases/cells_slvt_bad.def -o $(SELFTEST_DIR)/ir.png \
+	    --report $(SELFTEST_DIR)/ir.txt --signoff-report $(SIGNOFF_RUN_DIR)/report.json \
+	    --activity $(VIEWS_DIR)/rems_frag_workload.saif > $(SELFTEST_DIR)/ir.log; then \
+	  echo "the IR report on another layout passed" >&2; exit 1; fi
+	@grep "^FAIL" $(SELFTEST_DIR)/ir.log
+	@grep -q "^FAIL ir_map: tests/cases/cells_slvt_bad.def is not the layout that the sign-off run read" $(SELFTEST_DIR)/ir.log
+	@test ! -e $(SELFTEST_DIR)/ir.txt
+
+	@sed '0,/^  (INSTANCE u_/s//  (INSTANCE renamed_u_/' $< > $(SELFTEST_DIR)/renamed.saif
+	@if CHECK_NETLIST=$(VIEWS_DIR)/rems_frag.v CHECK_SOURCE=$(SIGNOFF_RUN_DIR)/activity/activity.tcl \
+	    CHECK_SAIF=$(SELFTEST_DIR)/renamed.saif \
+	    $(OPENROAD) -exit -no_splash -threads $(VIEW_THREADS) flow/check_activity.tcl > $(SELFTEST_DIR)/activity.log 2>&1; then \
+	  echo "the SAIF with a renamed instance passed" >&2; exit 1; fi
+	@grep "^FAIL" $(SELFTEST_DIR)/activity.log
+	@grep -q "^FAIL .* annotates [0-9]* pins, the sign-off run gives [0-9]*" $(SELFTEST_DIR)/activity.log
+	@test $$(grep -c "^FAIL" $(SELFTEST_DIR)/activity.log) -eq 1
+	@echo "ir-views-selftest: the other layout and the SAIF with a renamed instance fail as planted"

@@ -30,4 +30,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # MODEL
+# The setup and hold arcs keep the derates of the constraints. The
+# clock-to-output arcs and the clock tree delays come out without them, so
+# the chip's own derate on cell delays must cover those.
 write_timing_model -library_name rems_frag_$corner -cell_name rems_frag $views_dir/rems_frag_$corner.lib

@@ -92,6 +92,44 @@ set stream [open $views_dir/rems_frag.lef w]
 puts -nonewline $stream $lef_text
 close $stream
 
+# PIN ORDER
+# Every signal pin by edge, counted along it: west and east edges from
+# south to north, the north edge from west to east. Pins at the same place
+# on two layers go by name.
+set pins_by_edge {west {} east {} north {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {[$box xMin] == [$die xMin]} {
+    set edge west
+    set along $y
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
+    set along $y
+  } elseif {[$box yMax] == [$die yMax]} {
+    set edge north
+    set along $x
+  } else {
+    error "pin [$bterm getName] is on no edge of the die"
+  }
+  dict lappend pins_by_edge $edge [list $along [$bterm getName] [string tolower [$bterm getIoType]] \
+    [[$box getTechLayer] getName] $x $y]
+}
+set stream [open $views_dir/rems_frag_pins.csv w]
+puts $stream "pin,direction,edge,order,layer,x_um,y_um"
+dict for {edge pins} $pins_by_edge {
+  set order 0
+  foreach pin [lsort -real -index 0 [lsort -index 1 $pins]] {
+    lassign $pin along name direction layer x y
+    puts $stream [join [list $name $direction $edge [incr order] $layer [microns $x] [microns $y]] ,]
+  }
+}
+close $stream
+
 # PARASITICS
 # The kit has one set of extraction rules, so every corner gets the same
 # extraction.
