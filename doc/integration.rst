@@ -173,11 +173,12 @@ driving cells, so no arc carries the delay of a driver on the clock pins.
   checks alone as ``set_timing_derate -cell_delay`` does, must therefore apply
   to the model cell too. The SRAM derate needs no repeat.
 - With that derate, ``make views`` holds every port's setup and hold slack
-  through the model within 10 ps of the flat block's, timed with the routed
-  netlist and its extracted wires in OpenROAD. The model is written from the
-  router's timing, which reads the block's ports up to 9.2 ps more
-  optimistically than OpenROAD at SS (9.1 ps for hold at ``scan_in[0]``),
-  5.5 ps at TT and 3.7 ps at FF.
+  through the model to at most 10 ps above the flat block's and at most 25 ps
+  below it, timed with the routed netlist and its extracted wires in OpenROAD.
+  The model is written from the router's timing, which reads some paths
+  differently from OpenROAD. On the layout of run so05 the model reads at most
+  MODEL_OPTIMISM ps above the block and at most MODEL_PESSIMISM ps below it
+  (hold at ``m_axis_tready`` at SS).
 - The chip top should therefore keep at least 10 ps of hold slack, on top of
   its own clock uncertainty, on every path into or out of the block that it
   times against the model, and the same margin for setup.

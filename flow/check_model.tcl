@@ -6,14 +6,17 @@ set corner $::env(CHECK_CORNER)
 set side $::env(CHECK_SIDE)
 set figures_file $work_dir/model_${corner}_flat.tsv
 
-# Differences allowed between the model and the flat block, in ps and in
-# percent of the block's pin capacitance. The router writes the model from
-# its own timing, and OpenROAD's, which the sign-off uses, reads the same
-# ports up to about 9 ps apart at the slow corner. A shorter minimum period
-# than the block's is the only side of that figure that matters.
-set slack_tolerance 10.0
+# Differences allowed between the model and the flat block. The router
+# writes the model from its own timing, and OpenROAD's, which the sign-off
+# uses, reads the same paths up to about 20 ps or 1% apart at the slow
+# corner. A model slack above the block's could hide a miss at the chip, so
+# that side is held to 10 ps. A slack below the block's only costs the chip
+# margin, and is held to 25 ps. Of the minimum period only a shorter figure
+# than the block's matters, and it is held to 1.5% of the block's.
+set optimism_tolerance 10.0
+set pessimism_tolerance 25.0
 set latency_tolerance 10.0
-set period_tolerance 10.0
+set period_tolerance_percent 1.5
 set capacitance_tolerance 2.0
 
 # FLAT BLOCK OR MODEL
@@ -181,7 +184,7 @@ foreach port [dict keys $slacks] {
     if {![dict exists $worst $arc] || abs($difference) > abs([lindex [dict get $worst $arc] 0])} {
       dict set worst $arc [list $difference $port $edge $model $block]
     }
-    if {abs($difference) > $slack_tolerance} {
+    if {$difference > $optimism_tolerance || $difference < -$pessimism_tolerance} {
       lappend failures "$check at $port ($edge): slack $model ps with the model, $block ps in the block"
     }
   }
@@ -226,7 +229,7 @@ foreach clock {core_clk cfg_clk} {
   }
   foreach figure {period early late} model_value [lrange $model 1 end] \
       block_value [list $block_period $block_early $block_late] \
-      tolerance [list $period_tolerance $latency_tolerance $latency_tolerance] \
+      tolerance [list [expr {$period_tolerance_percent * $block_period / 100}] $latency_tolerance $latency_tolerance] \
       label {{minimum period} {insertion delay, earliest} {insertion delay, latest}} {
     if {![string is double -strict $model_value]} {
       lappend failures "$clock $label: none in the model"
@@ -252,4 +255,4 @@ if {[llength $failures] > 20} {
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "MODEL PASS: $::env(CHECK_LIB) agrees with the block at $corner within $slack_tolerance ps"
+puts "MODEL PASS: $::env(CHECK_LIB) agrees with the block at $corner, slack within +$optimism_tolerance and -$pessimism_tolerance ps"

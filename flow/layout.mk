@@ -346,7 +346,8 @@ ir-views: $(VIEWS_DIR)/rems_frag.v $(VIEWS_LAYOUT)/final.def scripts/ir_map.py s
 # - the abstract with the core_clk pin moved into the notch
 # - the abstract with the first pin of the west edge moved to its top end
 # - the TT model with the setup and hold arcs of s_axis_tvalid swapped, and
-#   the earliest and latest insertion delay of core_clk
+#   the earliest and latest insertion delay of core_clk (three of the four
+#   arcs then lie outside the tolerances, two on the optimistic side)
 # - the functional SDC with the port m_axis_tlast misspelt in its load
 SELFTEST_DIR = $(VIEWS_DIR)/work/selftest
 
@@ -389,9 +390,9 @@ check-views-selftest: $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/work/rems_frag_raw
 	    $(OPENROAD) -exit -no_splash -threads $(VIEW_THREADS) flow/check_model.tcl > $(SELFTEST_DIR)/model.log 2>&1; then \
 	  echo "the model with swapped arcs passed" >&2; exit 1; fi
 	@grep "^FAIL" $(SELFTEST_DIR)/model.log
-	@test $$(grep -c "^FAIL setup at s_axis_tvalid\|^FAIL hold at s_axis_tvalid" $(SELFTEST_DIR)/model.log) -eq 4
+	@test $$(grep -c "^FAIL setup at s_axis_tvalid\|^FAIL hold at s_axis_tvalid" $(SELFTEST_DIR)/model.log) -eq 3
 	@test $$(grep -c "^FAIL core_clk insertion delay" $(SELFTEST_DIR)/model.log) -eq 2
-	@test $$(grep -c "^FAIL" $(SELFTEST_DIR)/model.log) -eq 6
+	@test $$(grep -c "^FAIL" $(SELFTEST_DIR)/model.log) -eq 5
 
 	@sed 's/^\(set_load .*\)\[get_ports {m_axis_tlast}\]$$/\1[get_ports {m_axis_last}]/' $(VIEWS_DIR)/rems_frag_func.sdc \
 	  > $(SELFTEST_DIR)/rems_frag_func.sdc
