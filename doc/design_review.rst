@@ -6,7 +6,8 @@ The plan was reviewed by reading, against the requirements alone, before any
 design work. Each row below is a fault shown with a concrete case that was
 worked through the plan. R1 to R8 come from the first round, and R9 to R12
 from a second round on the fixed plan. R13 was found while the specification
-was written, and R14 is a change of the power grid made during layout. Every
+was written, R14 is a change of the power grid made during layout, and R15
+was found by the bench after the interface gave the outcome of length errors. Every
 fix is written into the Rems-FRAG specification or the Rems-FRAG interface
 document. The bench runs named below are those of the specification, section
 Verification, and a row's test is closed only when its run passes. The run
@@ -190,3 +191,23 @@ records list which runs have passed.
      - Sign-off IR check, IR map at 1.25 times the workload's power
      - Fixed in the power grid script: 16.3 mV (2.33%) in run so02, 15.7 mV
        (2.25%) in run so04.
+   * - R15
+     - A 5-beat packet whose payload length field says 1,500 bytes, on a
+       fragmenting tunnel, then any packet. The fragmenter follows the field,
+       so it sends the missing beats without the buffer, and each took a
+       unit off the owed count that no input beat had added. The count
+       wrapped and ingress took no more first beats. Short packets claiming
+       1,500 bytes every 2 cycles also overlapped walks, write-backs and
+       extra-beat sums, and a report of under 20 beats was never finished.
+     - serious
+     - The interface gives the outcome of every length error. Output beats
+       past an early ``tlast`` are not counted as owed work, a report goes on
+       to 20 beats, a walk that needs a beat never sent ends as a broken
+       chain, and a long packet whose ``tlast`` comes early holds the next
+       first beat until the block is empty.
+     - ``errors``: fields above and below the bytes sent for each decision,
+       back-to-back bursts, and long fields cut short by beat index, each
+       between consistent packets whose content, order and latency are
+       checked.
+     - Fixed in the interface, the plan, the RTL and the model (run record
+       len01).
