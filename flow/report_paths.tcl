@@ -55,7 +55,7 @@ proc split_path {text} {
       set edge $time
       continue
     }
-    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+(input|output) external delay} $line -> delay]} {
+    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+(?:[\^v]\s+)?(input|output) external delay} $line -> delay]} {
       dict set result budget [expr {abs($delay)}]
       continue
     }
