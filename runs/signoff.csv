@@ -1,16 +1,16 @@
 name,figure,value
 rems_frag,bench_frag_cycles,25
 rems_frag,bench_latency_cycles,9
-rems_frag,cell_area_um2,7097.72
+rems_frag,cell_area_um2,7011.48
 rems_frag,core_area_um2,33018.5
 rems_frag,die_area_um2,34607.2
-rems_frag,excepted_endpoints,2880
+rems_frag,excepted_endpoints,2908
 rems_frag,exceptions,7
-rems_frag,hold_slack_ns,0.00778
+rems_frag,hold_slack_ns,0.007934
 rems_frag,max_delays_ns,10.889
 rems_frag,period_ns,0.889
-rems_frag,power_mw,147.724
-rems_frag,setup_slack_ns,0.029398
-rems_frag,synth_cells,31777
-rems_frag,timed_endpoints,60489
-rems_frag,wire_length_um,507333
+rems_frag,power_mw,147.128
+rems_frag,setup_slack_ns,0.052755
+rems_frag,synth_cells,32031
+rems_frag,timed_endpoints,60619
+rems_frag,wire_length_um,504765
