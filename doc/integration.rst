@@ -6,7 +6,7 @@ Rems-FRAG is delivered as one flat hard block, ``rems_frag``, in ASAP7. Each
 of the 32 egress ports has one copy, between its header editor and its MAC.
 These notes list what the chip must provide around the block and what it may
 assume. The signals, packet formats and registers are in the Rems-FRAG
-interface document. Every figure below comes from the layout of run so04,
+interface document. Every figure below comes from the layout of run so05,
 which signed off, and from the hand-off views written from it.
 
 Outline and placement
@@ -94,14 +94,14 @@ it without derates, at a sharp edge on the pin:
      - ``core_clk``
      - ``cfg_clk``
    * - SS
-     - 221.9 to 255.0 ps
-     - 227.5 to 253.4 ps
+     - 214.1 to 254.9 ps
+     - 230.2 to 253.6 ps
    * - TT
-     - 166.4 to 195.3 ps
-     - 168.2 to 187.5 ps
+     - 155.0 to 188.6 ps
+     - 169.8 to 189.8 ps
    * - FF
-     - 134.3 to 161.9 ps
-     - 134.7 to 151.6 ps
+     - 122.5 to 152.1 ps
+     - 135.8 to 153.3 ps
 
 In scan test ``cfg_clk`` clocks nothing, since ``test_mode`` moves the
 register domain onto ``core_clk``.
@@ -177,7 +177,7 @@ driving cells, so no arc carries the delay of a driver on the clock pins.
   below it, timed with the routed netlist and its extracted wires in OpenROAD.
   The model is written from the router's timing, which reads some paths
   differently from OpenROAD. On the layout of run so05 the model reads at most
-  MODEL_OPTIMISM ps above the block and at most MODEL_PESSIMISM ps below it
+  1.2 ps above the block and at most 19.5 ps below it
   (hold at ``m_axis_tready`` at SS).
 - The chip top should therefore keep at least 10 ps of hold slack, on top of
   its own clock uncertainty, on every path into or out of the block that it
@@ -225,7 +225,7 @@ Software
 Scan test
 =========
 
-The block has full scan in 16 chains of 11,041 scan flops in all. Chain ``i``
+The block has full scan in 16 chains of 11,067 scan flops in all. Chain ``i``
 runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes the two clock
 domains.
 
@@ -241,13 +241,13 @@ domains.
      - ``scan_in[0]``, ``scan_out[0]``
      - 287
      - register (``cfg_clk``)
-   * - 1
-     - ``scan_in[1]``, ``scan_out[1]``
-     - 716
+   * - 1, 4, 7, 10, 13
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 718
      - core (``core_clk``)
-   * - 2 to 15
-     - ``scan_in[15:2]``, ``scan_out[15:2]``
-     - 717
+   * - 2, 3, 5, 6, 8, 9, 11, 12, 14, 15
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 719
      - core (``core_clk``)
 
 The scan flops have only an inverted output, so chains invert. The order of
@@ -260,8 +260,8 @@ the flops in every chain is in ``rems_frag_scan_chains.txt``.
 - ``scan_en`` is 0 in operation. In scan test it is a timed input on
   ``core_clk`` with the 4.0 ns budget, and it is also the test enable of every
   clock gate.
-- Shift runs at 10 ns on ``core_clk``, and the longest chain loads in 717
-  cycles, 7.17 us. Both reset pins are held still while the chains shift.
+- Shift runs at 10 ns on ``core_clk``, and the longest chain loads in 719
+  cycles, 7.19 us. Both reset pins are held still while the chains shift.
 
 Supply
 ======
@@ -285,13 +285,13 @@ M8 and M9 over the L carry the block's supply mesh and no signal.
 
 The block's static IR drop is measured from the bumps and held to the
 specification's limit there, 3% of 0.7 V (21 mV) per rail at 1.25 times the
-workload's power. At that power (184.65 mW) the worst drop of run so04 is
-19.68 mV (2.81%) on VSS and 10.91 mV (1.56%) on VDD, both at FIFO SRAMs in the
+workload's power. At that power (183.91 mW) the worst drop of run so05 is
+19.62 mV (2.80%) on VSS and 10.92 mV (1.56%) on VDD, both at FIFO SRAMs in the
 south-west of the southern leg. Any drop in the package and the chip's bump
 network adds to it, and must fit in the chip's own share.
 
-These figures are estimates. Of the 147.72 mW at the workload's power,
-125.28 mW is in the SRAMs, taken from their Liberty views plus the
+These figures are estimates. Of the 147.13 mW at the workload's power,
+125.39 mW is in the SRAMs, taken from their Liberty views plus the
 specification's figures for one access per port per cycle.
 
 The power and the drop rest on the activity that the sign-off run gave its
