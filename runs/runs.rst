@@ -161,3 +161,43 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 14,892
      - so04
+   * - len01a
+     - RTL of a first length-error fix, not kept
+     - final, sign-off slack
+     - +34.7 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     -
+     - len01
+   * - len01b
+     - RTL of b3f17c8, die following the netlist (186.30 um)
+     - final, sign-off slack
+     - +23.9 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 0
+     -
+     - len01
+   * - len01c
+     - RTL of b3f17c8, die fixed at 186.03 um (dd579c2)
+     - final, sign-off slack
+     - +52.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     -
+     - len01
+   * - so05
+     - len01c layout, commit c84487d
+     - whole sign-off, PASS
+     - +52.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 14,805
+     - so05
