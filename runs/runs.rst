@@ -201,3 +201,13 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 14,805
      - so05
+   * - rel05
+     - so05 layout, commit ec348b9
+     - whole sign-off with ``--release``, PASS
+     - +52.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 14,805
+     - so05

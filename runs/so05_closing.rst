@@ -16,8 +16,20 @@ layout.
           die_area_um2 34607 (at most 34610)
 
 ``lock`` found no lock folder beside this checkout, and ``record`` wrote
-``runs/signoff.csv``. The release run rel05 compared both (section Release below). The
-layout is the same as that of run len01c, byte for byte in its DEF.
+``runs/signoff.csv``. The layout is the same as that of run len01c, byte for byte in its
+DEF.
+
+Release
+=======
+
+Run rel05 was ``make signoff SIGNOFF_OPTIONS="--release -j 8"`` on a clean checkout of commit
+ec348b9, which holds the recorded figures, beside the lock folder::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rems_frag: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal so05's, and its own checks, views and self-tests passed.
 
 Figures
 =======
