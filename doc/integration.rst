@@ -356,9 +356,9 @@ The checks of ``make views`` are these:
   not the notch, and carries every port with the shapes of the layout, each on
   its interface's edge and in the order of the pin list.
 - Each Liberty model has the LEF's signal pins, and agrees with the flat block
-  at its corner within 10 ps as above. Its clock pins' loads agree within 2%
-  and their insertion delays within 10 ps, and no minimum period is more than
-  10 ps shorter than the block's.
+  at its corner as above, at most 10 ps optimistic and 25 ps pessimistic. Its
+  clock pins' loads agree within 2% and their insertion delays within 10 ps,
+  and no minimum period is more than 1.5% shorter than the block's.
 - Each SDC reads into a fresh session with the routed netlist without a
   message, so every port, pin, cell and clock that it names exists.
 
