@@ -8,7 +8,7 @@ FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 SIGNOFF_CONFIG = signoff/rems_frag.toml
 
-.PHONY: synth equiv early floorplan place check-floorplan picture signoff
+.PHONY: synth equiv early floorplan place check-floorplan picture signoff python-packages
 
 # SYNTHESIS
 
@@ -52,6 +52,14 @@ EARLY_DESIGN ?= $(SYNTH_NETLIST)
 early: $(EARLY_DESIGN) $(FUNC_SDC) $(SHIFT_SDC)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN)
 
+# PYTHON PACKAGES
+# The IR map draws with matplotlib, which a fresh machine lacks.
+PYTHON ?= python3
+
+python-packages:
+	$(PYTHON) -m pip install --quiet --disable-pip-version-check -r requirements.txt
+	$(PYTHON) -c "import matplotlib"
+
 # SIGN-OFF
 
 # The whole sign-off, then the project's own checks on the final layout,
@@ -61,7 +69,7 @@ early: $(EARLY_DESIGN) $(FUNC_SDC) $(SHIFT_SDC)
 # on, since its misses are listed as pending.
 SIGNOFF_OPTIONS ?=
 
-signoff: finish views $(LAYOUT_DIR)/power_sources.toml
+signoff: python-packages finish views $(LAYOUT_DIR)/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff.log
 	@tail -1 build/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) checks checks-selftest check-floorplan-final ir-map ir-views check-views-selftest ir-views-selftest signoff-paths
