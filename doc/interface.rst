@@ -565,6 +565,13 @@ to them are ignored.
      - live
      - [0] Core logic in reset. [1] Table access in progress, which
        always reads 0.
+   * - 0x0C
+     - ``RPT_LIMIT``
+     - RW
+     - 0
+     - [23:0] ``INTERVAL``, ``core_clk`` cycles between tokens of the report
+       rate limit (0 acts as 1). [27:24] ``BURST``, bucket size in reports.
+       [31] ``ENABLE``, 1 to limit the rate of reports. From release 1.1.
    * - 0x10
      - ``RPT_SRC0``
      - RW
@@ -602,7 +609,7 @@ to them are ignored.
      - none
      - [13:0] MTU in bytes. [16] Policy, 1 to report and 0 to fragment. A
        write is a {policy, MTU} write, which keeps the identifier.
-   * - 0x40 to 0x60
+   * - 0x40 to 0x64
      - counters
      - RO
      - 0
@@ -649,11 +656,16 @@ Each counter is 32 bits and wraps. Counters clear only on a core reset.
    * - 0x60
      - ``DROP_RUNT``
      - Packet of one beat.
+   * - 0x64
+     - ``DROP_RPT_LIMIT``
+     - Reporting packet that found a slot free but no token in the report
+       rate limit's bucket. From release 1.1.
 
 ``PKT_PASS``, ``PKT_FRAG``, ``DROP_CHAIN``, ``DROP_FRAG_HDR`` and
 ``DROP_RUNT`` count when the packet is decided on ingress, before any of its
 beats leave the block. A reporting packet is counted only when its report is
-sent or dropped.
+sent or dropped, so it counts in exactly one of ``RPT_SENT``,
+``DROP_RPT_BUSY`` and ``DROP_RPT_LIMIT``, unless a core reset comes first.
 
 Access rules
 ------------
@@ -665,8 +677,8 @@ Access rules
 - An address that is not in the map, including one whose two low bits are not
   zero, and a write to a read-only register end in SLVERR with no effect.
   A read that ends in SLVERR returns 0.
-- Writes to ``RPT_HOP_LIMIT``, ``RPT_SRC0`` to ``RPT_SRC3`` and ``TBL_INDEX``
-  honour ``wstrb`` byte by byte.
+- Writes to ``RPT_HOP_LIMIT``, ``RPT_LIMIT``, ``RPT_SRC0`` to ``RPT_SRC3``
+  and ``TBL_INDEX`` honour ``wstrb`` byte by byte.
 - ``TBL_ID`` and ``TBL_CFG`` are table accesses. Their response comes once the
   core domain has made the access. A write with ``wstrb`` other than 0xF ends
   in SLVERR with no effect.
@@ -755,6 +767,25 @@ Counters, reports and registers
        free. Because captures pause sends, the third of three back-to-back
        1,500-byte reporting packets is dropped even while
        ``rpt_axis_tready`` stays high.
+   * - Reporting packet, the two report slots and the rate limit
+     - The slots are judged first. A packet that finds both in use is counted
+       in ``DROP_RPT_BUSY`` and spends no token. One that finds a slot free
+       and, with the limit on, no token is counted in ``DROP_RPT_LIMIT`` and
+       spends nothing. Any other is reported, and with the limit on it spends
+       one token.
+   * - Token added and a reporting packet judged in the same cycle
+     - The packet sees the bucket as it stood at the start of the cycle, so a
+       packet that finds it empty is withheld, and the new token is there for
+       the next packet. A token added and one spent in the same cycle cancel,
+       and a token that finds the bucket full is lost.
+   * - Write of ``RPT_LIMIT`` and a reporting packet
+     - The register takes the new value at the ``cfg_clk`` edge at which
+       ``bvalid`` rises. A packet judged in the ``core_clk`` cycle that
+       begins at that edge, or earlier, is judged by the old value and the
+       old bucket. From the next ``core_clk`` cycle on the new value applies,
+       the bucket holds ``BURST`` tokens and the timer starts from zero. A
+       write that leaves the register's value as it was changes nothing, and
+       the bucket is not refilled.
    * - Write of ``RPT_HOP_LIMIT`` or ``RPT_SRC0`` to ``RPT_SRC3`` and a
        capture
      - The new value applies to every report whose capture starts after the
@@ -786,11 +817,12 @@ its ready until then.
      - ``cfg_rst_n`` low
    * - Clears
      - Every core-domain register: ingress, per-packet pipeline, descriptor
-       queue, input buffer pointers, fragmenter, report slots, both output
-       buffers, counters and pending write-backs. Packets inside the block are
-       lost.
-     - The register slave, ``RPT_HOP_LIMIT``, ``RPT_SRC0`` to ``RPT_SRC3``,
-       ``TBL_INDEX`` and the table request handshake.
+       queue, input buffer pointers, fragmenter, report slots, the report
+       rate limit's bucket and timer, both output buffers, counters and
+       pending write-backs. Packets inside the block are lost. The bucket is
+       full again before the first packet after the reset is judged.
+     - The register slave, ``RPT_HOP_LIMIT``, ``RPT_LIMIT``, ``RPT_SRC0`` to
+       ``RPT_SRC3``, ``TBL_INDEX`` and the table request handshake.
    * - Keeps
      - Tunnel table, control registers.
      - Tunnel table, counters, every core-domain register. Packets keep
@@ -804,7 +836,10 @@ its ready until then.
    * - ``rpt_axis``
      - ``tvalid`` low.
      - Unaffected. Reports captured after the reset carry the reset hop
-       limit and source address.
+       limit and source address. The rate limit is off from two
+       ``core_clk`` cycles after the register domain enters reset until
+       ``RPT_LIMIT`` is written again, and the bucket and ``DROP_RPT_LIMIT``
+       keep their state.
    * - ``s_axil``
      - Accepts transfers. Table and counter accesses end in SLVERR with no
        effect, and their reads return 0. The other registers work as usual,

@@ -267,6 +267,71 @@ every 7 packets, one every 42 cycles on average, or about 27 million reports
 per second. The workload, with every fourth packet reporting, offers about
 one report every 100 cycles and loses none.
 
+Report rate limit
+-----------------
+
+From release 1.1 the block limits the rate of the Packet Too Big messages
+that it originates, as RFC 4443, section 2.4 (f) requires, with a token
+bucket. Release 1.0 sent a report for every oversize packet on a reporting
+tunnel that found a free slot, up to about 27 million a second. The limit is
+set by the register ``RPT_LIMIT`` (Rems-FRAG interface document, section
+Registers), and its reset value turns it off, so software written for
+release 1.0 sees no change.
+
+- ``INTERVAL`` is the number of ``core_clk`` cycles between tokens, 1 to
+  16,777,215, so the rate is 1.125e9 / ``INTERVAL`` reports a second at
+  1.125 GHz: 1,125 gives 1,000,000 a second, 11,250,000 gives 100, and the
+  largest value 67. An ``INTERVAL`` of 0 acts as 1.
+- ``BURST`` is the size of the bucket, 0 to 15 reports. A bucket of 0 holds
+  no token, so the limit then withholds every report.
+- ``ENABLE`` turns the limit on.
+
+The bucket sits in the new unit ``frag_rate_limit`` on ``core_clk``, beside
+the fragmenter, which judges each reporting packet when its descriptor is
+loaded at the head of the input buffer. The unit keeps a copy of
+``RPT_LIMIT`` that it loads in every cycle, the token count (0 to ``BURST``)
+and a 24-bit timer of the cycles since the last token. In each cycle:
+
+- A reporting packet judged in the cycle is dropped without a report and
+  counted in ``DROP_RPT_BUSY`` if both report slots are in use. The slots are
+  judged first, and such a packet spends no token.
+- Otherwise, with the limit on and no token in the bucket, it is dropped
+  without a report and counted in the new counter ``DROP_RPT_LIMIT``. It
+  spends nothing.
+- Otherwise its report is sent, and with the limit on it spends one token.
+- The decision sees the bucket as it stood at the start of the cycle. When
+  the timer reaches ``INTERVAL`` cycles it restarts from zero and adds a
+  token, which counts from the next cycle. A token that finds the bucket full
+  is lost. A token added and one spent in the same cycle cancel.
+- When the copy differs from ``RPT_LIMIT``, it takes the new value at the end
+  of the cycle, the bucket is filled to the new ``BURST`` and the timer
+  restarts from zero. A packet judged in that cycle is judged by the old copy
+  and the old count, and a token that it spends comes out of the old bucket,
+  not the refilled one. A write that leaves the register as it was changes
+  nothing.
+- While the limit is off, no token is spent. Turning it on is a change, so
+  the bucket starts full.
+
+A core reset clears the copy, the count, the timer and the counters. In the
+first cycle after it the copy differs from ``RPT_LIMIT`` unless the register
+is 0, so the bucket is filled to ``BURST`` before any packet can be judged,
+which is at least seven cycles after the reset. A register reset returns
+``RPT_LIMIT`` to 0, so the limit is off within two ``core_clk`` cycles of the
+register domain's logic entering reset, and stays off until software writes
+the register again. While
+the register domain is in reset, reports are sent as in release 1.0, limited
+only by the slots. The bucket and ``DROP_RPT_LIMIT`` are core-domain state and
+keep running. ``DROP_RPT_LIMIT`` is 32 bits and wraps, as every counter does.
+The timer cannot wrap, since it restarts at every token and every change.
+
+The limit is checked against what the report unit can send. That unit
+sustains one report every 40 cycles at most (section Reports), about 28
+million a second, so any ``INTERVAL`` below 40 with a ``BURST`` of 1 or more
+only ever withholds reports whose slot was free. The largest rate that the
+requirement asks for, 1,000,000 a second, is an ``INTERVAL`` of 1,125. The
+workload offers about one report every 100 cycles, so an ``INTERVAL`` of 50
+with a ``BURST`` of 8 withholds none of them.
+
 Tunnel table
 ------------
 
@@ -336,6 +401,9 @@ synchronizers sit behind wrappers.
    * - ``frag_report``
      - core
      - Quote capture, checksum, Packet Too Big header, report stream.
+   * - ``frag_rate_limit``
+     - core
+     - Token bucket of the report rate limit, from release 1.1.
    * - ``frag_egress``
      - core
      - Egress skid buffer and port register.
