@@ -7,7 +7,10 @@ design work. Each row below is a fault shown with a concrete case that was
 worked through the plan. R1 to R8 come from the first round, and R9 to R12
 from a second round on the fixed plan. R13 was found while the specification
 was written, R14 is a change of the power grid made during layout, and R15
-was found by the bench after the interface gave the outcome of length errors. Every
+was found by the bench after the interface gave the outcome of length errors.
+R16 to R20 come from a review of the report rate limit of release 1.1, made
+on the change to the specification and the interface before its patch was
+written. Every
 fix is written into the Rems-FRAG specification or the Rems-FRAG interface
 document. The bench runs named below are those of the specification, section
 Verification, and a row's test is closed only when its run passes. The run
@@ -211,3 +214,64 @@ records list which runs have passed.
        checked.
      - Fixed in the interface, the plan, the RTL and the model (run record
        len01).
+   * - R16
+     - The rate limit's rules were stated by the cycle in which a reporting
+       packet is judged, which no port shows. Two reporting packets whose
+       first beats enter at the same cycle, one into an idle block and one
+       behind a passed packet, are judged up to 8 cycles apart, so a token
+       that arrives between them decides one and not the other, and the
+       bench cannot tell which outcome is right. With ``m_axis_tready`` low
+       the judgment can wait without bound.
+     - serious
+     - The interface gives the judge point in port terms (edge 6 after the
+       first beat in an idle block and in the workload, later behind a
+       packet that is leaving, unbounded under egress backpressure). The
+       bench judges each reporting packet against the bucket over the window
+       in which it can be judged, and takes either outcome only where a
+       token, a change of ``RPT_LIMIT`` or a freed slot falls inside it.
+     - ``rate_limit``
+     - Fixed in the interface and the bench.
+   * - R17
+     - No bench run set ``RPT_LIMIT``, so the new unit was never exercised. A
+       mutant that lets a busy drop spend a token, or that skips the refill
+       on a change, passed every run.
+     - serious
+     - A run for the limit: bursts against ``BURST`` of 1 and 15, a long run
+       at a set rate, writes around a judgment, a write that changes
+       nothing, edge values of ``INTERVAL`` and ``BURST``, partial
+       ``wstrb``. Each reset run sets the limit and sends a reporting packet
+       right after release.
+     - ``rate_limit``, ``reset_core``, ``reset_cfg``, ``reset_both``
+     - Fixed in the bench.
+   * - R18
+     - ``RPT_LIMIT`` with ``ENABLE``, ``BURST`` 4 and ``INTERVAL`` 1,125. Four
+       reports empty the bucket, a register reset follows, and software
+       writes the same value again. The change rule refills the bucket, but
+       the documents said that the bucket keeps its state through a
+       register reset, which allowed only one report.
+     - minor
+     - A register reset empties the bucket through the copy, and the first
+       write that changes the register refills it. Only ``DROP_RPT_LIMIT``
+       keeps its count.
+     - ``reset_cfg``
+     - Fixed in the plan and the interface.
+   * - R19
+     - The plan claimed that an ``INTERVAL`` below 40 with a ``BURST`` of 1
+       never withholds a report that release 1.0 would send. With
+       ``INTERVAL`` 39 and ``BURST`` 1, the second of two back-to-back
+       1,500-byte reporting packets is judged 24 cycles after the first,
+       finds a slot free and no token, and is withheld.
+     - minor
+     - The claim was removed.
+     - none needed
+     - Fixed in the plan.
+   * - R20
+     - After power-up or a register reset the limit is off until
+       ``RPT_LIMIT`` is written, and the software steps of the integration
+       notes did not ask for that write, so a reset alone would leave
+       reports unlimited.
+     - minor
+     - The integration notes ask software to write ``RPT_LIMIT`` after
+       power-up and after every register reset.
+     - none needed
+     - Fixed in the integration notes.

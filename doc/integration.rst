@@ -219,6 +219,10 @@ Software
   through ``TBL_INDEX``) before it sends traffic on that tunnel.
 - ``RPT_SRC0`` to ``RPT_SRC3`` are written before the policy bit of any
   tunnel is set to report.
+- From release 1.1, ``RPT_LIMIT`` is written after power-up and after every
+  register reset, before any tunnel's policy bit selects a report. Its reset
+  value turns the report rate limit off, which RFC 4443, section 2.4 (f)
+  does not allow in operation.
 - After a core reset, software waits for ``STATUS[0]`` to read 0 before it
   uses the table or the counters.
 

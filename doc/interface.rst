@@ -768,7 +768,13 @@ Counters, reports and registers
        1,500-byte reporting packets is dropped even while
        ``rpt_axis_tready`` stays high.
    * - Reporting packet, the two report slots and the rate limit
-     - The slots are judged first. A packet that finds both in use is counted
+     - A reporting packet is judged, against the slots and the rate limit,
+       when its descriptor is loaded at the head of the input buffer. In the
+       workload, and in a block that holds no other packet, that is the cycle
+       that ends at edge 6, counted from the handshake of its first beat as
+       edge 0. Behind a packet that is still leaving it comes later, and
+       while ``m_axis_tready`` is low the wait has no bound. The slots are
+       judged first. A packet that finds both in use is counted
        in ``DROP_RPT_BUSY`` and spends no token. One that finds a slot free
        and, with the limit on, no token is counted in ``DROP_RPT_LIMIT`` and
        spends nothing. Any other is reported, and with the limit on it spends
@@ -836,10 +842,9 @@ its ready until then.
    * - ``rpt_axis``
      - ``tvalid`` low.
      - Unaffected. Reports captured after the reset carry the reset hop
-       limit and source address. The rate limit is off from two
-       ``core_clk`` cycles after the register domain enters reset until
-       ``RPT_LIMIT`` is written again, and the bucket and ``DROP_RPT_LIMIT``
-       keep their state.
+       limit and source address. The rate limit is off, with its bucket
+       empty, from at most 9 ``core_clk`` cycles after the pin falls until
+       ``RPT_LIMIT`` is written again. ``DROP_RPT_LIMIT`` keeps its count.
    * - ``s_axil``
      - Accepts transfers. Table and counter accesses end in SLVERR with no
        effect, and their reads return 0. The other registers work as usual,

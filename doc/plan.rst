@@ -314,23 +314,21 @@ and a 24-bit timer of the cycles since the last token. In each cycle:
 
 A core reset clears the copy, the count, the timer and the counters. In the
 first cycle after it the copy differs from ``RPT_LIMIT`` unless the register
-is 0, so the bucket is filled to ``BURST`` before any packet can be judged,
-which is at least seven cycles after the reset. A register reset returns
-``RPT_LIMIT`` to 0, so the limit is off within two ``core_clk`` cycles of the
-register domain's logic entering reset, and stays off until software writes
-the register again. While
-the register domain is in reset, reports are sent as in release 1.0, limited
-only by the slots. The bucket and ``DROP_RPT_LIMIT`` are core-domain state and
-keep running. ``DROP_RPT_LIMIT`` is 32 bits and wraps, as every counter does.
-The timer cannot wrap, since it restarts at every token and every change.
+is 0, so the bucket is filled to ``BURST`` before any packet can be judged.
+A register reset returns
+``RPT_LIMIT`` to 0. The copy follows it as for any change, so the limit is
+off and the bucket empty, and the first write after the reset that changes
+the register fills the bucket again. While the register domain is in reset,
+reports are sent as in release 1.0, limited only by the slots. Only
+``DROP_RPT_LIMIT`` keeps its count through a register reset. It is 32 bits
+and wraps, as every counter does. The timer cannot wrap, since it restarts at
+every token and every change.
 
-The limit is checked against what the report unit can send. That unit
-sustains one report every 40 cycles at most (section Reports), about 28
-million a second, so any ``INTERVAL`` below 40 with a ``BURST`` of 1 or more
-only ever withholds reports whose slot was free. The largest rate that the
-requirement asks for, 1,000,000 a second, is an ``INTERVAL`` of 1,125. The
-workload offers about one report every 100 cycles, so an ``INTERVAL`` of 50
-with a ``BURST`` of 8 withholds none of them.
+The report unit itself sustains one report every 40 cycles at most (section
+Reports), about 28 million a second, so a limit only matters below that rate.
+The largest rate that the requirement asks for, 1,000,000 a second, is an
+``INTERVAL`` of 1,125. The workload offers about one report every 100 cycles,
+so an ``INTERVAL`` of 50 with a ``BURST`` of 8 withholds none of them.
 
 Tunnel table
 ------------
