@@ -43,7 +43,13 @@ set_clock_latency 0 [all_clocks]
 # repair that come with the layout.
 set_timing_derate -late 1.10 -cell_delay -net_delay
 
-synthesize -effort high -stages $out/stages
+# A build of an ECO patch follows the choices of the released build (-like), so that the
+# netlist update keeps the released logic wherever the patch leaves it alone.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne {}} {
+    set like_options [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high -stages $out/stages {*}$like_options
 
 # REPORTS
 
@@ -53,5 +59,6 @@ report_estimate > $out/estimate.rpt
 report_checks -path_count 20 -group_path_count 5 > $out/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 write_register_record $out/registers.tsv
+report_choices > $out/choices.txt
 
 write_netlist $out/rems_frag.v

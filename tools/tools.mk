@@ -22,6 +22,7 @@ endif
 # SYNTHESIS
 
 SYNTH_THREADS = 8
+SYNTH_LIKE ?=
 SYNTH_TOOL_FILES = tools/synth.tcl tools/tools.mk
 
 # Any SDC line that the synthesis tool could not apply (SDC-002 and its kin) fails the stage,
@@ -32,7 +33,7 @@ define synthesize
 	@rm -rf $(SYNTH_DIR)
 	@mkdir -p $(SYNTH_DIR)
 	@sha256sum $(RTL) $(FUNC_SDC) $(SYNTH_TOOL_FILES) > $(SYNTH_DIR)/inputs.sha256
-	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_LIKE=$(SYNTH_LIKE) \
 	  CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
 	  $(SYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@sha256sum --quiet -c $(SYNTH_DIR)/inputs.sha256 || { rm -f $@; echo "synthesis: inputs changed during the run" >&2; exit 1; }
