@@ -39,6 +39,9 @@ floorplan place cts route finish check-floorplan check-floorplan-final picture:
 	@exit 1
 endif
 
+# ECO 1
+include flow/eco1.mk
+
 # OWN CHECKS
 
 include checks.mk
@@ -73,6 +76,15 @@ signoff: python-packages finish views $(LAYOUT_DIR)/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff.log
 	@tail -1 build/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) checks checks-selftest check-floorplan-final ir-map ir-views check-views-selftest ir-views-selftest signoff-paths
+	$(MAKE) signoff-eco1
+
+# The ECO of release 1.1 on the release 1.0 layout just rebuilt, its own
+# sign-off configuration, and the own checks and views of its layout.
+.PHONY: signoff-eco1
+signoff-eco1: python-packages eco1 $(ECO1_LAYOUT)/frozen.toml eco1-views
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_eco1.log
+	@tail -1 build/signoff_eco1.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+	$(MAKE) eco1-checks eco1-ir-map eco1-ir-views eco1-picture
 
 # CONTINUOUS INTEGRATION
 

@@ -1,0 +1,141 @@
+# Release 1.1: the report rate limit, an ECO on the routed database of release 1.0. The
+# limits are release 1.0's, and so are the bumps, since the outline is frozen.
+include = ["signoff/rems_frag.limits.toml", "signoff/rems_frag.power.toml", "signoff/rems_frag_eco1.frozen.toml"]
+name = "rems_frag_eco1"
+design = "eco/rems_frag_eco1.json"
+
+# cfg_clk is core_clk divided by two at the chip top, with rising edges aligned at the pins
+related_clocks = [["cfg_clk", "core_clk"]]
+
+[files]
+synth = "build/eco1/synth/rems_frag.v"
+def = "build/eco1/layout/final.def"
+gds = "build/eco1/layout/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+# PORT DRIVE AND LOAD
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# scan chain ends in functional mode: no data, timed at half a core period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.444]
+
+# scan shift: every port on core_clk, 40% of the 10 ns period outside the block
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# RESETS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan test bypasses the synchronizers, and the tester holds both reset pins still while the chains shift"
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_axis_tkeep", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every report is 20 full beats, and the register slave answers only OKAY or SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "the register slave treats every protection type alike"
+
+# GENERATED FILES
+
+[[rebuilt]]
+committed = "signoff/rems_frag.power.toml"
+built = "build/layout/power_sources.toml"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ECO START
+# The routed database of release 1.0 as its DEF. The ECO keeps ports, pins,
+# their order, the outline and every start cell's place.
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ECO TARGETS
+# Set before the first sign-off run of the ECO, from the patch's synthesized size: the
+# patched RTL synthesizes to 32,558 cells against release 1.0's 32,045, so the patch
+# brings 513 cells (149 registers and 7 clock gates among them).
+
+# the patch's 513 cells, as many again for cones of the start that the netlist update
+# builds in the patched netlist's form, and a third more for clock, repair and hold
+# buffers, as the release 1.0 layout holds a third more cells than its synthesis
+[[goal]]
+figure = "cells_added"
+max = 1400
+
+# the start cells of the cones that the update rebuilds, never more than it brings
+[[goal]]
+figure = "cells_removed"
+max = 513
+
+# only start cells that the update gives another kind may move, a tenth of the patch
+[[goal]]
+figure = "cells_moved"
+max = 51
+
+# about three nets for each cell added
+[[goal]]
+figure = "nets_rerouted"
+max = 4200
+
+# the exceptions to the frozen placement, against the ECO stage's record
+[[rebuilt]]
+committed = "signoff/rems_frag_eco1.frozen.toml"
+built = "build/eco1/layout/frozen.toml"
