@@ -223,9 +223,9 @@ records list which runs have passed.
        bench cannot tell which outcome is right. With ``m_axis_tready`` low
        the judgment can wait without bound.
      - serious
-     - The interface gives the judge point in port terms (edge 6 after the
-       first beat in an idle block and in the workload, later behind a
-       packet that is leaving, unbounded under egress backpressure). The
+     - The interface gives the judge point in port terms (edge 4 after the
+       first beat in an idle block, 6 in the workload, later behind a packet
+       that is leaving, unbounded under egress backpressure). The
        bench judges each reporting packet against the bucket over the window
        in which it can be judged, and takes either outcome only where a
        token, a change of ``RPT_LIMIT`` or a freed slot falls inside it.

@@ -769,11 +769,12 @@ Counters, reports and registers
        ``rpt_axis_tready`` stays high.
    * - Reporting packet, the two report slots and the rate limit
      - A reporting packet is judged, against the slots and the rate limit,
-       when its descriptor is loaded at the head of the input buffer. In the
-       workload, and in a block that holds no other packet, that is the cycle
-       that ends at edge 6, counted from the handshake of its first beat as
-       edge 0. Behind a packet that is still leaving it comes later, and
-       while ``m_axis_tready`` is low the wait has no bound. The slots are
+       when its descriptor is loaded at the head of the input buffer. In a
+       block that holds no other packet that is the cycle that ends at edge
+       4, counted from the handshake of its first beat as edge 0. Behind a
+       passed packet it is edge 4 or 5, behind a packet that is still
+       leaving, as in the workload, edge 6 or later, and while
+       ``m_axis_tready`` is low the wait has no bound. The slots are
        judged first. A packet that finds both in use is counted
        in ``DROP_RPT_BUSY`` and spends no token. One that finds a slot free
        and, with the limit on, no token is counted in ``DROP_RPT_LIMIT`` and
@@ -787,9 +788,10 @@ Counters, reports and registers
    * - Write of ``RPT_LIMIT`` and a reporting packet
      - The register takes the new value at the ``cfg_clk`` edge at which
        ``bvalid`` rises. A packet judged in the ``core_clk`` cycle that
-       begins at that edge, or earlier, is judged by the old value and the
-       old bucket. From the next ``core_clk`` cycle on the new value applies,
-       the bucket holds ``BURST`` tokens and the timer starts from zero. A
+       begins at that edge or in the next one, or earlier, is judged by the
+       old value and the old bucket. From the second ``core_clk`` cycle after
+       that edge on, the new value applies and the bucket holds ``BURST``
+       tokens. The first new token is added ``INTERVAL`` cycles later. A
        write that leaves the register's value as it was changes nothing, and
        the bucket is not refilled.
    * - Write of ``RPT_HOP_LIMIT`` or ``RPT_SRC0`` to ``RPT_SRC3`` and a
@@ -843,7 +845,7 @@ its ready until then.
      - ``tvalid`` low.
      - Unaffected. Reports captured after the reset carry the reset hop
        limit and source address. The rate limit is off, with its bucket
-       empty, from at most 9 ``core_clk`` cycles after the pin falls until
+       empty, from at most 10 ``core_clk`` cycles after the pin falls until
        ``RPT_LIMIT`` is written again. ``DROP_RPT_LIMIT`` keeps its count.
    * - ``s_axil``
      - Accepts transfers. Table and counter accesses end in SLVERR with no

@@ -288,9 +288,11 @@ release 1.0 sees no change.
 
 The bucket sits in the new unit ``frag_rate_limit`` on ``core_clk``, beside
 the fragmenter, which judges each reporting packet when its descriptor is
-loaded at the head of the input buffer. The unit keeps a copy of
-``RPT_LIMIT`` that it loads in every cycle, the token count (0 to ``BURST``)
-and a 24-bit timer of the cycles since the last token. In each cycle:
+loaded at the head of the input buffer. The unit samples ``RPT_LIMIT`` into
+a core-domain register in every cycle, and keeps a copy of the sample, the
+token count (0 to ``BURST``) and a 24-bit timer that counts down the cycles
+to the next token. The sample stage keeps the wide compare and its loads off
+the path from the register domain. In each cycle:
 
 - A reporting packet judged in the cycle is dropped without a report and
   counted in ``DROP_RPT_BUSY`` if both report slots are in use. The slots are
@@ -299,13 +301,15 @@ and a 24-bit timer of the cycles since the last token. In each cycle:
   without a report and counted in the new counter ``DROP_RPT_LIMIT``. It
   spends nothing.
 - Otherwise its report is sent, and with the limit on it spends one token.
-- The decision sees the bucket as it stood at the start of the cycle. When
-  the timer reaches ``INTERVAL`` cycles it restarts from zero and adds a
-  token, which counts from the next cycle. A token that finds the bucket full
-  is lost. A token added and one spent in the same cycle cancel.
-- When the copy differs from ``RPT_LIMIT``, it takes the new value at the end
+- The decision sees the bucket as it stood at the start of the cycle. The
+  timer runs out every ``INTERVAL`` cycles, counted from the refill, and
+  then adds a token, which counts from the next cycle. A token that finds the
+  bucket full is lost, so the new count is the smaller of the count plus
+  the added token and ``BURST``, less the token spent. A token added and one
+  spent in the same cycle therefore cancel, unless the bucket was full.
+- When the copy differs from the sample, it takes the new value at the end
   of the cycle, the bucket is filled to the new ``BURST`` and the timer
-  restarts from zero. A packet judged in that cycle is judged by the old copy
+  restarts. A packet judged in that cycle is judged by the old copy
   and the old count, and a token that it spends comes out of the old bucket,
   not the refilled one. A write that leaves the register as it was changes
   nothing.
@@ -313,10 +317,10 @@ and a 24-bit timer of the cycles since the last token. In each cycle:
   the bucket starts full.
 
 A core reset clears the copy, the count, the timer and the counters. In the
-first cycle after it the copy differs from ``RPT_LIMIT`` unless the register
+second cycle after it the copy differs from the sample unless the register
 is 0, so the bucket is filled to ``BURST`` before any packet can be judged.
 A register reset returns
-``RPT_LIMIT`` to 0. The copy follows it as for any change, so the limit is
+``RPT_LIMIT`` to 0. The sample and the copy follow it as for any change, so the limit is
 off and the bucket empty, and the first write after the reset that changes
 the register fills the bucket again. While the register domain is in reset,
 reports are sent as in release 1.0, limited only by the slots. Only
@@ -1061,47 +1065,81 @@ one too.
 Verification
 ============
 
-A SystemVerilog reference model of packets, written from this specification
-and the interface document, drives the scoreboard of the self-checking
-top-level testbench. The bench uses no DPI and writes no files. It has 12
-runs, under 40 s together.
+A SystemVerilog reference model of packets and of the report rate limit's
+token bucket, written from this specification and the interface document,
+drives the scoreboard of the self-checking top-level testbench. The bench uses
+no DPI and writes no files. It has 12 runs, under 40 s together.
+
+Release 1.1 keeps the tests of release 1.0 and runs each of them more than
+once within its run. The first pass is that of release 1.0, with the rate
+limit off. A joint reset of the minimum length, in an idle block, then starts
+a second pass with ``RPT_LIMIT`` at ``ENABLE``, ``BURST`` 8 and ``INTERVAL``
+50, above the workload's report rate. The three reset tests run a third pass
+with ``BURST`` 4 and ``INTERVAL`` 1,125, a limit that withholds reports. The
+new test ``rate_limit`` shares the run of ``latency``
+(``+test=latency,rate_limit``), so there are still 12 runs. The last column
+gives what changed in release 1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 56 28
 
    * - Run
      - What it covers
+     - Release 1.1
    * - ``workload``
      - Sustained back-to-back 1,500-byte oversize packets, random payload, MTU
        1,280, every fourth tunnel reporting, no backpressure. It gives the
        activity for power.
+     - Two passes. The limit of the second withholds none of its reports.
    * - ``directed``
      - Pass-through of many sizes, fragment formats for ``U = 40`` and chains
        in RFC 8200 order, ``U`` just inside and just over the window, MTUs of
        1,500 and 9,000, identifiers per tunnel.
+     - Two passes.
    * - ``latency``
      - Idle latency, two 1,500-byte packets then a small one, and a
        9,000-byte packet then a small one.
+     - Two passes, then ``rate_limit`` in the same run.
+   * - ``rate_limit``
+     - Read-back of ``RPT_LIMIT`` after writes with every kind of ``wstrb``
+       and with bits 30 to 28 set. Back-to-back reporting packets against a
+       ``BURST`` of 1 and of 15, and spaced ones against 15. ``BURST`` 0, the
+       limit off and turned on again, ``INTERVAL`` 0, 1 and 16,777,215.
+       Writes that leave the value as it was, with full and partial strobes,
+       which must not refill the bucket. A packet judged at each cycle offset
+       from a token, with the bucket empty, full and half full, and an
+       ``RPT_LIMIT`` write taken at each offset from a judgment, from an
+       empty and a full bucket. Packets held behind egress backpressure
+       while a token arrives. A long run of 150 reporting packets in mixed
+       traffic, with three changes of rate, report-stream backpressure and,
+       at the end, egress backpressure. ``DROP_RPT_LIMIT`` and the three
+       report counters after each group.
+     - New.
    * - ``backpressure``
      - Random backpressure on both output streams.
+     - Two passes.
    * - ``ingress_gaps``
      - Random ingress pauses, inside extension chains too.
+     - Two passes.
    * - ``errors``
      - Runt, broken chains, fragment header (first, after hop-by-hop, after
        a routing header), window overrun, report slots busy, each in its
        counter. Payload length fields above and below the bytes sent, for
        each decision and back to back, between consistent packets that keep
        their content, order and latency.
+     - Two passes.
    * - ``reports``
      - Every report byte, with the checksum recomputed from ``rpt_axis``
        alone. Two and three back-to-back reporting packets.
+     - Two passes.
    * - ``table``
      - Register and table access during traffic. Both kinds of table write at
        each cycle offset 0 to 8 after a lookup on a fragmenting tunnel.
        Counters read against their increments. Table reads keep their idle
        timing while packets of 1,263 to 1,280 bytes pass, which make no
        lookup.
+     - Two passes.
    * - ``reset_core``, ``reset_cfg``, ``reset_both``
      - Each reset alone and both together in mid-traffic, at the minimum
        length, from a random start state, released in either phase of
@@ -1110,21 +1148,56 @@ runs, under 40 s together.
        only while both clocks are low. The register block then runs on
        ``core_clk`` and must answer reads and writes, and a cfg reset in that
        phase follows the pin.
+     - Three passes. With the limit on, spaced reporting packets empty the
+       bucket before each reset. After a core reset the first packets report,
+       and they must find the bucket full. The first access after a cfg
+       reset reads ``RPT_LIMIT`` as 0 or writes it again, the counters keep
+       their counts, and the bucket is full again after the write.
    * - ``random``
      - Random mix of everything with random backpressure.
+     - Two passes.
 
 The bench checks each byte on both output streams against the model, and
 fails on a fragment identifier that repeats on one tunnel. It computes each
-report's checksum from the bytes it sees, not from the model. It prints two
-figures:
+report's checksum from the bytes it sees, not from the model.
+
+No port shows the cycle in which a reporting packet is judged, so the bench
+follows the bucket cycle by cycle, a few cycles behind the ports, and bounds
+that cycle for each packet. It is no earlier than edge 4 after the packet's
+first beat (Rems-FRAG interface document, section Requests that meet), and
+no later than the edge at which the packet ahead can have left the buffer
+head. The bench takes that edge from the last output handshake of a passed
+or fragmented packet ahead, and from the last input beat and the length of a
+report or a drop ahead, which is read out at one beat a cycle. In the same
+way it bounds the cycle in which a cfg reset clears ``RPT_LIMIT`` and the one
+in which the bucket is refilled after a core reset. Where such a window
+holds a token, a change of ``RPT_LIMIT`` or a freed report slot, the bench
+keeps every bucket state that the ports still allow and drops the states that
+a later report, a missing report or a counter read contradicts. A packet for
+which no state is left fails the run. Once the block is idle,
+``DROP_RPT_BUSY`` and ``DROP_RPT_LIMIT`` must match a remaining state, and
+``RPT_SENT``, ``DROP_RPT_BUSY`` and ``DROP_RPT_LIMIT`` must add up to the
+reporting packets since the last core reset. Over all runs, 1,307 of the
+1,330 reporting packets are judged in a window without a token, a change or
+a freed slot, and in ``rate_limit`` 391 of 407, so nearly every decision is
+checked exactly.
+
+``DROP_RPT_LIMIT`` is 32 bits and wraps like every counter, but its wrap is
+not tested. A reporting packet is at least 21 beats long, so the block judges
+at most one every 21 cycles, and 2^32 drops would take about 9e10 cycles,
+some 80 s of operation, far beyond any simulation.
+
+The bench prints two figures:
 
 - ``FIGURE frag_cycles N`` in ``workload``: the most cycles any fragmented
   packet takes on egress, from the first beat of its first fragment to the
-  last beat of its last. The goal is at most 26.
+  last beat of its last, over both passes. The goal is at most 26.
 - ``FIGURE latency_cycles N`` in every run without egress backpressure: the
-  most over all its packets. The goal is at most 10. In ``ingress_gaps`` a
-  packet whose header window was paused is left out, since the bound does not
-  hold for it.
+  most over all its packets and passes. The goal is at most 10. In
+  ``ingress_gaps`` a packet whose header window was paused is left out, since
+  the bound does not hold for it. In the run of ``latency`` and
+  ``rate_limit``, the stretches of ``rate_limit`` that hold egress low are
+  left out in the same way.
 
 The sign-off command checks the bench on the RTL and the netlists, coverage,
 mutants, equivalence, clock-domain crossings, timing in both modes at SS and

@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=directed",
-      "+test=latency",
+      "+test=latency,rate_limit",
       "+test=backpressure +seed=3",
       "+test=ingress_gaps +seed=4",
       "+test=errors",

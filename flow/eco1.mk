@@ -16,15 +16,17 @@ ECO1_CONFIG = signoff/rems_frag_eco1.toml
 
 # PATCHED COPY
 # The copy is made again only when the patch or a released source changes
-# in content.
+# in content, and a copied file is replaced only where its content changes,
+# so that a change of the bench alone leaves synthesis and layout as they are.
 $(ECO1_SRC)/inputs.sha256: $(ECO1_PATCH) $(ECO1_SOURCES) FORCE
 	@mkdir -p $(ECO1_SRC)
 	@sha256sum $(ECO1_PATCH) $(ECO1_SOURCES) > $@.new
 	@if cmp -s $@.new $@ && test -f $(ECO1_SRC)/applied; then rm $@.new; else \
 	  echo "eco1: applying $(ECO1_PATCH) to a copy in $(ECO1_SRC)"; \
-	  rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1_SRC)/applied; \
-	  cp -r rtl model tb $(ECO1_SRC)/ && \
-	  patch -p1 -s -f --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH) && \
+	  rm -rf $(ECO1_DIR)/patched $(ECO1_SRC)/applied && mkdir -p $(ECO1_DIR)/patched && \
+	  cp -r rtl model tb $(ECO1_DIR)/patched/ && \
+	  patch -p1 -s -f --no-backup-if-mismatch -d $(ECO1_DIR)/patched < $(ECO1_PATCH) && \
+	  rsync -rc --delete $(ECO1_DIR)/patched/ $(ECO1_SRC)/ --exclude inputs.sha256 --exclude inputs.sha256.new && \
 	  mv $@.new $@ && touch $(ECO1_SRC)/applied; fi
 	@test -f $(ECO1_SRC)/applied
 

@@ -350,8 +350,7 @@ set chain_of {}
 set chain_clock {}
 set source [open $::env(ECO_START_CHAINS)]
 foreach line [split [string trim [read $source]] \n] {
-  lassign $line index clock position name
-  set name [string map {\\[ [ \\] ]} $name]
+  lassign [split $line " "] index clock position name
   dict lappend chains $index $name
   dict set chain_of $name $index
   dict set chain_clock $index $clock
@@ -387,26 +386,46 @@ proc scan_path_start {iterm} {
   }
 }
 
+# Chains stay balanced: a flop goes to the nearest chained flop whose chain
+# is still below its domain's even share of all flops, new ones included.
 set new_flops [lsort [dict keys [dict filter $added script {name inst} {string match SDF* [[$inst getMaster] getName]}]]]
+set domain_flops {}
+set domain_chains {}
+dict for {index members} $chains {
+  dict incr domain_flops [dict get $chain_clock $index] [llength $members]
+  dict incr domain_chains [dict get $chain_clock $index]
+}
+foreach name $new_flops {
+  dict incr domain_flops [clock_of [dict get $added $name]]
+}
+set chain_limit {}
+dict for {clock count} $domain_flops {
+  dict set chain_limit $clock [expr {int(ceil(double($count) / [dict get $domain_chains $clock]))}]
+}
+puts "chain limit by clock: $chain_limit"
+
 foreach name $new_flops {
   set flop [dict get $added $name]
   set clock [clock_of $flop]
   lassign [$flop getLocation] x y
-  set nearest {}
-  set nearest_distance {}
+  set candidates {}
   dict for {chained index} $chain_of {
     if {[dict get $chain_clock $index] ne $clock || ![dict exists $kept $chained]} {
       continue
     }
     lassign [[dict get $kept $chained] getLocation] cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$nearest_distance eq {} || $distance < $nearest_distance} {
+    lappend candidates [list [expr {abs($cx - $x) + abs($cy - $y)}] $chained]
+  }
+  set nearest {}
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set chained [lindex $candidate 1]
+    if {[llength [dict get $chains [dict get $chain_of $chained]]] < [dict get $chain_limit $clock]} {
       set nearest $chained
-      set nearest_distance $distance
+      break
     }
   }
   if {$nearest eq {}} {
-    error "no chain of $clock for $name"
+    error "no chain of $clock below its share for $name"
   }
 
   set ahead [dict get $kept $nearest]
@@ -433,7 +452,7 @@ set chain_file [open $layout_dir/scan_chains.txt w]
 dict for {index members} $chains {
   set position 0
   foreach name $members {
-    puts $chain_file "$index [dict get $chain_clock $index] $position [string map {[ \\[ ] \\]} $name]"
+    puts $chain_file "$index [dict get $chain_clock $index] $position $name"
     incr position
   }
   puts [format "scan chain %2d  %-8s %5d flops" $index [dict get $chain_clock $index] [llength $members]]

@@ -1,11 +1,3 @@
-"""Puts the scan chains of a routed layout into a new synthesized netlist.
-
-Every flop of the new netlist that the layout already holds takes the layout's
-scan flop cell and its place in the chain, so that the router's netlist update
-keeps the chains, their hold buffers and the scan enable tree. New flops take
-the scan twin of their cell with the scan input looped back from their own
-output, to be stitched once they are placed.
-"""
 import argparse
 import re
 import sys
@@ -78,6 +70,10 @@ with open(arguments.netlist) as source:
     text = source.read()
 
 # FLOPS OF THE NEW NETLIST
+# The router's netlist update pairs registers by name and knows no scan, so
+# every flop that the layout holds takes the layout's scan cell and its place
+# in the chain, and a new flop takes the scan twin of its cell with its scan
+# input looped back until the ECO stage stitches it.
 flops = {}
 for match in INSTANCE.finditer(text):
     cell, name, body = match.group(2), plain_name(match.group(3)), match.group(4)

@@ -139,3 +139,10 @@ max = 4200
 [[rebuilt]]
 committed = "signoff/rems_frag_eco1.frozen.toml"
 built = "build/eco1/layout/frozen.toml"
+
+# POWER
+# The workload runs twice, with the limit off and then under a limit above its report
+# rate; the second pass, the block as it will run, gives the activity.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
