@@ -125,7 +125,8 @@ eco1-frozen: $(ECO1_LAYOUT)/frozen.toml
 ECO1_CHECKS_DIR = $(CHECKS_DIR)/eco1
 
 .PHONY: eco1-checks eco1-check-scan-shift eco1-check-xprop eco1-check-cells eco1-check-floorplan eco1-ir-map
-eco1-checks: eco1-check-scan-shift eco1-check-xprop eco1-check-cells eco1-check-floorplan
+eco1-checks: eco1-check-scan-shift eco1-check-xprop eco1-check-cells eco1-check-floorplan eco1-check-counter-wrap \
+  eco1-check-counter-wrap-selftest
 
 eco1-check-scan-shift: $(ECO1_LAYOUT)/final.v $(ECO1_LAYOUT)/scan_chains.txt $(SCAN_BENCH) $(CELL_MODELS)
 	$(PYTHON) -B scripts/check_scan_shift.py prepare $(ECO1_LAYOUT)/final.v --chains $(ECO1_LAYOUT)/scan_chains.txt \
@@ -175,3 +176,27 @@ doc/layout_eco1.png: $(ECO1_LAYOUT)/final.def $(ECO1_LAYOUT)/eco1.odb flow/pictu
 	  > $(ECO1_LAYOUT)/logs/picture.log 2>&1 || { tail -20 $(ECO1_LAYOUT)/logs/picture.log; exit 1; }
 	$(PYTHON) -B flow/mark_eco_cells.py $(ECO1_LAYOUT)/layout.png --def $< \
 	  --cells $(ECO1_LAYOUT)/reports/eco1_cells.txt -o $@
+
+# COUNTER WRAP
+# DROP_RPT_LIMIT wraps at 2^32, which no bench run reaches: the register
+# block of the patch alone counts through the end from a forced start.
+WRAP_BENCH = tests/counter_wrap_tb.sv
+WRAP_DIR = $(ECO1_CHECKS_DIR)/counter_wrap
+ECO1_REGS_RTL = $(ECO1_SRC)/rtl/frag_regs.sv $(ECO1_SRC)/rtl/frag_clock_gate.sv
+
+.PHONY: eco1-check-counter-wrap eco1-check-counter-wrap-selftest
+eco1-check-counter-wrap: $(ECO1_RTL) $(WRAP_BENCH) $(CELL_MODELS)
+	$(call simulate,counter_wrap_tb,$(ECO1_REGS_RTL) $(WRAP_BENCH),$(CELL_MODELS),$(WRAP_DIR)/sim.log)
+	@! grep "WRAP FAIL" $(WRAP_DIR)/sim.log
+	@grep "^WRAP PASS: the counter wraps" $(WRAP_DIR)/sim.log
+
+# A copy of the register block whose counters step by two must fail.
+eco1-check-counter-wrap-selftest: $(ECO1_RTL) $(WRAP_BENCH) $(CELL_MODELS)
+	@mkdir -p $(WRAP_DIR)_selftest
+	sed 's/counter <= counter + 32.d1;/counter <= counter + 32'"'"'d2;/' $(ECO1_SRC)/rtl/frag_regs.sv \
+	  > $(WRAP_DIR)_selftest/frag_regs.sv
+	@! cmp -s $(ECO1_SRC)/rtl/frag_regs.sv $(WRAP_DIR)_selftest/frag_regs.sv
+	$(call simulate,counter_wrap_tb,$(WRAP_DIR)_selftest/frag_regs.sv $(ECO1_SRC)/rtl/frag_clock_gate.sv $(WRAP_BENCH),$(CELL_MODELS),$(WRAP_DIR)_selftest/sim.log)
+	@grep "WRAP FAIL" $(WRAP_DIR)_selftest/sim.log
+	@! grep -q "^WRAP PASS: the counter wraps" $(WRAP_DIR)_selftest/sim.log
+	@echo "eco1-check-counter-wrap-selftest: the counter that steps by two fails as planted"
