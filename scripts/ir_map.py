@@ -3,6 +3,7 @@ import argparse
 import csv
 import hashlib
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -150,13 +151,15 @@ try:
     figures = signoff["figures"]
     power_mw, macro_mw, workload_ns = figures["power_mw"], figures["macro_power_mw"], figures["workload_ns"]
     power_items = {item["name"]: item["text"] for item in signoff["checks"]["power"]["items"]}
-    signed_def = signoff["inputs"]["build/layout/final.def"]
+    signed_inputs = signoff["inputs"]
 except (OSError, ValueError, KeyError) as error:
     fail(f"cannot read the power of {arguments.signoff_report}: {error}")
 if abs(solved_mw - power_mw) > 1e-3 * power_mw:
     fail(f"the solver was given {solved_mw:.2f} mW, the sign-off run reports {power_mw:.2f} mW")
+# The run's inputs hold every layout that it read, the start of an ECO too,
+# so the DEF is looked up under its own path.
 layout_hash = hashlib.sha256(Path(arguments.def_file).read_bytes()).hexdigest()
-if layout_hash != signed_def:
+if layout_hash != signed_inputs.get(os.path.normpath(arguments.def_file)):
     fail(f"{arguments.def_file} is not the layout that the sign-off run read")
 
 # TEXT REPORT
