@@ -7,7 +7,8 @@ of the 32 egress ports has one copy, between its header editor and its MAC.
 These notes list what the chip must provide around the block and what it may
 assume. The signals, packet formats and registers are in the Rems-FRAG
 interface document. Every figure below comes from the layout of run so05,
-which signed off, and from the hand-off views written from it.
+which signed off, and from the hand-off views written from it, except in
+section Release 1.1, whose figures come from the ECO layout of run so06.
 
 Outline and placement
 =====================
@@ -304,6 +305,56 @@ netlist over 4,192 ns, with power taken at TT. ``rems_frag_workload.saif`` is
 that activity, written pin by pin as SAIF from the run's own activity file,
 and no new simulation was run for it. ``make signoff`` checks that the SAIF
 read back into OpenROAD gives every pin the run's activity.
+
+Release 1.1
+===========
+
+Release 1.1 adds the Packet Too Big rate limit (Rems-FRAG specification, section Report
+rate limit), made as an ECO on the routed database of release 1.0. Its views come from the
+ECO layout of run so06 with ``make eco1-views`` and ``make eco1-ir-views`` into
+``build/eco1/views``, with the same files and checks as release 1.0's.
+
+What the chip sees:
+
+- The outline, the pins, their shapes and their order are those of release 1.0. The
+  ECO's LEF and pin list are compared with release 1.0's byte for byte, and sign-off's
+  frozen check finds no change in ports, pins, pin order or outline.
+- One new register and one new counter on ``s_axil``, below. The address map is otherwise
+  unchanged, and the reset value of ``RPT_LIMIT`` turns the limit off, so software of
+  release 1.0 sees release 1.0's behaviour. Software should write ``RPT_LIMIT`` after
+  power-up and after every register reset (section Software).
+- The timing models, the SPEF, the netlist, the GDS, the scan order, the IR map and its
+  activity are new and replace those of release 1.0. The port budgets, clock pins and
+  resets are unchanged. Setup slack is +51.7 ps and hold slack +7.0 ps at sign-off
+  (+52.8 ps and +7.9 ps in release 1.0), so the 10 ps of margin against the model asked
+  above still holds.
+- The scan chains keep their ports and domains and grow: chain 0 (register domain) has 316
+  flops, the core chains 722 to 727, 11,216 in all. The longest chain loads in 727 shift
+  cycles, 7.27 us at 100 MHz.
+- Power at the workload is 147.4 mW, and the static IR drop at 1.25 times that power is
+  19.63 mV (2.80%) on VSS and 10.92 mV (1.56%) on VDD, both estimates as for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 9 9 55
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0C
+     - ``RPT_LIMIT``
+     - RW
+     - 0
+     - [23:0] ``INTERVAL``, ``core_clk`` cycles between tokens (0 acts as 1); the rate is
+       1.125e9 / ``INTERVAL`` reports a second. [27:24] ``BURST``, 0 to 15. [31]
+       ``ENABLE``.
+   * - 0x64
+     - ``DROP_RPT_LIMIT``
+     - RO
+     - 0
+     - Reporting packets withheld by the limit. 32 bits, wraps, cleared by a core reset.
 
 Hand-off views
 ==============

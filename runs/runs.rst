@@ -211,3 +211,43 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 14,805
      - so05
+   * - eco1a
+     - RTL of the first patch, release 1.0 layout
+     - netlist update only
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1
+   * - eco1b
+     - as eco1a, scan chains kept
+     - ECO global route
+     - -226.2 (global route)
+     -
+     - -244.9 (global route)
+     - 0
+     -
+     -
+     - eco1
+   * - eco1f
+     - patch as in 4de6af2, own leaves
+     - ECO, sign-off slack
+     - +45.2 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     -
+     - eco1
+   * - so06
+     - release 1.0 and ECO, commit 4de6af2
+     - whole sign-off of both, PASS
+     - +51.7 (sign-off, ECO)
+     - 0
+     - +7.0 (sign-off, ECO)
+     - 0
+     - 0
+     - 14,940
+     - eco1

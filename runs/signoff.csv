@@ -14,3 +14,20 @@ rems_frag,setup_slack_ns,0.052755
 rems_frag,synth_cells,32031
 rems_frag,timed_endpoints,60619
 rems_frag,wire_length_um,504765
+rems_frag_eco1,bench_frag_cycles,25
+rems_frag_eco1,bench_latency_cycles,9
+rems_frag_eco1,bench_power_from_ns,4270
+rems_frag_eco1,bench_power_to_ns,8436
+rems_frag_eco1,cell_area_um2,7146.05
+rems_frag_eco1,core_area_um2,33018.5
+rems_frag_eco1,die_area_um2,34607.2
+rems_frag_eco1,excepted_endpoints,3220
+rems_frag_eco1,exceptions,7
+rems_frag_eco1,hold_slack_ns,0.007043
+rems_frag_eco1,max_delays_ns,10.889
+rems_frag_eco1,period_ns,0.889
+rems_frag_eco1,power_mw,147.441
+rems_frag_eco1,setup_slack_ns,0.051655
+rems_frag_eco1,synth_cells,32544
+rems_frag_eco1,timed_endpoints,61385
+rems_frag_eco1,wire_length_um,514550
