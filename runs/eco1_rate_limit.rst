@@ -103,6 +103,34 @@ now takes the DEF's own entry, and ``make eco1-ir-views eco1-picture`` passed on
 build. The own check of the counter's wrap came in a later commit (4a454cf) and was run on
 its own: it passes, and fails as planted on a counter that steps by two.
 
+Run rel06
+=========
+
+``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of commit b412279, beside
+the lock folder, with an empty HOME, on a machine that held no earlier build. It rebuilt
+release 1.0 and then the ECO and ran both sign-offs as releases, the own checks of both
+layouts, the views and the IR maps. It took 54 minutes::
+
+    SIGNOFF PASS rems_frag: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rems_frag_eco1: 31 passed; not applicable: antenna, levels, faults
+    PASS  lock         1 of 1 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       19 of 19 items passed
+
+Both configurations came out with so06's figures exactly (ECO: setup +51.7 ps, hold
++7.0 ps, 147.44 mW, 32,544 cells from synthesis, 7,146.1 um2 of cells), and the record
+check found them equal to the committed ones. The own checks of the ECO layout passed: scan
+shift through all 16 chains, the four-state run after reset, cells and SLVT share, the
+floorplan checks, the counter's wrap and its self-test, the IR map, and the views with a
+LEF and pin order equal to release 1.0's. Release 1.1 is this commit.
+
+Equivalence on rel06's build: sign-off's ``equiv`` check compared the ECO's final netlist
+with the patched RTL's own synthesis, and its ``rtl`` check compared it with the patched
+RTL (6 of 6 items each, with ``scan_en`` at 0). The project's own ``make eco1-equiv`` and
+``make eco1-equiv-synth`` then ran on the same build, and the equivalence checker found the
+final ECO netlist and the synthesized patched netlist each equivalent to the patched RTL,
+registers matched freely and ``scan_en`` held at 0 for the scan netlist.
 Figures
 =======
 

@@ -251,3 +251,13 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 14,940
      - eco1
+   * - rel06
+     - release 1.0 and ECO, commit b412279
+     - whole sign-off of both with ``--release``, PASS
+     - +51.7 (sign-off, ECO)
+     - 0
+     - +7.0 (sign-off, ECO)
+     - 0
+     - 0
+     - 14,940
+     - eco1
