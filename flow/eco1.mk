@@ -44,9 +44,9 @@ eco1-synth: $(ECO1_SYNTH)
 # The build follows the choices of the released one, so that the logic that
 # the patch leaves alone comes out as it was.
 RELEASE_SYNTH := $(SYNTH_NETLIST)
-$(ECO1_SYNTH): SYNTH_DIR := $(ECO1_DIR)/synth
-$(ECO1_SYNTH): RTL := $(ECO1_RTL)
-$(ECO1_SYNTH): SYNTH_LIKE := $(dir $(RELEASE_SYNTH))choices.txt
+$(ECO1_SYNTH): private SYNTH_DIR := $(ECO1_DIR)/synth
+$(ECO1_SYNTH): private RTL := $(ECO1_RTL)
+$(ECO1_SYNTH): private SYNTH_LIKE := $(dir $(RELEASE_SYNTH))choices.txt
 $(ECO1_SYNTH): $(ECO1_RTL) $(FUNC_SDC) $(SYNTH_TOOL_FILES) $(RELEASE_SYNTH)
 	$(synthesize)
 
@@ -67,14 +67,14 @@ $(ECO1_NETLIST) $(ECO1_DIR)/new_flops.txt &: $(ECO1_SYNTH) $(ECO1_START).v $(REL
 # route, repair of what misses, fill.
 ECO1_HOOKS = tools/eco_hooks.tcl
 
-$(ECO1_LAYOUT)/eco1.odb $(ECO1_LAYOUT)/scan_chains.txt &: LAYOUT_DIR := $(ECO1_LAYOUT)
+$(ECO1_LAYOUT)/eco1.odb $(ECO1_LAYOUT)/scan_chains.txt &: private LAYOUT_DIR := $(ECO1_LAYOUT)
 $(ECO1_LAYOUT)/eco1.odb $(ECO1_LAYOUT)/scan_chains.txt &: $(ECO1_START).odb $(RELEASE_LAYOUT)/scan_chains.txt \
     $(ECO1_NETLIST) flow/eco1.tcl $(ECO1_HOOKS) $(ROUTE_COMMON)
 	$(call run_stage,eco1,eco1,ECO_START_DB=$(ECO1_START).odb ECO_NETLIST=$(ECO1_NETLIST) \
 	  ECO_START_CHAINS=$(RELEASE_LAYOUT)/scan_chains.txt ECO_HOOKS=$(ECO1_HOOKS))
 
 # FINAL VIEWS OF THE ECO
-$(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.def $(ECO1_LAYOUT)/final.v &: LAYOUT_DIR := $(ECO1_LAYOUT)
+$(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.def $(ECO1_LAYOUT)/final.v &: private LAYOUT_DIR := $(ECO1_LAYOUT)
 $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.def $(ECO1_LAYOUT)/final.v &: $(ECO1_LAYOUT)/eco1.odb flow/final.tcl \
     $(LAYOUT_COMMON)
 	$(call run_stage,final,final,FINAL_DB=$(ECO1_LAYOUT)/eco1.odb)
@@ -84,7 +84,7 @@ $(ECO1_LAYOUT)/final.gds: $(ECO1_LAYOUT)/final.def flow/gds_merge.py scripts/lay
 	@$(PYTHON) -B flow/gds_merge.py $< -o $@ > $(ECO1_LAYOUT)/logs/final_gds.log 2>&1 \
 	  || { tail -20 $(ECO1_LAYOUT)/logs/final_gds.log; rm -f $@; exit 1; }
 
-$(ECO1_LAYOUT)/reports/final_timing.rpt: LAYOUT_DIR := $(ECO1_LAYOUT)
+$(ECO1_LAYOUT)/reports/final_timing.rpt: private LAYOUT_DIR := $(ECO1_LAYOUT)
 $(ECO1_LAYOUT)/reports/final_timing.rpt: $(ECO1_LAYOUT)/final.odb flow/report_timing.tcl $(ROUTE_COMMON)
 	$(call run_stage,report_timing,final_timing,TIMING_DB=$(ECO1_LAYOUT)/final.odb)
 
@@ -98,9 +98,9 @@ eco1-timing: $(ECO1_LAYOUT)/reports/final_timing.rpt
 # The ECO netlist against the patched RTL, guided by the stages of its
 # synthesis; the synthesized netlist of the patch alone with eco1-equiv-synth.
 .PHONY: eco1-equiv eco1-equiv-synth
-eco1-equiv eco1-equiv-synth: RTL := $(ECO1_RTL)
-eco1-equiv eco1-equiv-synth: SYNTH_DIR := $(ECO1_DIR)/synth
-eco1-equiv eco1-equiv-synth: EQUIV_DIR := $(ECO1_DIR)/equiv
+eco1-equiv eco1-equiv-synth: private RTL := $(ECO1_RTL)
+eco1-equiv eco1-equiv-synth: private SYNTH_DIR := $(ECO1_DIR)/synth
+eco1-equiv eco1-equiv-synth: private EQUIV_DIR := $(ECO1_DIR)/equiv
 
 eco1-equiv: $(ECO1_LAYOUT)/final.v $(ECO1_SYNTH) $(EQUIV_TOOL_FILES)
 	$(call check_equivalence,$(ECO1_LAYOUT)/final.v)
