@@ -10,7 +10,8 @@ was written, R14 is a change of the power grid made during layout, and R15
 was found by the bench after the interface gave the outcome of length errors.
 R16 to R20 come from a review of the report rate limit of release 1.1, made
 on the change to the specification and the interface before its patch was
-written. Every
+written. R21 to R26 come from a review of the spare cell plan of release 1.2,
+made on the plan and a trial layout before the release runs. Every
 fix is written into the Rems-FRAG specification or the Rems-FRAG interface
 document. The bench runs named below are those of the specification, section
 Verification, and a row's test is closed only when its run passes. The run
@@ -275,3 +276,68 @@ records list which runs have passed.
        power-up and after every register reset.
      - none needed
      - Fixed in the integration notes.
+   * - R21
+     - The sign-off configuration kept the frozen logic and clock tree with
+       no exception, but every cluster's spare flop is a new register and a
+       new clock sink, and its spare clock gate a new gate of the tree. The
+       frozen check counts 27 and 54 changes, so release 1.2 could not pass.
+     - serious
+     - The frozen table excepts the spare flops and clock gates by name
+       pattern, each group with its reason, and keeps everything else.
+     - sign-off ``frozen``
+     - Fixed in the sign-off configuration.
+   * - R22
+     - The plan had a fix clear ``dont_touch`` only on the spares that it
+       uses. Taking ``spare_c13_ao21_0/A1`` off its tie net is then still
+       refused (ODB-0372), since the tie net is ``dont_touch`` too, and every
+       gate of a fix starts that way.
+     - serious
+     - A fix clears ``dont_touch`` on the spares that it uses and on the tie
+       cells and tie nets whose pins it changes. A trial rewires one spare of
+       the register block on a copy in memory.
+     - ``make spare-use-trial``
+     - Fixed in the plan and an own check.
+   * - R23
+     - Four tie nets of the trial layout (``spare_c01_tie_3_low``,
+       ``spare_c05_tie_1_low``, ``spare_c07_tie_1_low`` and
+       ``spare_c07_tie_3_low``) were routed on M5. A later metal-only fix that
+       cuts one of their spares from its tie reroutes the net and changes
+       M5.
+     - serious
+     - The stage routes the tie nets and the wires that the spares displace
+       on M2 to M4, and the own check of the spares fails on any spare net
+       above M4.
+     - ``make spare-check-spares``
+     - Fixed in the stage and the own check.
+   * - R24
+     - The plan gave each cluster's distance to a ``core_clk`` leaf counting
+       leaves behind clock gates. Counting only ungated leaves, four clusters
+       in the north of the western leg lie 56 to 84 um from one, and a spare
+       flop or clock gate needs an ungated clock.
+     - minor
+     - The plan gives the distances to ungated leaves and what a fix at the
+       four far clusters does instead.
+     - none needed
+     - Fixed in the plan.
+   * - R25
+     - The plan said the design's tie cells drive about ten loads each. In
+       the layout 598 of the 608 drive one and none more than 8, while each
+       spare tie drove 11 inputs.
+     - minor
+     - A spare tie cell ties at most 8 inputs, the design's largest group: six
+       tie cells a cluster, 675 instances in all. The plan states the
+       difference and its reason.
+     - ``make spare-check-spares``
+     - Fixed in the plan and the stage.
+   * - R26
+     - The plan said one cluster holds a fix of ten to fifteen gates and that
+       the register block's clusters lie within 3 um of its registers. A
+       REVISION register whose minor field can change in metal needs nine
+       read-data gates with a constant input each, which one cluster cannot
+       make, and ``s_axil_rdata[6]`` lies 18.6 um from the nearest cluster.
+     - minor
+     - The plan gives about five gates a cluster, the two clusters of the
+       read path with a third 23 um away in reserve, and 2 to 20 um to the
+       registers.
+     - release 1.3's metal-only stage
+     - Fixed in the plan. The mapping itself is open until release 1.3.

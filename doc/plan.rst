@@ -1062,6 +1062,206 @@ At 0.7 V that is about 180 mA per rail at 1.25 times, some 26 mA for each of
 the 7 VSS bumps. Because the SRAM power figures are estimates, any IR figure is
 one too.
 
+Spare cells
+===========
+
+From release 1.2 the layout carries spare cells, so that a fix after the
+base masks are made needs new metal masks only. Release 1.2 adds them as an
+ECO on release 1.1's routed database. The function is release 1.1's, and no
+cell, wire or clock of the start changes but the wires that the spares
+displace.
+
+Mix
+---
+
+The spares come in clusters, and every cluster holds every kind. The kinds
+follow what a fix in this design most likely needs: a new condition in a
+decode, a changed read-data or error bit, a register stage, a gated bank or
+a constant. Every spare is of a kind and drive that synthesis uses in the
+design, so a fix maps onto them as the design's own logic was mapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 52
+
+   * - Kind
+     - Cell
+     - Each cluster
+     - Use in a fix
+   * - ``inv``
+     - ``INVx1``
+     - 2
+     - A polarity, the select of a multiplexer, an AND or OR out of a NAND
+       or NOR. Inverters are the most used cell of the design.
+   * - ``inv_strong``
+     - ``INVx3``
+     - 1
+     - Drives a longer wire or a larger load than the x1 cells.
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - Splits a load, repeats a wire, adds delay on a hold path.
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - Any small function, with the inverters.
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - Qualifies a signal by an enable, or adds a term. The AND2 also gives
+       a spare register its synchronous reset.
+   * - ``ao21``
+     - ``AO21x1``
+     - 1
+     - Adds a decoded term to a data or error bit in one cell.
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - Two-level decode and select logic, the bulk of the register block's
+       read path.
+   * - ``mux2``
+     - ``AO22x1``
+     - 1
+     - A two-input multiplexer with one ``inv`` on its select. The kit has no
+       multiplexer cell.
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - Compares, parity and checksum bits, a polarity set by a control.
+   * - ``flop``
+     - ``SDFHx1``
+     - 1
+     - A register stage, the design's own scan flop.
+   * - ``gate``
+     - ``ICGx1``
+     - 1
+     - A clock gate for a bank of registers that a fix adds, as the design's
+       own wrapper uses.
+   * - ``const_high``
+     - ``TIEHIx1``
+     - 1
+     - A constant 1 for a fix. A constant 0 comes from a tie net of the
+       cluster.
+
+A cluster thus holds 19 spare cells with 44 inputs, and six ``TIELOx1``
+tie cells that hold those inputs low, 25 instances in all.
+
+Count
+-----
+
+The count follows from the spread below, which asks for 27 clusters:
+27 x 19 = 513 spare cells and 162 tie cells, 675 instances. Release 1.1 has
+43,637 instances as placed, so the spares add 1.55%, inside the usual 1 to
+2%. One cluster holds a fix of about five gates, and the two clusters of the
+register block's read path hold the nine read-data gates and the decode of
+a new read-only register, with one more cluster 23 um away in reserve. The
+cost is leakage and area only: spares take about 70 um2 of free sites,
+0.26% of the core, switch nothing and load no net of the design.
+
+Spread
+------
+
+The clusters stand on a staggered grid over both legs of the L. Centres lie
+in rows 28 um apart, 56 um apart within a row, and every other row is
+shifted by 28 um. Each centre then serves a diamond of 28 um Manhattan
+radius, and the diamonds tile the core with half the centres that a square
+grid needs. A centre must keep clear of the places where a spare would be in
+the way:
+
+- A 6 x 6 um box around it lies on standard-cell rows, so it keeps off the
+  macros and their halos.
+- It lies at least 8 um from a die edge that carries pins (the west edge,
+  the east edge of the southern leg and the north edge of the western leg),
+  where the port buffers sit.
+- It lies at least 2 um from a macro pin channel, the gap of up to 20 um
+  between two macros of one row that face each other, taken to the core
+  edge where the pair stands within 3 um of it.
+
+A grid point that breaks a rule moves to the nearest allowed point within
+14 um, or is dropped. One more cluster then goes to the middle of each of
+four groups of registers where a fix is most likely: the read data of the
+register block's AXI4-Lite slave, its control (state, error and handshake
+registers), the report generator's control, and the fragmenter's control.
+Last, while any site outside the channels lies more than 30 um from a
+centre, a cluster goes to the allowed point nearest the worst site. The
+strips along the west and east edges and the ends of the legs need those.
+
+On release 1.1's layout this gives 13 grid clusters, 4 in the dense regions
+and 10 that fill, 27 in all. Every site outside the channels lies within
+30 um of a centre. Inside a channel the far end can lie farther, up to
+about 55 um at the north end of the report macros' channel, so the figure
+for every standard-cell site of the core is 60 um, Manhattan, from the site
+to the centre of a full cluster. The two clusters of the register block lie
+at the middle of its read-data and control registers, which stand 2 to
+20 um from them.
+
+The stage places every cell of a cluster at its centre, and the legalizer
+gives each the nearest free sites while every start cell stays fixed. All
+spares are RVT, no spare is SLVT, and the tie cells are LVT like the
+design's own.
+
+Ties and outputs
+----------------
+
+Every spare input is tied low by a ``TIELOx1`` of its own cluster, which
+ties at most 8 inputs of neighbouring cells. In the design's own netlist the
+repair of the layout clones each constant's tie cell beside its loads, so
+598 of the 608 tie cells drive one load and none drives more than 8. One tie
+cell for each spare input would double the count, so the spares take the
+design's largest group instead. Outputs stay open, so no spare loads or
+drives a net of the design. The tie nets are routed on M4 and below, so a
+fix that cuts a spare from its tie changes no mask above M4.
+
+Spare registers
+---------------
+
+The clock pins of the spare flops and clock gates are tied low like their
+other inputs. A spare on a leaf of the tree would add load and wire to that
+leaf, change the frozen clock tree and burn clock power for nothing. The
+cost comes when a fix uses one: its clock pin joins the nearest leaf net of
+its clock that no clock gate stops. For ``core_clk`` such a leaf driver lies
+within 10 um of 14 clusters and within 36 um of 23. The other four (c12,
+c18, c24 and c25) stand in the north of the western leg, where the report
+unit's data registers sit behind its clock gates, and their nearest ungated
+leaf is 56 to 84 um away. The ``cfg_clk`` leaves lie within 6 um of the
+register block's two clusters. A leaf within 10 um gains a pin and a few fF
+of wire, a few ps of arrival. A spare flop at one of the four far clusters
+would need a clock wire of up to 84 um on M4 and below, some 15 to 20 fF,
+which can move that leaf by 10 ps or more, so a fix there uses a gated leaf
+of its own function or a cluster farther south. These figures are estimates
+until the fix is timed in its own sign-off.
+
+ASAP7 scan flops have no reset pin, and the design resets synchronously, so
+a spare register takes its reset through the cluster's ``and2`` ahead of D.
+
+The spares stay out of the scan chains: scan input and scan enable are tied
+low with the rest, so the 16 chains of release 1.1 (11,216 flops) and the
+scan ports are unchanged, and no wire of a chain is cut. A fix that puts a
+spare flop to use adds it to the nearest chain of its clock by rewiring two
+nets, or lists the coverage that it loses.
+
+Protection
+----------
+
+- Every spare, tie cell and tie net has the prefix ``spare_``: a cell is
+  ``spare_c<NN>_<kind>_<n>``, a tie cell ``spare_c<NN>_tie_<n>`` and its net
+  ``spare_c<NN>_tie_<n>_low``. Scripts, the hand-off netlist and later ECOs
+  find them by it.
+- Every spare and tie cell and every tie net is ``dont_touch``, so repair
+  neither sizes, buffers nor removes them, and their placement is fixed, so
+  no legalization moves them. The database refuses to connect or disconnect
+  a pin of such a cell or net, so a fix clears ``dont_touch`` on the spares
+  that it uses and on the tie cells and tie nets whose pins it changes, and
+  sets it again on what stays spare.
+- The own check of the final layout counts the spares by kind against this
+  plan, measures the distance figure above, and checks every input tied,
+  every output open, the tie nets on M4 and below, and ``dont_touch`` and
+  the prefix on each. A trial on a copy in memory then rewires one spare of
+  the register block to a constant as a fix would: ``dont_touch`` must
+  refuse it, and once cleared the two nets must route on M4 and below with
+  no rule violation.
+
+
 Verification
 ============
 
