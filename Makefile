@@ -42,6 +42,9 @@ endif
 # ECO 1
 include flow/eco1.mk
 
+# RELEASE 1.2
+include flow/spare.mk
+
 # OWN CHECKS
 
 include checks.mk
@@ -77,6 +80,7 @@ signoff: python-packages finish views $(LAYOUT_DIR)/power_sources.toml
 	@tail -1 build/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) checks checks-selftest check-floorplan-final ir-map ir-views check-views-selftest ir-views-selftest signoff-paths
 	$(MAKE) signoff-eco1
+	$(MAKE) signoff-spare
 
 # The ECO of release 1.1 on the release 1.0 layout just rebuilt, its own
 # sign-off configuration, and the own checks and views of its layout.
@@ -85,6 +89,14 @@ signoff-eco1: python-packages eco1 $(ECO1_LAYOUT)/frozen.toml eco1-views
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_eco1.log
 	@tail -1 build/signoff_eco1.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) eco1-checks eco1-ir-map eco1-ir-views eco1-picture
+
+# Release 1.2's spare cells on the release 1.1 layout just rebuilt, its own
+# sign-off configuration, and the own checks and views of its layout.
+.PHONY: signoff-spare
+signoff-spare: python-packages spare spare-views
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_spare.log
+	@tail -1 build/signoff_spare.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+	$(MAKE) spare-checks spare-ir-map spare-ir-views spare-picture
 
 # CONTINUOUS INTEGRATION
 

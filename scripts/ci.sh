@@ -35,6 +35,8 @@ signoff_step function run signoff/rems_frag.toml --only lock,design,bench,covera
 step eco1_source make eco1-source
 signoff_step eco1_function run signoff/rems_frag_eco1.toml --only lock,design,bench,coverage,mutants --out "$log_dir/eco1_function"
 step eco1_own_checks make eco1-check-xprop eco1-check-counter-wrap eco1-check-counter-wrap-selftest
+signoff_step spare_config run signoff/rems_frag_spare.toml --only lock,design --out "$log_dir/spare_config"
+step spare_own_checks make spare-check-spares-selftest
 step window_sweep make window-sweep
 step layout make ci-layout
 signoff_step early run signoff/rems_frag.toml --early build/layout/7_place.def --out "$log_dir/early"

@@ -1,0 +1,687 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict
+from dataclasses import dataclass, field
+
+import numpy as np
+
+SITE_CHUNK = 65536              # sites per distance step, to bound the memory
+SLVT_SUFFIX = "_SL"
+PLACED = ("PLACED", "FIXED")
+SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "PINS",
+                    "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "SCANCHAINS", "GROUPS"}
+TURNED = ("E", "W", "FE", "FW")
+SHOWN_PINS = 4
+
+
+class InputError(Exception):
+    pass
+
+
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name) if "\\" in name else name
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(f"cannot read {path}: {error}")
+
+
+# PLAN FILE
+
+@dataclass
+class Plan:
+    path: str
+    prefix: str = None
+    clusters: int = None
+    max_distance: float = None
+    kinds: dict = field(default_factory=dict)     # kind: (master, count)
+    tie_master: str = None
+    tie_loads: int = None
+    top_layer: int = None
+
+
+def read_plan(path):
+    plan = Plan(path)
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        key, values = words[0], words[1:]
+        try:
+            if key == "prefix" and len(values) == 1 and plan.prefix is None:
+                plan.prefix = values[0]
+            elif key == "clusters" and len(values) == 1 and plan.clusters is None:
+                plan.clusters = int(values[0])
+                if plan.clusters < 1:
+                    raise ValueError
+            elif key == "max_distance_um" and len(values) == 1 and plan.max_distance is None:
+                plan.max_distance = float(values[0])
+                if not plan.max_distance > 0:
+                    raise ValueError
+            elif key == "cell" and len(values) == 3:
+                kind, master, count = values[0], values[1], int(values[2])
+                if not re.fullmatch(r"[A-Za-z]\w*", kind) or kind == "tie" or kind in plan.kinds or count < 1:
+                    raise ValueError
+                plan.kinds[kind] = (master, count)
+            elif key == "tie" and len(values) == 2 and plan.tie_master is None:
+                plan.tie_master, plan.tie_loads = values[0], int(values[1])
+                if plan.tie_loads < 1:
+                    raise ValueError
+            elif key == "top_layer" and len(values) == 1 and plan.top_layer is None:
+                plan.top_layer = int(re.fullmatch(r"M(\d+)", values[0]).group(1))
+            elif key in ("grid", "region") and len(values) >= 2:
+                continue
+            else:
+                raise ValueError
+        except (ValueError, AttributeError):
+            raise InputError(f"{path} line {number}: cannot parse '{line.strip()}'")
+    missing = [key for key, value in (("prefix", plan.prefix), ("clusters", plan.clusters),
+                                      ("max_distance_um", plan.max_distance), ("cell", plan.kinds),
+                                      ("tie", plan.tie_master)) if not value]
+    if missing:
+        raise InputError(f"{path} has no {', '.join(missing)} line")
+    return plan
+
+
+# CELL LEF
+
+@dataclass
+class Master:
+    width: float = 0.0
+    height: float = 0.0
+    pins: dict = field(default_factory=dict)      # name: [direction, use]
+
+
+def read_lef(paths):
+    masters = {}
+    sites = {}
+    for path in paths:
+        macro = site = pin = None
+        found = 0
+        for line in read_text(path).splitlines():
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "MACRO" and len(words) > 1:
+                macro = Master()
+                masters[words[1]] = macro
+                macro_name = words[1]
+                found += 1
+            elif key == "SITE" and macro is None and len(words) > 1:
+                site = words[1]
+            elif key == "END" and len(words) > 1:
+                if pin is not None and words[1] == pin:
+                    pin = None
+                elif macro is not None and words[1] == macro_name:
+                    macro = None
+                elif site is not None and words[1] == site:
+                    site = None
+            elif key == "PIN" and macro is not None and len(words) > 1:
+                pin = words[1]
+                macro.pins[pin] = [None, "SIGNAL"]
+            elif key == "DIRECTION" and pin is not None and len(words) > 1:
+                macro.pins[pin][0] = words[1]
+            elif key == "USE" and pin is not None and len(words) > 1:
+                macro.pins[pin][1] = words[1]
+            elif key == "SIZE" and pin is None and len(words) > 3:
+                try:
+                    size = (float(words[1]), float(words[3]))
+                except ValueError:
+                    raise InputError(f"{path}: cannot parse '{line.strip()}'")
+                if macro is not None:
+                    macro.width, macro.height = size
+                elif site is not None:
+                    sites[site] = size
+        if not found:
+            raise InputError(f"{path} has no MACRO")
+    return masters, sites
+
+
+# LAYOUT DEF
+
+@dataclass
+class Component:
+    master: str
+    status: str
+    x: int
+    y: int
+    orient: str
+
+
+@dataclass
+class Layout:
+    scale: int = None
+    die: list = None                              # corners in database units
+    rows: list = field(default_factory=list)      # (name, site, x, y, nx, ny, sx, sy)
+    components: dict = field(default_factory=dict)
+    nets: dict = field(default_factory=dict)      # only the nets with a spare-prefixed pin
+    pin_nets: dict = field(default_factory=lambda: defaultdict(list))
+    net_layers: dict = field(default_factory=dict)  # routing layers of the spare nets
+
+
+def parse_component(tokens, where):
+    if len(tokens) < 4 or tokens[0] != "-" or tokens[-1] != ";":
+        raise InputError(f"{where}: cannot parse component '{' '.join(tokens)}'")
+    status, x, y, orient = "UNPLACED", 0, 0, "N"
+    for index, token in enumerate(tokens[3:-1], 3):
+        if token in ("PLACED", "FIXED", "COVER") and tokens[index - 1] == "+":
+            try:
+                if tokens[index + 1] != "(" or tokens[index + 4] != ")":
+                    raise ValueError
+                status, x, y, orient = token, int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5]
+            except (ValueError, IndexError):
+                raise InputError(f"{where}: cannot parse placement of {tokens[1]}")
+    return plain(tokens[1]), Component(tokens[2], status, x, y, orient)
+
+
+def parse_connections(name, tokens, where):
+    pins = []
+    index = 0
+    while index < len(tokens):
+        try:
+            if tokens[index] != "(":
+                raise ValueError
+            end = tokens.index(")", index)
+        except ValueError:
+            raise InputError(f"{where}: cannot parse the pins of net {name}")
+        group = tokens[index + 1:end]
+        if len(group) < 2 or group[0] == "*":
+            raise InputError(f"{where}: cannot parse pin '( {' '.join(group)} )' of net {name}")
+        pins.append(("PIN" if group[0] == "PIN" else plain(group[0]), plain(group[1])))
+        index = end + 1
+    return pins
+
+
+def read_def(path, prefix):
+    layout = Layout()
+    declared = {}
+    listed = {"COMPONENTS": 0, "NETS": 0}
+    section = None
+    pending = []
+    net = None
+    header = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    with handle:
+        try:
+            for number, line in enumerate(handle, 1):
+                text = line.strip()
+                if not text or text.startswith("#"):
+                    continue
+                where = f"{path} line {number}"
+
+                # NET STATEMENTS
+                if section == "NETS":
+                    if net is None:
+                        if text.startswith("END NETS"):
+                            section = None
+                            continue
+                        tokens = text.split()
+                        if tokens[0] != "-" or len(tokens) < 2:
+                            raise InputError(f"{where}: cannot parse '{text[:80]}'")
+                        net = plain(tokens[1])
+                        header = []
+                        wiring = []
+                        in_header = True
+                        tokens = tokens[2:]
+                    elif in_header:
+                        tokens = text.split()
+                    wiring.append(text)
+                    if in_header:
+                        stop = next((index for index, token in enumerate(tokens) if token in ("+", ";")), None)
+                        header.extend(tokens if stop is None else tokens[:stop])
+                        if stop is not None:
+                            in_header = False
+                            pins = parse_connections(net, header, where)
+                            listed["NETS"] += 1
+                            if any(instance.startswith(prefix) for instance, _ in pins):
+                                if net in layout.nets:
+                                    raise InputError(f"{where}: net {net} listed twice")
+                                layout.nets[net] = pins
+                                for pin in pins:
+                                    layout.pin_nets[pin].append(net)
+                    if not in_header and text.endswith(";"):
+                        if net in layout.nets:
+                            layout.net_layers[net] = set(re.findall(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", " ".join(wiring)))
+                        net = None
+                    continue
+
+                # COMPONENT STATEMENTS
+                if section == "COMPONENTS":
+                    if not pending and text.startswith("END COMPONENTS"):
+                        section = None
+                        continue
+                    pending += text.split()
+                    if pending[-1] == ";":
+                        name, component = parse_component(pending, where)
+                        if name in layout.components:
+                            raise InputError(f"{where}: component {name} listed twice")
+                        layout.components[name] = component
+                        listed["COMPONENTS"] += 1
+                        pending = []
+                    continue
+
+                if section is not None:
+                    if text.split()[:2] == ["END", section]:
+                        section = None
+                    continue
+
+                # HEADER STATEMENTS
+                tokens = pending + text.replace(";", " ; ").split()
+                if tokens[0] in ("UNITS", "DIEAREA", "ROW") and tokens[-1] != ";":
+                    pending = tokens
+                    continue
+                pending = []
+                key = tokens[0]
+                if key in SKIPPED_SECTIONS:
+                    section = key
+                elif key in ("COMPONENTS", "NETS"):
+                    if len(tokens) != 3 or not tokens[1].isdigit():
+                        raise InputError(f"{where}: cannot parse '{text}'")
+                    declared[key] = int(tokens[1])
+                    section = key
+                elif key == "UNITS":
+                    if tokens[1:3] != ["DISTANCE", "MICRONS"] or not tokens[3].isdigit():
+                        raise InputError(f"{where}: cannot parse '{text}'")
+                    layout.scale = int(tokens[3])
+                elif key == "DIEAREA":
+                    numbers = [token for token in tokens[1:-1] if token not in "()"]
+                    layout.die = [(int(x), int(y)) for x, y in zip(numbers[::2], numbers[1::2])]
+                    if len(numbers) % 2 or len(layout.die) < 2 or len(layout.die) == 3:
+                        raise InputError(f"{where}: cannot parse '{text}'")
+                elif key == "ROW":
+                    nx, ny, sx, sy = 1, 1, 0, 0
+                    if "DO" in tokens:
+                        at = tokens.index("DO")
+                        nx, ny = int(tokens[at + 1]), int(tokens[at + 3])
+                    if "STEP" in tokens:
+                        at = tokens.index("STEP")
+                        sx, sy = int(tokens[at + 1]), int(tokens[at + 2])
+                    layout.rows.append((tokens[1], tokens[2], int(tokens[3]), int(tokens[4]), nx, ny, sx, sy))
+        except UnicodeDecodeError as error:
+            raise InputError(f"cannot read {path}: {error}")
+        except (ValueError, IndexError):
+            raise InputError(f"{where}: cannot parse '{text[:80]}'")
+
+    if section is not None or pending or net is not None:
+        raise InputError(f"{path} ends inside {section or 'a statement'}")
+    missing = [name for name, value in (("UNITS", layout.scale), ("DIEAREA", layout.die), ("ROW", layout.rows),
+                                        ("COMPONENTS", "COMPONENTS" in declared), ("NETS", "NETS" in declared))
+               if not value]
+    if missing:
+        raise InputError(f"{path} has no {', '.join(missing)}")
+    for key, count in declared.items():
+        if listed[key] != count:
+            raise InputError(f"{path} declares {count} {key} and lists {listed[key]}")
+    if len(layout.die) > 2:
+        corners = layout.die + layout.die[:1]
+        if any(a[0] != b[0] and a[1] != b[1] for a, b in zip(corners, corners[1:])):
+            raise InputError(f"{path}: DIEAREA is not rectilinear")
+    return layout
+
+
+# DONT TOUCH LIST
+
+def read_dont_touch(path):
+    values = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 2 or words[1] not in ("0", "1"):
+            raise InputError(f"{path} line {number}: cannot parse '{line.strip()}'")
+        values.setdefault(plain(words[0]), set()).add(words[1])
+    return values
+
+
+# DIE AND SITES
+
+def cell_box(component, master, scale):
+    width, height = (master.width * scale, master.height * scale) if master else (0.0, 0.0)
+    if component.orient in TURNED:
+        width, height = height, width
+    return component.x, component.y, component.x + width, component.y + height
+
+
+def inside_die(box, die):
+    x1, y1, x2, y2 = box
+    if len(die) == 2:
+        (left, bottom), (right, top) = die
+        return left <= x1 and bottom <= y1 and x2 <= right and y2 <= top
+    edges = list(zip(die, die[1:] + die[:1]))
+    for (ax, ay), (bx, by) in edges:
+        if ax == bx and x1 < ax < x2 and max(min(ay, by), y1) < min(max(ay, by), y2):
+            return False
+        if ay == by and y1 < ay < y2 and max(min(ax, bx), x1) < min(max(ax, bx), x2):
+            return False
+    # With no edge through the box, its centre decides.
+    cx, cy = (x1 + x2) / 2, (y1 + y2) / 2
+    crossings = sum(1 for (ax, ay), (bx, by) in edges
+                    if ax == bx and ax > cx and min(ay, by) <= cy < max(ay, by))
+    return crossings % 2 == 1
+
+
+def site_distances(layout, sites, centres):
+    scale = layout.scale
+    heights = sorted({row[3] for row in layout.rows})
+    steps = [b - a for a, b in zip(heights, heights[1:]) if b > a]
+    centre_x = np.array([x for x, _ in centres])
+    centre_y = np.array([y for _, y in centres])
+    distances = []
+    largest = (-1.0, None, 0.0, 0.0)
+    chunk_x, chunk_y, chunk_rows = [], [], []
+    chunk_sites = 0
+
+    def measure():
+        nonlocal largest, chunk_sites
+        xs = np.concatenate(chunk_x)
+        ys = np.concatenate(chunk_y)
+        nearest = (np.abs(xs[:, None] - centre_x[None, :]) + np.abs(ys[:, None] - centre_y[None, :])).min(axis=1)
+        distances.append(nearest)
+        at = int(nearest.argmax())
+        if nearest[at] > largest[0]:
+            ends = np.cumsum([len(x) for x in chunk_x])
+            row = chunk_rows[int(np.searchsorted(ends, at, side="right"))]
+            largest = (float(nearest[at]), row, float(xs[at]), float(ys[at]))
+        chunk_x.clear()
+        chunk_y.clear()
+        chunk_rows.clear()
+        chunk_sites = 0
+
+    count = 0
+    for name, site, x, y, nx, ny, sx, sy in layout.rows:
+        size = sites.get(site)
+        width = sx if nx > 1 else (size[0] * scale if size else None)
+        height = min(steps) if steps else (size[1] * scale if size else None)
+        if not width or not height:
+            raise InputError(f"cannot size the sites of row {name}: no step and no LEF SITE {site}")
+        row_x = (x + np.arange(nx) * sx + width / 2) / scale
+        for j in range(ny):
+            chunk_x.append(row_x)
+            chunk_y.append(np.full(nx, (y + j * sy + height / 2) / scale))
+            chunk_rows.append(name)
+            count += nx
+            chunk_sites += nx
+            if chunk_sites >= SITE_CHUNK:
+                measure()
+    if chunk_x:
+        measure()
+    every = np.concatenate(distances)
+    return count, largest, float(np.percentile(every, 99))
+
+
+# SPARE CHECKS
+
+def check(plan, masters, sites, layout, dont_touch):
+    faults = []
+    lines = []
+
+    def fault(name, text):
+        faults.append(f"SPARE FAIL {name}: {text}")
+
+    def pin_text(pin):
+        return f"port {pin[1]}" if pin[0] == "PIN" else f"{pin[0]}/{pin[1]}"
+
+    def direction(pin):
+        if pin[0] == "PIN":
+            return "PORT"
+        component = layout.components.get(pin[0])
+        master = masters.get(component.master) if component else None
+        if master is None or pin[1] not in master.pins:
+            return "UNKNOWN"
+        return master.pins[pin[1]][0] or "UNKNOWN"
+
+    # NAMING SCHEME
+    prefix = plan.prefix
+    scheme = re.compile(rf"{re.escape(prefix)}c(\d\d+)_(\w+)_(\d+)$")
+    spares = {}                                   # name: (cluster, kind, index)
+    prefixed = sorted(name for name in layout.components if name.startswith(prefix))
+    outside = []
+    for name in prefixed:
+        match = scheme.match(name)
+        if match and f"{int(match.group(1)):02d}" == match.group(1) and str(int(match.group(3))) == match.group(3) \
+                and (match.group(2) in plan.kinds or match.group(2) == "tie"):
+            spares[name] = (match.group(1), match.group(2), int(match.group(3)))
+        else:
+            outside.append(name)
+            fault("naming", f"{name} ({layout.components[name].master}) is outside the naming scheme")
+
+    # COUNT BY KIND
+    members = defaultdict(lambda: defaultdict(list))
+    for name, (cluster, kind, index) in spares.items():
+        members[cluster][kind].append((index, name))
+    full_clusters = []
+    complete = defaultdict(int)
+    for cluster in sorted(members):
+        full = True
+        for kind, (master, count) in plan.kinds.items():
+            found = sorted(members[cluster][kind])
+            wrong = [name for _, name in found if layout.components[name].master != master]
+            for name in wrong:
+                fault("count", f"{name} is {layout.components[name].master}, plan {master}")
+            if len(found) != count:
+                fault("count", f"cluster {cluster} has {len(found)} {kind} ({master}), plan {count}")
+            elif [index for index, _ in found] != list(range(count)):
+                fault("naming", f"cluster {cluster} numbers its {kind} cells "
+                                f"{', '.join(str(index) for index, _ in found)}, plan 0 to {count - 1}")
+            if wrong or len(found) != count:
+                full = False
+            else:
+                complete[kind] += 1
+        for _, name in members[cluster]["tie"]:
+            if layout.components[name].master != plan.tie_master:
+                fault("count", f"{name} is {layout.components[name].master}, plan {plan.tie_master}")
+        if full:
+            full_clusters.append(cluster)
+    if len(full_clusters) != plan.clusters:
+        fault("count", f"full clusters: {len(full_clusters)}, plan {plan.clusters}")
+
+    ties_per_cluster = [len(members[cluster]["tie"]) for cluster in members]
+    rows = [("kind", "master", "per cluster", "clusters", "total")]
+    for kind, (master, count) in plan.kinds.items():
+        total = sum(len(members[cluster][kind]) for cluster in members)
+        rows.append((kind, master, str(count), str(complete[kind]), str(total)))
+    spread = f"{min(ties_per_cluster)} to {max(ties_per_cluster)}" if ties_per_cluster else "0"
+    if ties_per_cluster and min(ties_per_cluster) == max(ties_per_cluster):
+        spread = str(ties_per_cluster[0])
+    rows.append(("tie", plan.tie_master, spread, str(sum(1 for count in ties_per_cluster if count)),
+                 str(sum(ties_per_cluster))))
+    widths = [max(len(row[column]) for row in rows) for column in range(5)]
+    for row in rows:
+        lines.append("  ".join(text.ljust(width) if column < 2 else text.rjust(width)
+                               for column, (text, width) in enumerate(zip(row, widths))).rstrip())
+    tie_count = sum(ties_per_cluster)
+    lines.append(f"spare-prefixed instances: {len(prefixed)} ({len(spares) - tie_count} spare cells, "
+                 f"{tie_count} tie cells, {len(outside)} outside the naming scheme), "
+                 f"{len(full_clusters)} full clusters of {len(members)}")
+
+    # SLVT MASTERS
+    for kind, (master, _) in plan.kinds.items():
+        if master.endswith(SLVT_SUFFIX):
+            fault("slvt", f"plan names SLVT master {master} for {kind}")
+    if plan.tie_master.endswith(SLVT_SUFFIX):
+        fault("slvt", f"plan names SLVT tie master {plan.tie_master}")
+    for name in prefixed:
+        if layout.components[name].master.endswith(SLVT_SUFFIX):
+            fault("slvt", f"{name} is SLVT ({layout.components[name].master})")
+
+    # NET CONSISTENCY
+    for net, pins in layout.nets.items():
+        for pin in pins:
+            if pin[0] == "PIN":
+                continue
+            component = layout.components.get(pin[0])
+            if component is None:
+                fault("nets", f"net {net} names {pin[0]}, not in COMPONENTS")
+            elif component.master in masters and pin[1] not in masters[component.master].pins:
+                fault("nets", f"net {net} names {pin_text(pin)}, not a pin of {component.master}")
+    for pin, nets in layout.pin_nets.items():
+        if len(nets) > 1 and pin[0] != "PIN":
+            fault("nets", f"{pin_text(pin)} is on nets {', '.join(nets)}")
+
+    # TIES AND OPEN OUTPUTS
+    loads = []
+    for name, (cluster, kind, _) in sorted(spares.items()):
+        component = layout.components[name]
+        master = masters.get(component.master)
+        if master is None:
+            fault("lef", f"{component.master} of {name} is in no LEF file, its pins are not checked")
+            continue
+        for pin_name, (pin_direction, use) in sorted(master.pins.items()):
+            if use in ("POWER", "GROUND"):
+                continue
+            pin = (name, pin_name)
+            nets = layout.pin_nets.get(pin, [])
+            net = nets[0] if nets else None
+            others = [other for other in layout.nets.get(net, []) if other != pin]
+
+            if kind == "tie":
+                if pin_direction != "OUTPUT":
+                    fault("ties", f"{pin_text(pin)} has direction {pin_direction}, not checked")
+                    continue
+                if net is None:
+                    continue
+                if net != f"{name}_low":
+                    fault("ties", f"{pin_text(pin)} drives net {net}, not a net named {name}_low")
+                outsiders = [other for other in others if not other[0].startswith(prefix)]
+                for other in outsiders:
+                    fault("ties", f"tie net {net} of {name} reaches {pin_text(other)}, not a spare")
+                for other in others:
+                    if other[0] in spares and spares[other[0]][1] == "tie":
+                        fault("ties", f"tie net {net} has a second tie {pin_text(other)}")
+                inputs = sum(1 for other in others if direction(other) == "INPUT")
+                loads.append(inputs)
+                if inputs > plan.tie_loads:
+                    fault("ties", f"tie net {net} drives {inputs} inputs, plan at most {plan.tie_loads}")
+
+            elif pin_direction == "INPUT":
+                if net is None:
+                    fault("ties", f"{pin_text(pin)} is open, not tied")
+                    continue
+                drivers = [other for other in others if direction(other) != "INPUT"]
+                ties = [other for other in drivers if other[0] in spares and spares[other[0]][1] == "tie"
+                        and spares[other[0]][0] == cluster and direction(other) == "OUTPUT"]
+                if len(drivers) != 1 or len(ties) != 1:
+                    shown = ", ".join(pin_text(other) for other in drivers[:SHOWN_PINS]) or "nothing"
+                    more = f" and {len(drivers) - SHOWN_PINS} more" if len(drivers) > SHOWN_PINS else ""
+                    fault("ties", f"{pin_text(pin)} is on net {net} driven by {shown}{more}, "
+                                  f"not by a tie cell of cluster {cluster} alone")
+
+            elif pin_direction == "OUTPUT":
+                if others:
+                    shown = ", ".join(pin_text(other) for other in others[:SHOWN_PINS])
+                    more = f" and {len(others) - SHOWN_PINS} more" if len(others) > SHOWN_PINS else ""
+                    fault("outputs", f"{pin_text(pin)} reaches {shown}{more} on net {net}")
+
+            else:
+                fault("pins", f"{pin_text(pin)} has direction {pin_direction}, not checked")
+    if loads:
+        lines.append(f"tie nets: {len(loads)}, {min(loads)} to {max(loads)} inputs each, "
+                     f"plan at most {plan.tie_loads}")
+
+    # WIRING LAYERS
+    # A later metal-only fix reroutes the spare nets that it cuts, so they keep
+    # to the layers that such a fix may change.
+    if plan.top_layer is not None:
+        for net, layers in sorted(layout.net_layers.items()):
+            high = sorted(layer for layer in layers
+                          if not re.fullmatch(r"M(\d+)", layer) or int(layer[1:]) > plan.top_layer)
+            if high:
+                fault("layers", f"spare net {net} has wires on {', '.join(high)}, above M{plan.top_layer}")
+        lines.append(f"spare nets: wires on {', '.join(sorted(set().union(*layout.net_layers.values())))}, "
+                     f"plan M{plan.top_layer} at most")
+
+    # DONT TOUCH FLAGS
+    for name in prefixed:
+        values = dont_touch.get(name)
+        if values is None:
+            fault("dont_touch", f"{name} is not in the dont_touch list")
+        elif values != {"1"}:
+            fault("dont_touch", f"{name} has dont_touch {' and '.join(sorted(values))}")
+    for name in sorted(set(dont_touch) - set(prefixed)):
+        fault("dont_touch", f"the dont_touch list names {name}, not a spare-prefixed instance of the DEF")
+
+    # PLACEMENT IN DIE
+    for name in prefixed:
+        component = layout.components[name]
+        if component.status not in PLACED:
+            fault("placement", f"{name} is {component.status}")
+        elif not inside_die(cell_box(component, masters.get(component.master), layout.scale), layout.die):
+            fault("placement", f"{name} at ({component.x / layout.scale:.3f}, {component.y / layout.scale:.3f}) "
+                               "is not inside the die")
+
+    # DISTANCE TO CLUSTERS
+    centres = []
+    for cluster in full_clusters:
+        origins = [(layout.components[name].x, layout.components[name].y)
+                   for kind in plan.kinds for _, name in members[cluster][kind]]
+        centres.append((sum(x for x, _ in origins) / len(origins) / layout.scale,
+                        sum(y for _, y in origins) / len(origins) / layout.scale))
+    figures = None
+    if not centres:
+        fault("distance", "no full cluster, distance not measured")
+    else:
+        count, (largest, row, x, y), percentile = site_distances(layout, sites, centres)
+        figures = (largest, percentile)
+        lines.append(f"distance: {count} sites in {len(layout.rows)} rows, {len(centres)} full clusters, "
+                     f"largest {largest:.2f} um at ({x:.3f}, {y:.3f}) in {row}, "
+                     f"99th percentile {percentile:.2f} um, limit {plan.max_distance:g} um")
+        if largest > plan.max_distance:
+            fault("distance", f"site ({x:.3f}, {y:.3f}) in {row} is {largest:.2f} um from the nearest full "
+                              f"cluster, limit {plan.max_distance:g} um")
+    return lines, faults, (len(full_clusters), len(prefixed), figures)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks the spare cells of a layout against the spare plan.")
+    parser.add_argument("def_file")
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--dont-touch", required=True, help="lines 'INSTANCE 1|0' from the database")
+    parser.add_argument("--lef", action="append", required=True, help="cell LEF, repeatable")
+    parser.add_argument("--figures", help="text file for the run record")
+    arguments = parser.parse_args()
+
+    try:
+        plan = read_plan(arguments.plan)
+        masters, sites = read_lef(arguments.lef)
+        dont_touch = read_dont_touch(arguments.dont_touch)
+        layout = read_def(arguments.def_file, plan.prefix)
+        lines, faults, (full, total, figures) = check(plan, masters, sites, layout, dont_touch)
+    except InputError as error:
+        print(f"SPARE FAIL input: {error}")
+        print("SPARE CHECK FAIL: 1 fault, check not run")
+        return 2
+
+    lines.insert(0, f"spare check of {arguments.def_file}: plan {plan.path}, prefix {plan.prefix}, "
+                    f"{plan.clusters} clusters, limit {plan.max_distance:g} um, "
+                    f"tie loads at most {plan.tie_loads}")
+    for line in lines + faults:
+        print(line)
+    if arguments.figures:
+        try:
+            with open(arguments.figures, "w") as record:
+                record.write("\n".join(lines) + "\n")
+        except OSError as error:
+            print(f"SPARE FAIL input: cannot write {arguments.figures}: {error}")
+            print("SPARE CHECK FAIL: 1 fault, figures not written")
+            return 2
+    if faults:
+        print(f"SPARE CHECK FAIL: {len(faults)} fault{'s' if len(faults) != 1 else ''}")
+        return 1
+    largest, percentile = figures
+    print(f"SPARE CHECK PASS: {full} full clusters, {total} spare-prefixed instances, "
+          f"largest distance {largest:.2f} um (limit {plan.max_distance:g} um), 99th percentile {percentile:.2f} um")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
