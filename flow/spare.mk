@@ -80,7 +80,8 @@ spare-check-cells: $(SPARE_LAYOUT)/final.def
 	$(PYTHON) -B scripts/check_cells.py $<
 
 spare-check-floorplan: $(SPARE_LAYOUT)/final.def $(SPARE_LAYOUT)/scan_chains.txt
-	$(PYTHON) -B scripts/check_floorplan.py $(SPARE_LAYOUT)/final.def --chains $(SPARE_LAYOUT)/scan_chains.txt
+	$(PYTHON) -B scripts/check_floorplan.py $(SPARE_LAYOUT)/final.def --chains $(SPARE_LAYOUT)/scan_chains.txt \
+	  --spares $$(awk '$$1 == "prefix" {print $$2}' $(SPARE_PLAN))
 
 # The IR map of the spare layout from its own sign-off run.
 SPARE_SIGNOFF_DIR = build/signoff/rems_frag_spare

@@ -247,7 +247,7 @@ def check_layers(design, layers, settings):
     report("layers", not over, f"flow settings route signals on {', '.join(over) or 'nothing'} above {SIGNAL_TOP_LAYER}")
 
 
-def check_scan(design, masters, settings, chain_path):
+def check_scan(design, masters, settings, chain_path, spare_prefix=None):
     if not os.path.exists(chain_path):
         report("scan", False, f"no chain file {chain_path}")
         return
@@ -309,6 +309,11 @@ def check_scan(design, masters, settings, chain_path):
         return found
 
     flops = {c.name for c in design.components.values() if "SI" in masters[c.master].pins}
+    # Spare flops stay out of the chains until a fix uses them.
+    if spare_prefix:
+        spares = {name for name in flops if name.startswith(spare_prefix)}
+        flops -= spares
+        print(f"note scan: {len(spares)} spare flops out of the chains")
     listed = [name for members in chains.values() for name in members]
     report("scan", set(listed) == flops and len(listed) == len(flops),
            f"{len(set(listed))} of {len(flops)} scan flops in chains, {len(listed) - len(set(listed))} twice")
@@ -354,6 +359,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chains", help="scan chain list written by the placement stage")
     parser.add_argument("--only", help="comma-separated checks: outline, utilization, notch, pins, macros, layers, scan")
+    parser.add_argument("--spares", help="name prefix of the spare cells, whose flops join no chain")
     args = parser.parse_args()
 
     checks = ["outline", "utilization", "notch", "pins", "macros", "layers", "scan"]
@@ -389,7 +395,7 @@ def main():
     if "layers" in checks:
         check_layers(design, layers, settings)
     if "scan" in checks:
-        check_scan(design, masters, settings, args.chains)
+        check_scan(design, masters, settings, args.chains, args.spares)
 
     print(f"{'FAIL' if failures else 'PASS'}: {len(failures)} failed in {', '.join(checks)}")
     return 1 if failures else 0
