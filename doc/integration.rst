@@ -356,6 +356,146 @@ What the chip sees:
      - 0
      - Reporting packets withheld by the limit. 32 bits, wraps, cleared by a core reset.
 
+Release 1.2
+===========
+
+Release 1.2 adds spare cells for metal-only fixes, with no change of function
+(Rems-FRAG specification, section Spare cells). It is an ECO on the routed
+database of release 1.1, and its views come from ``make spare-views`` and
+``make spare-ir-views`` into ``build/spare/views``, with the same files and
+checks as release 1.0's. The chip's base masks take release 1.2, so every later
+fix of this block that the spares can carry changes metal masks only.
+
+What the chip sees:
+
+- The outline, the pins, their shapes and their order are those of release 1.0.
+  The LEF and pin list are compared with release 1.0's byte for byte, and
+  sign-off's frozen check finds no change in ports, pins, pin order, outline,
+  the start's placement, logic or clock tree but the spares themselves.
+- The function, the registers, the scan chains (16 chains, 11,216 flops) and the
+  scan ports are release 1.1's. The spares join no chain.
+- The netlist, the DEF, the GDS, the SPEF and the timing models are new and
+  carry the spares. Timing, power and IR drop are release 1.1's: setup slack
+  +51.7 ps and hold slack +7.0 ps at sign-off, 147.4 mW at the workload, of
+  which 1.82 mW leakage, and 19.63 mV (2.80%) on VSS and 10.92 mV (1.56%) on
+  VDD at 1.25 times that power, all estimates where they rest on the SRAMs.
+
+Spares
+------
+
+The layout holds 27 clusters. Each has every kind below, so each cluster can
+make a small fix of about five gates on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 14 14
+
+   * - Kind
+     - Cell
+     - Each cluster
+     - In all
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 54
+   * - ``inv_strong``
+     - ``INVx3_ASAP7_75t_R``
+     - 1
+     - 27
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 27
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 27 each
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - 27 each
+   * - ``ao21``
+     - ``AO21x1``
+     - 1
+     - 27
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 27 each
+   * - ``mux2``
+     - ``AO22x1`` (with an ``inv`` on the select)
+     - 1
+     - 27
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - 27 each
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 27
+   * - ``gate``
+     - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - 27
+   * - ``const_high``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 27
+   * - input ties
+     - ``TIELOx1_ASAP7_75t_L``
+     - 6
+     - 162
+
+Cells without a suffix above are RVT (``_ASAP7_75t_R``). That makes 513 spare
+cells and 162 tie cells, 675 instances. The clusters stand on a staggered
+grid over both legs of the L, with one more at each of the register block's
+read data and control, the report generator's control and the fragmenter's
+control, and more along the west and east strips. Every standard-cell site
+lies within 30 um (Manhattan) of a cluster centre outside the macros' pin
+channels and within 55 um inside them. Centres in um from the die's lower
+left corner, with what placed them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Clusters
+     - Centres
+   * - grid
+     - c00 (12, 16), c01 (44, 35), c02 (99, 47), c03 (156, 48), c04 (16, 72),
+       c05 (72, 72), c06 (128, 72), c07 (44, 101), c08 (101, 101),
+       c09 (156, 97), c10 (16, 128), c11 (72, 128), c12 (106, 156)
+   * - register block, report generator, fragmenter
+     - c13 (95, 128) read data, c14 (94, 130) control, c15 (51, 125),
+       c16 (62, 70)
+   * - strips and leg ends
+     - c17 (178, 6), c18 (9, 178), c19 (178, 72), c20 (9, 99), c21 (9, 45),
+       c22 (178, 37), c23 (72, 35), c24 (9, 149), c25 (106, 178),
+       c26 (178, 97)
+
+A fix with the spares:
+
+1. Find the cells by name. A spare is ``spare_c<NN>_<kind>_<n>``, a tie cell
+   ``spare_c<NN>_tie_<n>`` and its net ``spare_c<NN>_tie_<n>_low``. The spares
+   are ``dont_touch`` and fixed in place, as are the tie cells and tie nets.
+2. Clear ``dont_touch`` on the spares that the fix uses and on the tie cells
+   and tie nets whose pins it changes. The database refuses the change before
+   that (``make spare-use-trial`` shows both).
+3. Take each used input off its tie net and connect it to its signal. A
+   constant 1 comes from the cluster's ``const_high``, a constant 0 from one of
+   its tie nets. Outputs drive the new loads.
+4. A spare flop takes its clock from the nearest leaf net of its clock that no
+   clock gate stops, its synchronous reset through the cluster's ``and2``, and
+   joins the nearest chain of its clock by two rewired nets, or the fix lists
+   the coverage that it loses. Four clusters in the north of the western leg
+   (c12, c18, c24, c25) lie 56 to 84 um from an ungated ``core_clk`` leaf.
+5. Route the changed nets and the tie nets that lost a pin on M4 and below.
+   The tie nets are routed there already, so no mask above M4 changes. Leave
+   cells and fill in place, set ``dont_touch`` again on what stays spare, and
+   time the fix in its own sign-off.
+
+
 Hand-off views
 ==============
 

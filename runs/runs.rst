@@ -261,3 +261,23 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 14,940
      - eco1
+   * - spare3
+     - release 1.1 and spares, trial
+     - spare stage, partial sign-off
+     - +51.7 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0
+     - 15,007
+     - spare
+   * - so07
+     - release 1.1 and spares, commit 09c6417
+     - whole sign-off of the spares, PASS
+     - +51.7 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0
+     - 15,009
+     - spare

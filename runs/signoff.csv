@@ -31,3 +31,20 @@ rems_frag_eco1,setup_slack_ns,0.051655
 rems_frag_eco1,synth_cells,32544
 rems_frag_eco1,timed_endpoints,61385
 rems_frag_eco1,wire_length_um,514550
+rems_frag_spare,bench_frag_cycles,25
+rems_frag_spare,bench_latency_cycles,9
+rems_frag_spare,bench_power_from_ns,4270
+rems_frag_spare,bench_power_to_ns,8436
+rems_frag_spare,cell_area_um2,7215.73
+rems_frag_spare,core_area_um2,33018.5
+rems_frag_spare,die_area_um2,34607.2
+rems_frag_spare,excepted_endpoints,3220
+rems_frag_spare,exceptions,7
+rems_frag_spare,hold_slack_ns,0.007043
+rems_frag_spare,max_delays_ns,10.889
+rems_frag_spare,period_ns,0.889
+rems_frag_spare,power_mw,147.442
+rems_frag_spare,setup_slack_ns,0.051655
+rems_frag_spare,synth_cells,32544
+rems_frag_spare,timed_endpoints,61385
+rems_frag_spare,wire_length_um,515058
