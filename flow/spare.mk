@@ -124,3 +124,13 @@ spare-use-trial: $(SPARE_LAYOUT)/final.odb $(SPARE_DIR)/clusters.txt flow/spare_
 	$(call run_stage,spare_use_trial,spare_use_trial,SPARE_DB=$(SPARE_LAYOUT)/final.odb SPARE_PLAN=$(SPARE_PLAN) \
 	  SPARE_CLUSTERS=$(SPARE_DIR)/clusters.txt)
 	@grep "^SPARE USE PASS" $(SPARE_CHECKS_DIR)/use_trial/logs/spare_use_trial.log
+
+# EQUIVALENCE OF THE SPARE LAYOUT
+# The final netlist with its spares against release 1.1's patched RTL,
+# guided by the stages of that RTL's synthesis.
+.PHONY: spare-equiv
+spare-equiv: private RTL = $(ECO1_RTL)
+spare-equiv: private SYNTH_DIR = $(ECO1_DIR)/synth
+spare-equiv: private EQUIV_DIR = $(SPARE_DIR)/equiv
+spare-equiv: $(SPARE_LAYOUT)/final.v $(ECO1_SYNTH) $(EQUIV_TOOL_FILES)
+	$(call check_equivalence,$(SPARE_LAYOUT)/final.v)
