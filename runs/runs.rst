@@ -281,3 +281,13 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 15,009
      - spare
+   * - rel07
+     - releases 1.0, 1.1 and 1.2, commit ed9f96a
+     - whole sign-off of the three with ``--release``, PASS
+     - +51.7 (sign-off, 1.2)
+     - 0
+     - +7.0 (sign-off, 1.2)
+     - 0
+     - 0
+     - 15,009
+     - spare

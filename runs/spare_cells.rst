@@ -128,6 +128,40 @@ the IR map::
     PASS: 0 failed in outline, utilization, notch, pins, macros, layers, scan
     spare-views: LEF and pin list equal release 1.0's
 
+Run rel07
+=========
+
+``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of commit ed9f96a, beside
+the lock folder, with an empty HOME, in an empty build folder. It rebuilt release 1.0,
+the ECO of release 1.1 and the spares of release 1.2, and ran the three sign-offs as
+releases, the own checks of the three layouts, the views and the IR maps. It took 65
+minutes::
+
+    SIGNOFF PASS rems_frag: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rems_frag_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS rems_frag_spare: 31 passed; not applicable: antenna, levels, faults
+    PASS  lock         1 of 1 items passed
+    PASS  frozen       8 of 8 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       19 of 19 items passed
+    SPARE CHECK PASS: 27 full clusters, 675 spare-prefixed instances, largest distance
+      54.67 um (limit 60 um), 99th percentile 47.49 um
+    spare selftest: PASS, the good case passes and each planted fault fails
+    SPARE USE PASS: spare_c13_ao21_0 rewired to a constant 1 once dont_touch was cleared,
+      routed on M4 and below
+    spare-views: LEF and pin list equal release 1.0's
+
+Each configuration came out with its recorded figures (release 1.2: setup +51.7 ps, hold
++7.0 ps, 147.44 mW), and the record check found them equal to the committed ones. Release
+1.2 is commit ed9f96a.
+
+Equivalence on so07's build: sign-off's ``equiv`` check compared the spare layout's netlist
+with release 1.1's synthesized netlist, and its ``rtl`` check with release 1.1's patched RTL
+(6 of 6 items each, with ``scan_en`` at 0). The project's own ``make spare-equiv``, added
+after the release commit and outside ``make signoff``, then found the same netlist
+equivalent to the patched RTL, with registers matched freely and ``scan_en`` held at 0; it
+drops the cells that reach no output, the spares among them.
+
 Figures
 =======
 
