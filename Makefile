@@ -45,6 +45,9 @@ include flow/eco1.mk
 # RELEASE 1.2
 include flow/spare.mk
 
+# RELEASE 1.3
+include flow/eco2.mk
+
 # OWN CHECKS
 
 include checks.mk

@@ -609,6 +609,13 @@ to them are ignored.
      - none
      - [13:0] MTU in bytes. [16] Policy, 1 to report and 0 to fragment. A
        write is a {policy, MTU} write, which keeps the identifier.
+   * - 0x2C
+     - ``REVISION``
+     - RO
+     - 0x0000_0103
+     - [15:8] ``MAJOR``, the major release (1). [7:0] ``MINOR``, the minor
+       release (3). From release 1.3. The value is built in, not a reset
+       value: it reads the same in every cycle.
    * - 0x40 to 0x64
      - counters
      - RO
@@ -690,6 +697,45 @@ Access rules
 - ``STATUS[1]`` is set only while a table access of the slave is
   outstanding. The slave takes no read until that access has ended, so a read
   of ``STATUS`` always returns 0 in bit 1.
+- ``REVISION`` returns OKAY and its value on every read, whatever the state
+  of the core domain, including the first read after a register or core
+  reset ends and a read during a core reset. A read that arrives while a
+  table access is outstanding waits, like any other, until that access has
+  been answered. A write to it ends in SLVERR with no effect, whatever
+  ``wstrb``, and so does a write of any ``wstrb`` to another read-only
+  register.
+
+Release identification
+----------------------
+
+Software tells the releases apart by two reads. The function of release 1.2
+is that of release 1.1, so the two read alike, and a driver needs no
+workaround that tells them apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Release
+     - Read of 0x2C (``REVISION``)
+     - Read of 0x0C (``RPT_LIMIT``)
+     - Driver's conclusion
+   * - 1.0
+     - SLVERR, data 0
+     - SLVERR, data 0
+     - release 1.0
+   * - 1.1, 1.2
+     - SLVERR, data 0
+     - OKAY, the register
+     - release 1.1 function
+   * - 1.3 and later
+     - OKAY, 0x0000_0103 in 1.3
+     - OKAY, the register
+     - ``MAJOR``.``MINOR``
+
+A later metal-only release changes ``MINOR``, and a driver that finds
+``REVISION`` applies its workarounds by that value. Neither read has an
+effect, so the probe can run at any time after the register reset has ended.
 
 Requests that meet
 ==================

@@ -1262,6 +1262,80 @@ Protection
   no rule violation.
 
 
+Revision register
+=================
+
+Release 1.3 adds the read-only register ``REVISION`` at 0x2C, an address
+that ends in SLVERR up to release 1.2, so that a driver can tell the releases
+apart and apply its workarounds by release (Rems-FRAG interface document,
+sections Registers and Release identification). It reads 0x0000_0103:
+``MAJOR`` 1 in [15:8] and ``MINOR`` 3 in [7:0]. The base masks of release 1.2
+are made, so release 1.3 changes metal only and is built from release 1.2's
+spare cells.
+
+In the RTL the change is one more entry in the register block's decode of
+plain reads, so a read of 0x2C completes in ``READ_EXECUTE`` like a read of
+``ID``. The write decode is unchanged, so a write to 0x2C still ends in
+SLVERR with no effect.
+
+Gate-level change
+-----------------
+
+The patched RTL, synthesized as release 1.1 was, differs from release 1.1's
+netlist in the next state of four registers and nowhere else: read data bits
+0, 1 and 8, which load 1 on a read of ``REVISION``, and ``read_error``, which
+loads 0 on it where it loaded 1. Every other register, every output and the
+clock gates keep their function, and no register is added. A read of 0x2C
+ends in ``READ_EXECUTE`` in both, so the state sequence and the handshakes are
+those of release 1.2. We call ``hit`` the condition of such a read: state
+``READ_EXECUTE``, the register reset off and ``araddr_q`` equal to 0x2C. In
+both netlists the old next state of a read data bit is 0 when ``hit`` holds,
+and that of ``read_error`` is 1, so the change is an OR of ``hit`` into each
+data bit that reads 1 and an AND of its complement into the error bit.
+
+The fix in metal:
+
+- ``hit`` is decoded by spares from nets that the release already has: the
+  state decode, the register reset and the address decodes of the read path.
+- Each bit of ``MINOR`` (read data bits 0 to 7) gets one spare OR-type gate
+  in front of its register's next-state logic. One input of the gate takes
+  the bit's old next state, and its select input sits on the ``hit`` net for
+  a 1 or on a tie-low net of its cluster for a 0. Bits 0 and 1 select
+  ``hit`` and bits 2 to 7 a tie net, so that a later metal-only release moves
+  a select wire from one net to the other and changes ``MINOR`` in metal
+  alone. Bit 8, the 1 of ``MAJOR``, gets a gate on ``hit`` as well. The other
+  bits of ``MAJOR`` read 0 through the existing logic, since a new major
+  release is not a metal fix.
+- ``read_error`` gets an AND with the complement of ``hit``.
+- The gate goes into the bit's cone where the old next state, or a term that
+  is ORed into it, is carried by a net that is routed on M4 and below, so
+  that the nets that change keep no wire above M4.
+
+Each gate is taken from the clusters of the register block, c13 at its read
+data and c14 at its control, and c11 23 um west of them. The gate-level
+change is found and checked by script (section Verification), and the final
+netlist is proved equal to the patched RTL and to its synthesis.
+
+Metal only
+----------
+
+No cell is added, removed, moved or resized, fill included. A spare that is
+used loses its tie on the inputs that it uses and drives its output, and its
+``dont_touch`` is cleared; every spare left keeps its ties and
+``dont_touch``. The changed nets are routed on M2 to M4 while every other net
+of the release, signal and supply, is held exactly as it was. So M5 to M9
+and the vias above M4 do not change, and the metal spin needs new masks for
+M1 to M4 and V0 to V3 at most. The masks that actually differ are found by a
+layer-by-layer XOR of the GDS of releases 1.2 and 1.3 and handed off as the
+spin's mask list. A net that could not be routed on M4 and below would be
+named in the run record with the layer that it needed.
+
+The new paths run from ``cfg_clk`` registers of the register block through
+two to four spare gates to the read data and error registers, all within
+about 30 um, against a ``cfg_clk`` period of 1,778 ps. Release 1.2's paths
+into these registers have several hundred ps of setup slack, so no repair is
+planned. If one were needed it would use spares only.
+
 Verification
 ============
 
