@@ -11,7 +11,10 @@ was found by the bench after the interface gave the outcome of length errors.
 R16 to R20 come from a review of the report rate limit of release 1.1, made
 on the change to the specification and the interface before its patch was
 written. R21 to R26 come from a review of the spare cell plan of release 1.2,
-made on the plan and a trial layout before the release runs. Every
+made on the plan and a trial layout before the release runs. R27 to R32 come
+from a review of the REVISION register of release 1.3, made on the
+specification, the interface and the RTL change before the bench change and
+the release runs. Every
 fix is written into the Rems-FRAG specification or the Rems-FRAG interface
 document. The bench runs named below are those of the specification, section
 Verification, and a row's test is closed only when its run passes. The run
@@ -341,3 +344,76 @@ records list which runs have passed.
        registers.
      - release 1.3's metal-only stage
      - Fixed in the plan. The mapping itself is open until release 1.3.
+   * - R27
+     - The plan wrote down the metal-only rule without enforcing it. Its rule
+       for wires above M4 covered only the nets cut for a gate, not the nets
+       that the decode of ``hit`` taps, and the nets that it named for that
+       decode (the read state with the reset, the low-bits decode,
+       ``araddr_q[2]`` and ``araddr_q[3]``) have wires on M5 to M7. Routed
+       again they would change M5 to M7, and the mask list would only list
+       it. V0 was counted among the masks that may change.
+     - serious
+     - Every net whose pins change must have no wire above M4 in release 1.2:
+       the stage stops and names the net and layer otherwise, and checks the
+       routed nets again. The decode taps nets on M4 and below. The mask list
+       fails on any difference outside M1 to M4 and V1 to V3, and sign-off's
+       frozen check keeps the cells, fill included, and M5 to M9 with their
+       vias. Each check is seen to fail on a bad input.
+     - ``make eco2-stage-selftest``, ``make mask-list-selftest``, sign-off
+       ``frozen``
+     - Fixed in the plan, the stage and own checks.
+   * - R28
+     - The revision patch changed only the RTL. No bench run touched 0x2C,
+       so a patch that swapped ``MAJOR`` and ``MINOR`` or left out the
+       decode entry passed every run, and equivalence would then prove the
+       metal fix equal to the wrong RTL.
+     - serious
+     - The patch carries the bench change: the ``errors``, ``table`` and
+       reset runs read ``REVISION`` after each reset, during a core reset
+       and behind an outstanding table access, write it with several
+       ``wstrb`` values and read its neighbours.
+     - runs ``errors``, ``table``, ``reset_core``, ``reset_cfg``,
+       ``reset_both``, mutants
+     - Fixed in the patch.
+   * - R29
+     - The plan gave the read data registers the whole ``cfg_clk`` period and
+       several hundred ps of slack. They also take ``core_clk`` to
+       ``cfg_clk`` paths with 889 ps, and their slack at SS in release 1.2 is
+       167 ps for bit 6 to 249 ps for ``read_error``. The gate of bit 6 lies
+       11 um from its register, and the ``read_error`` path runs through six
+       spares, not two to four.
+     - minor
+     - The plan states the crossing margins and the paths as built. The run
+       record lists the slack of the ten registers before and after.
+     - sign-off ``slack``, run record eco2
+     - Fixed in the plan.
+   * - R30
+     - The plan named c11 as the third cluster, while the plan of the fix
+       uses c08.
+     - minor
+     - The plan names c08 (101, 101), nearer to read data bits 0 and 6, and
+       the record lists the spares used and left by kind and cluster.
+     - ``make eco2-check-spares``
+     - Fixed in the plan.
+   * - R31
+     - The insertion rule (a net that carries the old next state or a term
+       ORed into it) does not cover bit 1. Its D net and its ORed term have
+       wires on M5, and its gate goes on a factor of a product term, which is
+       right only because that product's other factor holds whenever
+       ``hit`` does.
+     - minor
+     - The plan states the rule as a net through which a 1 reaches the next
+       state while ``hit`` holds, and names each register's cut.
+     - ``make eco2-equiv``, sign-off ``equiv`` and ``rtl``
+     - Fixed in the plan.
+   * - R32
+     - Releases 1.1 and 1.2 read alike at every address, so a driver cannot
+       tell all four releases apart as asked. The probe also reads an
+       address that answers SLVERR on three releases, which some processors
+       take as an exception.
+     - note
+     - The interface says so plainly and asks the chip to return SLVERR to
+       the driver as an error code. No release can change the first point,
+       since 1.2's function is 1.1's and its masks are made.
+     - none possible
+     - Listed in the interface.

@@ -614,8 +614,8 @@ to them are ignored.
      - RO
      - 0x0000_0103
      - [15:8] ``MAJOR``, the major release (1). [7:0] ``MINOR``, the minor
-       release (3). From release 1.3. The value is built in, not a reset
-       value: it reads the same in every cycle.
+       release (3). From release 1.3. The value is fixed, like that of
+       ``ID``.
    * - 0x40 to 0x64
      - counters
      - RO
@@ -708,9 +708,10 @@ Access rules
 Release identification
 ----------------------
 
-Software tells the releases apart by two reads. The function of release 1.2
-is that of release 1.1, so the two read alike, and a driver needs no
-workaround that tells them apart.
+Software tells the releases apart by two reads. Release 1.2 has release
+1.1's function and its masks are made, so no read tells those two apart.
+This falls short of telling all four releases apart, and a driver needs no
+workaround that separates them, since they behave alike at every port.
 
 .. list-table::
    :header-rows: 1
@@ -736,6 +737,9 @@ workaround that tells them apart.
 A later metal-only release changes ``MINOR``, and a driver that finds
 ``REVISION`` applies its workarounds by that value. Neither read has an
 effect, so the probe can run at any time after the register reset has ended.
+The probe reads an address that answers SLVERR on releases 1.0 to 1.2, so
+the interconnect and processor of the chip must return that response to the
+driver as an error code, not raise an exception that stops it.
 
 Requests that meet
 ==================

@@ -1296,45 +1296,136 @@ data bit that reads 1 and an AND of its complement into the error bit.
 The fix in metal:
 
 - ``hit`` is decoded by spares from nets that the release already has: the
-  state decode, the register reset and the address decodes of the read path.
+  state decode ``READ_EXECUTE``, the register reset, the decode of
+  ``araddr_q[7:4]`` equal to 2, the two low address bits, and the decodes of
+  0x20 and of the low nibbles 4 and 8, which rule out the other three
+  aligned addresses of the row. Each of these nets is routed on M4 and
+  below. The nets that carry ``READ_EXECUTE`` with the register reset, the
+  whole low-bits decode and ``araddr_q[2]`` and ``araddr_q[3]`` themselves
+  have wires on M5 to M7, so they are not used.
 - Each bit of ``MINOR`` (read data bits 0 to 7) gets one spare OR-type gate
-  in front of its register's next-state logic. One input of the gate takes
-  the bit's old next state, and its select input sits on the ``hit`` net for
-  a 1 or on a tie-low net of its cluster for a 0. Bits 0 and 1 select
-  ``hit`` and bits 2 to 7 a tie net, so that a later metal-only release moves
-  a select wire from one net to the other and changes ``MINOR`` in metal
-  alone. Bit 8, the 1 of ``MAJOR``, gets a gate on ``hit`` as well. The other
-  bits of ``MAJOR`` read 0 through the existing logic, since a new major
-  release is not a metal fix.
+  in its register's next-state cone. One input of the gate takes the cut
+  net, and its select input sits on the ``hit`` net for a 1 or on a tie-low
+  net of its cluster for a 0. Bits 0 and 1 select ``hit`` and bits 2 to 7 a
+  tie net, so that a later metal-only release moves a select wire from one
+  net to the other and changes ``MINOR`` in metal alone. Bit 8, the 1 of
+  ``MAJOR``, gets a gate on ``hit`` as well. The other bits of ``MAJOR``
+  read 0 through the existing logic, since a new major release is not a
+  metal fix.
 - ``read_error`` gets an AND with the complement of ``hit``.
-- The gate goes into the bit's cone where the old next state, or a term that
-  is ORed into it, is carried by a net that is routed on M4 and below, so
-  that the nets that change keep no wire above M4.
+- The gate goes on a net of the bit's cone through which a 1, while ``hit``
+  holds, reaches the next state, and which is routed on M4 and below with
+  one load. For most bits that net drives the register's D pin. Bit 0 is cut
+  ahead of its hold buffer. For bit 1 both the D net and the term that is
+  ORed into it have wires on M5, so its gate goes on the C2 input of the
+  AO332 that makes that term, whose other input is ``READ_EXECUTE`` with the
+  register reset off and so holds whenever ``hit`` does.
 
-Each gate is taken from the clusters of the register block, c13 at its read
-data and c14 at its control, and c11 23 um west of them. The gate-level
-change is found and checked by script (section Verification), and the final
-netlist is proved equal to the patched RTL and to its synthesis.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 24 18 20
+
+   * - Register
+     - Net cut
+     - Gate
+     - Select
+     - 1.3 select on
+   * - read data 0
+     - ahead of ``hold8205``
+     - ``spare_c08_or2_0``
+     - B
+     - ``hit``
+   * - read data 1
+     - C2 of the AO332
+     - ``spare_c14_or2_0``
+     - B
+     - ``hit``
+   * - read data 2
+     - D
+     - ``spare_c13_or2_0``
+     - B
+     - tie-low
+   * - read data 3
+     - D
+     - ``spare_c13_ao21_0``
+     - A1, A2
+     - tie-low
+   * - read data 4
+     - D
+     - ``spare_c08_mux2_0``
+     - A1, A2
+     - tie-low
+   * - read data 5
+     - D
+     - ``spare_c13_mux2_0``
+     - A1, A2
+     - tie-low
+   * - read data 6
+     - D
+     - ``spare_c08_ao21_0``
+     - A1, A2
+     - tie-low
+   * - read data 7
+     - D
+     - ``spare_c14_mux2_0``
+     - A1, A2
+     - tie-low
+   * - read data 8
+     - D
+     - ``spare_c14_ao21_0``
+     - A1, A2
+     - ``hit``
+   * - ``read_error``
+     - D
+     - ``spare_c13_and2_0``
+     - none
+     - ``hit`` inverted
+
+The decode takes three NAND2, three NOR2, an AND2 and an INVx1. In all 18
+spares are used, from the two clusters of the register block, c13 at its
+read data and c14 at its control, and from c08 (101, 101), 12 um south of
+read data bits 0 and 6 and nearer to them than c11. The plan of the fix
+lists every pin that changes net, in the order of the table, and the stage
+takes its connections from it.
 
 Metal only
 ----------
 
 No cell is added, removed, moved or resized, fill included. A spare that is
-used loses its tie on the inputs that it uses and drives its output, and its
-``dont_touch`` is cleared; every spare left keeps its ties and
-``dont_touch``. The changed nets are routed on M2 to M4 while every other net
-of the release, signal and supply, is held exactly as it was. So M5 to M9
-and the vias above M4 do not change, and the metal spin needs new masks for
-M1 to M4 and V0 to V3 at most. The masks that actually differ are found by a
-layer-by-layer XOR of the GDS of releases 1.2 and 1.3 and handed off as the
-spin's mask list. A net that could not be routed on M4 and below would be
-named in the run record with the layer that it needed.
+used loses its tie on the inputs that it uses and drives its output, and
+every spare left keeps its ties and ``dont_touch``. The changed nets are
+every net whose pins change: the cut nets and their new halves, the new
+decode nets, the nets of the release that the decode taps and the tie nets
+that lose a pin. They are routed on M2 to M4 while every other net of the
+release, signal and supply, is held exactly as it was. So M5 to M9, the vias
+V4 to V8 and everything below M1, V0 included, do not change, and the metal
+spin needs new masks for M1 to M4 and V1 to V3 at most.
 
-The new paths run from ``cfg_clk`` registers of the register block through
-two to four spare gates to the read data and error registers, all within
-about 30 um, against a ``cfg_clk`` period of 1,778 ps. Release 1.2's paths
-into these registers have several hundred ps of setup slack, so no repair is
-planned. If one were needed it would use spares only.
+Three checks hold this, and each is seen to fail on a bad input:
+
+- The stage stops, naming the net and the layer, if a changed net has a wire
+  above M4 in release 1.2, since routing it again would change that mask.
+  It checks the routed nets once more at the end.
+- Sign-off's frozen check compares the cells, fill included, and the layers
+  M5 to M9 with their vias against release 1.2's DEF.
+- A layer-by-layer XOR of the GDS of releases 1.2 and 1.3 gives the spin's
+  mask list, and fails on any difference outside M1 to M4 and V1 to V3.
+
+Timing
+------
+
+The read data and error registers take ``cfg_clk`` paths with 1,778 ps and
+``core_clk`` to ``cfg_clk`` paths (the table and counter read data) with
+889 ps. In release 1.2's sign-off their worst setup slack at SS is 167 ps
+for bit 6, 191 ps for bit 0, 195 to 219 ps for bits 3, 4, 5, 7 and 8 and
+249 ps for ``read_error``. The gates add one cell and up to 25 um of wire to
+those paths. Bit 6 pays most, since its gate lies 11 um from its register.
+The new decode paths are longer in cells: ``read_error`` is reached through
+six spares, and the tap of ``araddr_q[1]`` runs 82 um from its register to
+c08, but these start at ``cfg_clk`` registers and have the whole
+``cfg_clk`` period. No repair is planned, and one that is needed uses spares
+only. The run record lists the slack of the ten registers before and after.
+Hold only gains, since every changed path gets longer.
 
 Verification
 ============

@@ -97,3 +97,55 @@ eco2-equiv: $(ECO2_LAYOUT)/final.v $(ECO2_SYNTH) $(EQUIV_TOOL_FILES)
 
 eco2-equiv-synth: $(ECO2_SYNTH) $(EQUIV_TOOL_FILES)
 	$(call check_equivalence,$(ECO2_SYNTH))
+
+# The stage must refuse a plan that taps a net with a wire above M4.
+.PHONY: eco2-stage-selftest
+eco2-stage-selftest: private LAYOUT_DIR = $(CHECKS_DIR)/eco2/stage_selftest
+eco2-stage-selftest: $(ECO2_START).def flow/eco2.tcl tests/cases/revision_eco_high.txt
+	@mkdir -p $(CHECKS_DIR)/eco2/stage_selftest/logs
+	@if $(MAKE) --no-print-directory eco2-stage-case LAYOUT_DIR=$(CHECKS_DIR)/eco2/stage_selftest > /dev/null 2>&1; then \
+	  echo "eco2-stage-selftest: the stage took a plan that changes M5" >&2; exit 1; fi
+	@grep -q "net4164 uses M5" $(CHECKS_DIR)/eco2/stage_selftest/logs/eco2.log \
+	  || { echo "eco2-stage-selftest: the stage failed, but not on the M5 wire" >&2; exit 1; }
+	@echo "eco2-stage-selftest: the stage refused the plan that taps net4164 on M5"
+
+.PHONY: eco2-stage-case
+eco2-stage-case:
+	$(call run_stage,eco2,eco2,ECO2_START_DEF=$(ECO2_START).def ECO2_PLAN=tests/cases/revision_eco_high.txt REVISION_MINOR=3)
+
+# OWN CHECKS ON THE METAL FIX
+# The spares against the plan with those in use, the stage's refusal of a
+# fix above M4, scan shift through every chain, a four-state run of the
+# twice-patched RTL after reset, instances and SLVT share, and the floorplan
+# and scan targets.
+ECO2_CHECKS_DIR = $(CHECKS_DIR)/eco2
+
+.PHONY: eco2-checks eco2-check-spares eco2-check-scan-shift eco2-check-xprop eco2-check-cells eco2-check-floorplan
+eco2-checks: eco2-check-spares eco2-stage-selftest eco2-check-scan-shift eco2-check-xprop eco2-check-cells \
+  eco2-check-floorplan
+
+$(ECO2_LAYOUT)/reports/spare_dont_touch.txt: private LAYOUT_DIR := $(ECO2_LAYOUT)
+$(ECO2_LAYOUT)/reports/spare_dont_touch.txt: $(ECO2_LAYOUT)/final.odb flow/spare_dont_touch.tcl $(SPARE_PLAN)
+	$(call run_stage,spare_dont_touch,spare_dont_touch,SPARE_DB=$(ECO2_LAYOUT)/final.odb SPARE_PLAN=$(SPARE_PLAN))
+
+eco2-check-spares: $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/reports/spare_dont_touch.txt
+	$(PYTHON) -B scripts/check_spares.py $(ECO2_LAYOUT)/final.def --plan $(SPARE_PLAN) \
+	  --dont-touch $(ECO2_LAYOUT)/reports/spare_dont_touch.txt $(addprefix --lef ,$(CELL_LEFS)) \
+	  --used $(ECO2_LAYOUT)/reports/eco2_spares.txt --figures $(ECO2_LAYOUT)/reports/spare_figures.txt
+
+eco2-check-scan-shift: $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/scan_chains.txt $(SCAN_BENCH) $(CELL_MODELS)
+	$(PYTHON) -B scripts/check_scan_shift.py prepare $(ECO2_LAYOUT)/final.v --chains $(ECO2_LAYOUT)/scan_chains.txt \
+	  --out $(ECO2_CHECKS_DIR)/scan_shift
+	$(call simulate,scan_shift_tb,$(ECO2_CHECKS_DIR)/scan_shift/netlist.v $(MACRO_MODELS) $(SCAN_BENCH),$(CELL_MODELS),$(ECO2_CHECKS_DIR)/scan_shift/sim.log,$$(cat $(ECO2_CHECKS_DIR)/scan_shift/plusargs))
+	$(PYTHON) -B scripts/check_scan_shift.py judge $(ECO2_CHECKS_DIR)/scan_shift/sim.log
+
+eco2-check-xprop: $(ECO2_RTL) $(MACRO_MODELS) $(XPROP_BENCH) $(CELL_MODELS)
+	$(call simulate,xprop_tb,$(ECO2_RTL) $(MACRO_MODELS) $(XPROP_BENCH),$(CELL_MODELS),$(ECO2_CHECKS_DIR)/xprop/sim.log)
+	$(PYTHON) -B scripts/check_xprop.py $(ECO2_CHECKS_DIR)/xprop/sim.log
+
+eco2-check-cells: $(ECO2_LAYOUT)/final.def
+	$(PYTHON) -B scripts/check_cells.py $<
+
+eco2-check-floorplan: $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/scan_chains.txt
+	$(PYTHON) -B scripts/check_floorplan.py $(ECO2_LAYOUT)/final.def --chains $(ECO2_LAYOUT)/scan_chains.txt \
+	  --spares $$(awk '$$1 == "prefix" {print $$2}' $(SPARE_PLAN))

@@ -329,6 +329,22 @@ def read_def(path, prefix):
     return layout
 
 
+# SPARES IN USE
+
+def read_used(path):
+    names = set()
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if words[0] != "used" or len(words) < 2:
+            raise InputError(f"{path}:{number}: cannot parse '{line}'")
+        names.add(words[1])
+    if not names:
+        raise InputError(f"{path} names no spare in use")
+    return frozenset(names)
+
+
 # DONT TOUCH LIST
 
 def read_dont_touch(path):
@@ -421,7 +437,7 @@ def site_distances(layout, sites, centres):
 
 # SPARE CHECKS
 
-def check(plan, masters, sites, layout, dont_touch):
+def check(plan, masters, sites, layout, dont_touch, used=frozenset()):
     faults = []
     lines = []
 
@@ -454,6 +470,13 @@ def check(plan, masters, sites, layout, dont_touch):
         else:
             outside.append(name)
             fault("naming", f"{name} ({layout.components[name].master}) is outside the naming scheme")
+
+    # SPARES IN USE
+    # A fix connects the spares that it uses; they leave the checks of ties,
+    # open outputs and dont_touch, and must drive a load.
+    for name in sorted(used):
+        if name not in spares or spares[name][1] == "tie":
+            fault("used", f"{name} is listed as used but is not a spare cell of the DEF")
 
     # COUNT BY KIND
     members = defaultdict(lambda: defaultdict(list))
@@ -536,6 +559,14 @@ def check(plan, masters, sites, layout, dont_touch):
         if master is None:
             fault("lef", f"{component.master} of {name} is in no LEF file, its pins are not checked")
             continue
+        if name in used:
+            outputs = [pin_name for pin_name, (pin_direction, use) in master.pins.items()
+                       if pin_direction == "OUTPUT" and use not in ("POWER", "GROUND")]
+            driven = [pin_name for pin_name in outputs
+                      if len(layout.nets.get((layout.pin_nets.get((name, pin_name)) or [None])[0], [])) > 1]
+            if not driven:
+                fault("used", f"{name} is listed as used but drives no load")
+            continue
         for pin_name, (pin_direction, use) in sorted(master.pins.items()):
             if use in ("POWER", "GROUND"):
                 continue
@@ -605,6 +636,9 @@ def check(plan, masters, sites, layout, dont_touch):
         values = dont_touch.get(name)
         if values is None:
             fault("dont_touch", f"{name} is not in the dont_touch list")
+        elif name in used:
+            if values != {"0"}:
+                fault("dont_touch", f"{name} is in use and has dont_touch {' and '.join(sorted(values))}")
         elif values != {"1"}:
             fault("dont_touch", f"{name} has dont_touch {' and '.join(sorted(values))}")
     for name in sorted(set(dont_touch) - set(prefixed)):
@@ -638,6 +672,23 @@ def check(plan, masters, sites, layout, dont_touch):
         if largest > plan.max_distance:
             fault("distance", f"site ({x:.3f}, {y:.3f}) in {row} is {largest:.2f} um from the nearest full "
                               f"cluster, limit {plan.max_distance:g} um")
+    if used:
+        lines.append(f"spares in use: {len(used)} of {len(spares) - tie_count}")
+        rows = [("kind", "master", "in use", "left")]
+        for kind, (master, count) in plan.kinds.items():
+            names = [name for cluster in members for _, name in members[cluster][kind]]
+            taken = sum(1 for name in names if name in used)
+            rows.append((kind, master, str(taken), str(len(names) - taken)))
+        widths = [max(len(row[column]) for row in rows) for column in range(4)]
+        for row in rows:
+            lines.append("  ".join(text.ljust(width) if column < 2 else text.rjust(width)
+                                   for column, (text, width) in enumerate(zip(row, widths))).rstrip())
+        for cluster in sorted(members):
+            taken = sorted(name for kind in plan.kinds for _, name in members[cluster][kind] if name in used)
+            if taken:
+                total = sum(len(members[cluster][kind]) for kind in plan.kinds)
+                kinds = ", ".join(spares[name][1] for name in taken)
+                lines.append(f"cluster c{cluster}: {len(taken)} in use ({kinds}), {total - len(taken)} left")
     return lines, faults, (len(full_clusters), len(prefixed), figures)
 
 
@@ -648,6 +699,7 @@ def main():
     parser.add_argument("--dont-touch", required=True, help="lines 'INSTANCE 1|0' from the database")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF, repeatable")
     parser.add_argument("--figures", help="text file for the run record")
+    parser.add_argument("--used", help="lines 'used INSTANCE ...' naming the spares that a fix connects")
     arguments = parser.parse_args()
 
     try:
@@ -655,7 +707,8 @@ def main():
         masters, sites = read_lef(arguments.lef)
         dont_touch = read_dont_touch(arguments.dont_touch)
         layout = read_def(arguments.def_file, plan.prefix)
-        lines, faults, (full, total, figures) = check(plan, masters, sites, layout, dont_touch)
+        used = read_used(arguments.used) if arguments.used else frozenset()
+        lines, faults, (full, total, figures) = check(plan, masters, sites, layout, dont_touch, used)
     except InputError as error:
         print(f"SPARE FAIL input: {error}")
         print("SPARE CHECK FAIL: 1 fault, check not run")

@@ -25,12 +25,16 @@ problem() {
   problems=$((problems + 1))
 }
 
-# expect_failure NAME EXIT_CODE MESSAGE DEF DONT_TOUCH [PLAN]
+# expect_failure NAME EXIT_CODE MESSAGE DEF DONT_TOUCH [PLAN] [USED]
 expect_failure() {
   local name=$1 expected=$2 message=$3 def=$4 dont_touch=$5 plan_file=${6:-$plan}
+  local used=()
+  if [ -n "${7:-}" ]; then
+    used=(--used "$7")
+  fi
   local log=$work/$name.log
   local status=0
-  run_check "$def" "$dont_touch" "$plan_file" > "$log" || status=$?
+  run_check "$def" "$dont_touch" "$plan_file" "${used[@]}" > "$log" || status=$?
   if [ "$status" -eq 0 ]; then
     cat "$log"
     problem "$name passed the check"
@@ -92,6 +96,29 @@ high_def=$work/tie_net_high.def
 awk '/^    - spare_c00_tie_0_low / { net = 1 } net && /ROUTED M2/ { sub(/ROUTED M2/, "ROUTED M5"); net = 0 } { print }' \
   "$good_def" > "$high_def"
 expect_failure tie_net_high 1 "SPARE FAIL layers: spare net spare_c00_tie_0_low has wires on M5" "$high_def" "$good_dont_touch"
+
+# SPARE IN USE
+# A fix takes spare_c00_nor_0 into logic and clears its dont_touch, which
+# passes only with the spare listed as used.
+used_list=$work/used.txt
+echo "used spare_c00_nor_0 NOR2x1_ASAP7_75t_R" > "$used_list"
+used_dont_touch=$work/used_dont_touch.txt
+sed -E 's/^spare_c00_nor_0 1$/spare_c00_nor_0 0/' "$good_dont_touch" > "$used_dont_touch"
+if run_check "$wired_def" "$used_dont_touch" "$plan" --used "$used_list" > "$work/used.log"; then
+  grep -q "^spares in use: 1 of" "$work/used.log" || problem "the case in use reports no spares in use"
+  echo "used: the spare in use passes"
+else
+  cat "$work/used.log"
+  problem "the case with a spare in use failed"
+fi
+expect_failure used_dont_touch 1 "SPARE FAIL dont_touch: spare_c00_nor_0 is in use and has dont_touch 1" \
+  "$wired_def" "$good_dont_touch" "$plan" "$used_list"
+expect_failure used_open 1 "SPARE FAIL used: spare_c00_nor_0 is listed as used but drives no load" \
+  "$good_def" "$used_dont_touch" "$plan" "$used_list"
+unknown_list=$work/used_unknown.txt
+echo "used u_nand_0 NAND2x1_ASAP7_75t_R" > "$unknown_list"
+expect_failure used_unknown 1 "SPARE FAIL used: u_nand_0 is listed as used but is not a spare cell" \
+  "$good_def" "$good_dont_touch" "$plan" "$unknown_list"
 
 # PLAN NOT PARSED
 broken_plan=$work/broken_plan.txt
