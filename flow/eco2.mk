@@ -149,3 +149,41 @@ eco2-check-cells: $(ECO2_LAYOUT)/final.def
 eco2-check-floorplan: $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/scan_chains.txt
 	$(PYTHON) -B scripts/check_floorplan.py $(ECO2_LAYOUT)/final.def --chains $(ECO2_LAYOUT)/scan_chains.txt \
 	  --spares $$(awk '$$1 == "prefix" {print $$2}' $(SPARE_PLAN))
+
+# DRY RUN OF A LATER SPIN
+# Not released: release 1.3's layout with MINOR 4, made by the same stage,
+# whose plan then moves the select wires alone, judged by sign-off's frozen
+# check and goals against release 1.3. Its netlist is proved equal to a copy
+# of the twice-patched RTL with MINOR 4.
+ECO2_DRY_DIR = build/eco2_dry
+ECO2_DRY_LAYOUT = $(ECO2_DRY_DIR)/layout
+ECO2_DRY_CONFIG = signoff/rems_frag_eco2_dry.toml
+ECO2_DRY_RTL := $(subst $(ECO2_SRC)/,$(ECO2_DRY_DIR)/src/,$(ECO2_RTL))
+
+$(ECO2_DRY_LAYOUT)/eco2.odb: private LAYOUT_DIR := $(ECO2_DRY_LAYOUT)
+$(ECO2_DRY_LAYOUT)/eco2.odb: $(ECO2_LAYOUT)/final.def $(ECO2_PLAN) flow/eco2.tcl flow/settings.tcl
+	$(call run_stage,eco2,eco2,ECO2_START_DEF=$(ECO2_LAYOUT)/final.def ECO2_PLAN=$(ECO2_PLAN) REVISION_MINOR=4)
+
+$(ECO2_DRY_LAYOUT)/final.odb $(ECO2_DRY_LAYOUT)/final.def $(ECO2_DRY_LAYOUT)/final.v &: private LAYOUT_DIR := $(ECO2_DRY_LAYOUT)
+$(ECO2_DRY_LAYOUT)/final.odb $(ECO2_DRY_LAYOUT)/final.def $(ECO2_DRY_LAYOUT)/final.v &: $(ECO2_DRY_LAYOUT)/eco2.odb \
+    flow/final.tcl $(LAYOUT_COMMON)
+	$(call run_stage,final,final,FINAL_DB=$(ECO2_DRY_LAYOUT)/eco2.odb)
+
+$(ECO2_DRY_RTL) &: $(ECO2_RTL)
+	@mkdir -p $(ECO2_DRY_DIR)/src
+	rsync -rc --delete $(ECO2_SRC)/rtl/ $(ECO2_DRY_DIR)/src/rtl/
+	sed -i "s/REVISION_MINOR  = 8'd3;/REVISION_MINOR  = 8'd4;/" $(ECO2_DRY_DIR)/src/rtl/frag_regs.sv
+	grep -q "REVISION_MINOR  = 8'd4;" $(ECO2_DRY_DIR)/src/rtl/frag_regs.sv
+
+.PHONY: eco2-dry-run eco2-dry-equiv
+eco2-dry-run: $(ECO2_DRY_LAYOUT)/final.def
+	signoff run $(ECO2_DRY_CONFIG) --only frozen --out $(ECO2_DRY_DIR)/signoff | tee $(ECO2_DRY_DIR)/signoff.log
+	@grep -q "^PASS  frozen" $(ECO2_DRY_DIR)/signoff.log
+	@$(PYTHON) -c "import json, sys; print('eco2-dry-run figures:', json.load(open(sys.argv[1]))['figures'])" \
+	  $(ECO2_DRY_DIR)/signoff/report.json
+
+eco2-dry-equiv: private RTL = $(ECO2_DRY_RTL)
+eco2-dry-equiv: private SYNTH_DIR = $(ECO2_DIR)/synth
+eco2-dry-equiv: private EQUIV_DIR = $(ECO2_DRY_DIR)/equiv
+eco2-dry-equiv: $(ECO2_DRY_LAYOUT)/final.v $(ECO2_DRY_RTL) $(ECO2_SYNTH) $(EQUIV_TOOL_FILES)
+	$(call check_equivalence,$(ECO2_DRY_LAYOUT)/final.v)
