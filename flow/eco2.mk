@@ -121,7 +121,8 @@ eco2-stage-case:
 ECO2_CHECKS_DIR = $(CHECKS_DIR)/eco2
 
 .PHONY: eco2-checks eco2-check-spares eco2-check-scan-shift eco2-check-xprop eco2-check-cells eco2-check-floorplan
-eco2-checks: eco2-check-spares eco2-stage-selftest eco2-check-scan-shift eco2-check-xprop eco2-check-cells \
+eco2-checks: eco2-check-spares eco2-stage-selftest eco2-check-netlist eco2-netlist-diff-selftest eco2-check-scan-shift \
+  eco2-check-xprop eco2-check-cells \
   eco2-check-floorplan
 
 $(ECO2_LAYOUT)/reports/spare_dont_touch.txt: private LAYOUT_DIR := $(ECO2_LAYOUT)
@@ -187,3 +188,53 @@ eco2-dry-equiv: private SYNTH_DIR = $(ECO2_DIR)/synth
 eco2-dry-equiv: private EQUIV_DIR = $(ECO2_DRY_DIR)/equiv
 eco2-dry-equiv: $(ECO2_DRY_LAYOUT)/final.v $(ECO2_DRY_RTL) $(ECO2_SYNTH) $(EQUIV_TOOL_FILES)
 	$(call check_equivalence,$(ECO2_DRY_LAYOUT)/final.v)
+
+# PICTURE WITH THE SPARES IN USE MARKED
+.PHONY: eco2-picture
+eco2-picture: doc/layout_eco2.png
+
+doc/layout_eco2.png: $(ECO2_LAYOUT)/final.def flow/picture.tcl flow/mark_spare_cells.py $(ECO2_LAYOUT)/eco2.odb
+	@mkdir -p $(ECO2_LAYOUT)/logs
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(ECO2_LAYOUT)/layout.png $(OPENROAD) -exit flow/picture.tcl \
+	  > $(ECO2_LAYOUT)/logs/picture.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/logs/picture.log; exit 1; }
+	$(PYTHON) -B flow/mark_spare_cells.py $(ECO2_LAYOUT)/layout.png --def $< --plan $(SPARE_PLAN) \
+	  --used $(ECO2_LAYOUT)/reports/eco2_spares.txt -o $@
+
+# HAND-OFF VIEWS OF RELEASE 1.3
+ECO2_VIEWS_DIR = $(ECO2_DIR)/views
+ECO2_SIGNOFF_DIR = build/signoff/rems_frag_eco2
+
+.PHONY: eco2-views eco2-ir-views eco2-ir-map
+eco2-views: $(ECO2_LAYOUT)/final.odb $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/final.gds \
+    $(ECO2_LAYOUT)/scan_chains.txt views
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO2_VIEWS_DIR) VIEWS_LAYOUT=$(ECO2_LAYOUT)
+	cmp $(VIEWS_DIR)/rems_frag.lef $(ECO2_VIEWS_DIR)/rems_frag.lef
+	cmp $(VIEWS_DIR)/rems_frag_pins.csv $(ECO2_VIEWS_DIR)/rems_frag_pins.csv
+	@echo "eco2-views: LEF and pin list equal release 1.0's"
+
+eco2-ir-views:
+	$(MAKE) --no-print-directory ir-views VIEWS_DIR=$(ECO2_VIEWS_DIR) VIEWS_LAYOUT=$(ECO2_LAYOUT) \
+	  IR_DIR=$(ECO2_SIGNOFF_DIR)/ir
+
+eco2-ir-map:
+	$(PYTHON) -B scripts/ir_map.py $(ECO2_SIGNOFF_DIR)/ir --def $(ECO2_LAYOUT)/final.def -o doc/ir_map_eco2.png
+
+# GATE-LEVEL DIFFERENCE
+# Registers, clock gate enables, macro inputs and outputs whose function
+# differs between release 1.1's synthesis and that of the twice-patched RTL,
+# by random simulation; then the final netlist of the fix against the
+# second, with half the patterns drawn as reads of 0x2C.
+REVISION_READ = rbus('u_regs.araddr_q') == 0x2C and rbus('u_regs.state') == 4
+
+.PHONY: eco2-netlist-diff eco2-check-netlist eco2-netlist-diff-selftest
+eco2-netlist-diff: $(ECO1_SYNTH) $(ECO2_SYNTH) scripts/netlist_diff.py
+	$(PYTHON) -B scripts/netlist_diff.py diff $(ECO1_SYNTH) $(ECO2_SYNTH) -o $(ECO2_DIR)/netlist_diff.txt
+	$(PYTHON) -B scripts/netlist_diff.py diff $(ECO1_SYNTH) $(ECO2_SYNTH) --focus "$(REVISION_READ)" \
+	  -o $(ECO2_DIR)/netlist_diff_read.txt
+
+eco2-check-netlist: $(ECO2_SYNTH) $(ECO2_LAYOUT)/final.v scripts/netlist_diff.py
+	$(PYTHON) -B scripts/netlist_diff.py same $(ECO2_SYNTH) $(ECO2_LAYOUT)/final.v --focus "$(REVISION_READ)" \
+	  -o $(ECO2_CHECKS_DIR)/netlist_same.txt
+
+eco2-netlist-diff-selftest: $(ECO1_SYNTH) $(SPARE_LAYOUT)/final.v scripts/netlist_diff.py
+	bash scripts/netlist_diff_selftest.sh $(ECO2_CHECKS_DIR)/netlist_diff_selftest $(ECO1_SYNTH) $(SPARE_LAYOUT)/final.v

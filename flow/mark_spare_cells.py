@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("picture", help="layout picture of the final DEF")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--plan", required=True, help="spare cell plan, for the name prefix")
+parser.add_argument("--used", help="lines 'used INSTANCE ...' of the spares that a fix connects")
 parser.add_argument("-o", "--output", required=True)
 arguments = parser.parse_args()
 
@@ -56,6 +57,17 @@ if units is None or die is None:
 if not places:
     fail(f"no placed cell of {arguments.def_file} starts with {prefix}")
 
+used = []
+if arguments.used:
+    with open(arguments.used) as source:
+        for line in source:
+            fields = line.split("#", 1)[0].split()
+            if fields[:1] == ["used"] and len(fields) >= 2:
+                used.append(fields[1])
+    missing = [name for name in used if name not in places]
+    if not used or missing:
+        fail(f"{arguments.used} names no spare, or spares not in the DEF: {', '.join(missing[:3])}")
+
 # CLUSTER CENTRES
 clusters = {}
 for name, place in places.items():
@@ -86,6 +98,11 @@ for cluster, (x, y) in sorted(centres.items()):
     px, py = pixel(x, y)
     axes.scatter([px], [py], s=60, facecolors="none", edgecolors="yellow", linewidths=1.2)
     axes.annotate(cluster, (px, py), xytext=(5, 5), textcoords="offset points", color="yellow", fontsize=6)
+for name in used:
+    px, py = pixel(*places[name])
+    axes.scatter([px], [py], s=30, color="red", edgecolors="white", linewidths=0.5, zorder=3)
+if used:
+    axes.annotate(f"red: {len(used)} spares in use", (8, pixels.shape[0] - 8), color="white", fontsize=7)
 axes.set_axis_off()
 figure.savefig(arguments.output, dpi=100)
-print(f"mark_spare_cells: {len(centres)} clusters of {len(places)} cells marked")
+print(f"mark_spare_cells: {len(centres)} clusters of {len(places)} cells marked, {len(used)} in use")
