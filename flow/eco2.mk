@@ -238,3 +238,20 @@ eco2-check-netlist: $(ECO2_SYNTH) $(ECO2_LAYOUT)/final.v scripts/netlist_diff.py
 
 eco2-netlist-diff-selftest: $(ECO1_SYNTH) $(SPARE_LAYOUT)/final.v scripts/netlist_diff.py
 	bash scripts/netlist_diff_selftest.sh $(ECO2_CHECKS_DIR)/netlist_diff_selftest $(ECO1_SYNTH) $(SPARE_LAYOUT)/final.v
+
+# MASK LIST
+# A layer-by-layer XOR of the GDS of releases 1.2 and 1.3: the masks of the
+# metal spin, which fails on any change outside M1 to M4 and V1 to V3.
+MASK_LIST_BEFORE = $(SPARE_LAYOUT)/final.gds
+MASK_LIST_AFTER = $(ECO2_LAYOUT)/final.gds
+MASK_LIST = $(ECO2_DIR)/mask_list.txt
+MASK_LIST_ALLOW = M1,M2,M3,M4,V1,V2,V3
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+.PHONY: mask-list mask-list-selftest
+mask-list: $(MASK_LIST_BEFORE) $(MASK_LIST_AFTER) scripts/mask_list.py
+	$(PYTHON) -B scripts/mask_list.py $(MASK_LIST_BEFORE) $(MASK_LIST_AFTER) --top rems_frag \
+	  --tech $(KLAYOUT_TECH) --allow $(MASK_LIST_ALLOW) -o $(MASK_LIST)
+
+mask-list-selftest: $(MASK_LIST_BEFORE) scripts/mask_list.py tests/cases/mask_list_case.py
+	bash scripts/mask_list_selftest.sh $(ECO2_CHECKS_DIR)/mask_list_selftest $(MASK_LIST_BEFORE)

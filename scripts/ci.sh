@@ -31,10 +31,40 @@ signoff_step() {
   step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"' _ "$@"
 }
 
-signoff_step function run signoff/rems_frag.toml --only lock,design,bench,coverage,mutants --out "$log_dir/function"
+# FUNCTION CHECKS
+# The bench, coverage and mutants of releases 1.0, 1.1 and 1.3 run side by
+# side, each on its own copy of the RTL, since one after another they take
+# over 20 minutes.
 step eco1_source make eco1-source
-signoff_step eco1_function run signoff/rems_frag_eco1.toml --only lock,design,bench,coverage,mutants --out "$log_dir/eco1_function"
+step eco2_source make eco2-source
+function_checks=(function signoff/rems_frag.toml eco1_function signoff/rems_frag_eco1.toml
+                 eco2_function signoff/rems_frag_eco2.toml)
+pids=()
+for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
+  name=${function_checks[index]}
+  config=${function_checks[index + 1]}
+  echo "=== $name: signoff run $config --only lock,design,bench,coverage,mutants (side by side)"
+  ( signoff run "$config" --only lock,design,bench,coverage,mutants --out "$log_dir/$name" > "$log_dir/$name.log" 2>&1
+    echo $? > "$log_dir/$name.rc" ) &
+  pids+=($!)
+done
+start=$(date +%s)
+wait "${pids[@]}"
+for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
+  name=${function_checks[index]}
+  if [ "$(cat "$log_dir/$name.rc" 2>/dev/null)" = 0 ] && tail -1 "$log_dir/$name.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
+    passed=$((passed + 1))
+    echo "=== $name: PASS ($(( $(date +%s) - start )) s for the three)"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    tail -40 "$log_dir/$name.log"
+    echo "=== $name: FAIL, log in $log_dir/$name.log"
+  fi
+done
+
 step eco1_own_checks make eco1-check-xprop eco1-check-counter-wrap eco1-check-counter-wrap-selftest
+step eco2_own_checks make eco2-check-xprop
 signoff_step spare_config run signoff/rems_frag_spare.toml --only lock,design --out "$log_dir/spare_config"
 step spare_own_checks make spare-check-spares-selftest
 step window_sweep make window-sweep
