@@ -84,6 +84,7 @@ signoff: python-packages finish views $(LAYOUT_DIR)/power_sources.toml
 	$(MAKE) checks checks-selftest check-floorplan-final ir-map ir-views check-views-selftest ir-views-selftest signoff-paths
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-spare
+	$(MAKE) signoff-eco2
 
 # The ECO of release 1.1 on the release 1.0 layout just rebuilt, its own
 # sign-off configuration, and the own checks and views of its layout.
@@ -100,6 +101,16 @@ signoff-spare: python-packages spare spare-views
 	signoff run $(SPARE_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_spare.log
 	@tail -1 build/signoff_spare.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) spare-checks spare-ir-map spare-ir-views spare-picture
+
+# Release 1.3's metal fix on the release 1.2 layout just rebuilt, its own
+# sign-off configuration, the own checks and views of its layout, the mask
+# list of the spin, and the dry run of a later spin with its equivalence.
+.PHONY: signoff-eco2
+signoff-eco2: python-packages eco2 eco2-synth eco2-views
+	signoff run $(ECO2_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_eco2.log
+	@tail -1 build/signoff_eco2.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+	$(MAKE) eco2-checks eco2-equiv eco2-netlist-diff mask-list mask-list-selftest eco2-ir-map eco2-ir-views \
+	  eco2-picture eco2-dry-run eco2-dry-equiv
 
 # CONTINUOUS INTEGRATION
 

@@ -226,6 +226,11 @@ Software
   does not allow in operation.
 - After a core reset, software waits for ``STATUS[0]`` to read 0 before it
   uses the table or the counters.
+- From release 1.3, the driver reads ``REVISION`` (0x2C) once after the
+  register reset and applies its workarounds by the value. An answer of
+  SLVERR means release 1.0 to 1.2, which ``RPT_LIMIT`` (0x0C) then tells
+  apart (Rems-FRAG interface document, section Release identification). The
+  chip must return that SLVERR to the driver as an error code.
 
 Scan test
 =========

@@ -17,6 +17,40 @@ foreach macro $macro_names {
 }
 read_def $::env(ECO2_START_DEF)
 set block [ord::get_db_block]
+
+# SUPPLY PINS LAST
+# The DEF lists the supply pins first, where the release's database, built
+# by the power grid step, holds them last. They are made again at the end,
+# so that the views list the pins in the release's order.
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set kind [list [$bterm getSigType] [$bterm getIoType] [$bterm isSpecial]]
+  set pins {}
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend pins [list [$bpin getPlacementStatus] $boxes]
+  }
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  lassign $kind sig_type io_type special
+  $bterm setSigType $sig_type
+  $bterm setIoType $io_type
+  if {$special} {
+    $bterm setSpecial
+  }
+  foreach pin $pins {
+    lassign $pin status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
 set minor $::env(REVISION_MINOR)
 set top_layer M4
 
