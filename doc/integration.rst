@@ -501,6 +501,115 @@ A fix with the spares:
    time the fix in its own sign-off.
 
 
+Release 1.3
+===========
+
+Release 1.3 adds the read-only register ``REVISION`` (Rems-FRAG specification,
+section Revision register) as a metal-only fix on release 1.2's routed database, made
+with 18 of its spare cells. Its views come from ``make eco2-views`` and
+``make eco2-ir-views`` into ``build/eco2/views``, with the same files and checks as
+release 1.0's.
+
+What the chip sees:
+
+- The outline, the pins, their shapes and their order are those of release 1.0. The
+  LEF and pin list are compared with release 1.0's byte for byte.
+- Every cell of release 1.2 stands where it stood, fill included, and sign-off's frozen
+  check finds M5 to M9 and the vias V4 to V8 unchanged. The metal spin needs the masks
+  below and no other.
+- One register is new, below. Every other register, the scan chains (16 chains, 11,216
+  flops) and the scan ports are release 1.2's.
+- The netlist, the DEF, the GDS, the SPEF and the timing models are new. Setup slack is
+  +50.8 ps and hold slack +7.1 ps at sign-off (release 1.2: +51.7 ps and +7.0 ps), so the
+  10 ps of margin against the model asked above still holds. Power is 147.4 mW at the
+  workload, of which 1.82 mW leakage, and the static IR drop at 1.25 times that power is
+  2.80% on VSS and 1.56% on VDD, as in release 1.2, all estimates where they rest on the
+  SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 9 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Value
+     - Fields
+   * - 0x2C
+     - ``REVISION``
+     - RO
+     - 0x0000_0103
+     - [15:8] ``MAJOR``, [7:0] ``MINOR``. Reads OKAY in every cycle outside a register
+       reset; a write of any ``wstrb`` ends in SLVERR with no effect.
+
+What a driver reads at 0x2C and at 0x0C (``RPT_LIMIT``) in each release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Release
+     - 0x2C
+     - 0x0C
+   * - 1.0
+     - SLVERR, data 0
+     - SLVERR, data 0
+   * - 1.1
+     - SLVERR, data 0
+     - OKAY, ``RPT_LIMIT``
+   * - 1.2
+     - SLVERR, data 0
+     - OKAY, ``RPT_LIMIT``
+   * - 1.3
+     - OKAY, 0x0000_0103
+     - OKAY, ``RPT_LIMIT``
+
+Releases 1.1 and 1.2 have one function and read alike. A later metal spin of release 1.3
+moves ``MINOR`` by the select wires of its gates alone. A dry run that sets it to 4
+changed four nets on M4 and below and passed the frozen check against release 1.3.
+
+Masks of the metal spin, from a layer-by-layer XOR of the GDS of releases 1.2 and 1.3
+(``make mask-list``; every other layer of the GDS is equal):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22
+
+   * - Mask
+     - GDS layer
+     - XOR area
+     - Polygons
+   * - M2
+     - 20/0
+     - 1.481 um2
+     - 205
+   * - V1
+     - 21/0
+     - 0.038 um2
+     - 117
+   * - V2
+     - 25/0
+     - 0.103 um2
+     - 317
+   * - M3
+     - 30/0
+     - 9.262 um2
+     - 221
+   * - V3
+     - 35/0
+     - 0.064 um2
+     - 149
+   * - M4
+     - 40/0
+     - 1.959 um2
+     - 74
+
+Spares left for the next fix: 495 of 513. The register block's clusters c13 and c14
+have used their and2, or2, ao21, mux2 (AO22), nand2 and nor2, and c14 one inverter, so a
+further fix of the register block takes those kinds from c11 (72, 128) or c12
+(106, 156), or from c08 (101, 101), which has used five cells. The other 24 clusters are
+untouched.
+
 Hand-off views
 ==============
 

@@ -1547,6 +1547,32 @@ reporting packets since the last core reset. Over all runs, 1,307 of the
 a freed slot, and in ``rate_limit`` 391 of 407, so nearly every decision is
 checked exactly.
 
+Release 1.3 adds the checks of ``REVISION`` to three runs, so there are
+still 12:
+
+- ``errors`` reads ``REVISION`` and its neighbours (0x20, 0x24, 0x28, 0x30,
+  and 0x2D, 0x2E, 0x2F, 0xAC and 0x6C, which must end in SLVERR with data 0)
+  before and after a write to it with each of ``wstrb`` 0xF, 0x1, 0x0, 0x3
+  and 0xC, which must end in SLVERR with no effect. It writes ``ID``,
+  ``STATUS`` and five counters with the same strobes, and reads ``RPT_LIMIT``
+  as a driver's probe does.
+- ``table`` offers a read of ``REVISION`` while a table access of each kind is
+  outstanding, idle and in traffic, with the table's response held 0 to 8
+  cycles. The read must be taken only after the table's response, and the
+  two responses must come in that order.
+- The three reset runs read ``REVISION`` as the access made inside a core
+  reset and as the first access after each reset ends, in both phases of
+  ``cfg_clk``, and in the test-mode phase of ``reset_cfg``. After a register
+  reset the read must not be taken while the reset is on.
+
+Each new check was seen to fail on a changed copy of the RTL (a value of
+0x104, 0x2C still SLVERR, a write answered OKAY or landing in ``TBL_INDEX``,
+0x2C decoded from bits 5 to 2 alone, a wrong value during a core reset, a
+read taken in a register reset, a response before the last was taken). In
+the core reset alone the first read after the release waits behind the
+access made inside the reset, and is taken 7 edges after the release, not in
+the first cycle.
+
 ``DROP_RPT_LIMIT`` is 32 bits and wraps like every counter, but its wrap is
 not tested. A reporting packet is at least 21 beats long, so the block judges
 at most one every 21 cycles, and 2^32 drops would take about 9e10 cycles,
