@@ -96,6 +96,14 @@ routed on M1 to M4. The stage takes 17 s.
      - The stage makes the two supply pins again, with their shapes, at the end of the
        database. The LEF and pin list then equal release 1.0's byte for byte, and the
        routed nets are rev1's.
+   * - so08
+     - ``signoff run signoff/rems_frag_eco2.toml --record`` on the layouts built from the
+       files of commit 2fd35e4: ``SIGNOFF PASS``, 30 checks passed, the figures written to
+       ``runs/signoff.csv``. Frozen 15 of 15 with no change; goals 8 of 8, with 0 cells
+       added, removed, moved or resized and 48 nets rerouted against a ceiling of 60; 100%
+       of the lines of the patched RTL covered and 30 of 30 mutants caught. The own checks
+       of the layout (``make eco2-checks``) passed.
+     - Release.
    * - dry
      - ``make eco2-dry-run``: the stage on release 1.3's DEF with ``MINOR`` 4. It moved the
        select pins of bits 0 and 1 to their clusters' tie nets and that of bit 2 to the hit
@@ -221,3 +229,50 @@ spare left is tied, open and ``dont_touch`` as release 1.2 left it.
 By kind, the layout keeps 24 each of nand2, nor2, or2, ao21 and mux2, 25 and2, 53 inv, and
 27 of every other kind. The register block's two clusters have no and2, or2, ao21, mux2,
 nand2 or nor2 left, so its next fix takes those from c11 (72, 128), c08 or c12.
+
+Figures
+=======
+
+From so07 (release 1.2) and so08 (release 1.3). IR at 1.25 times the workload's power is
+sign-off's drop at the workload scaled by 1.25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup slack at SS, hold slack at FF
+     - +51.7 ps, +7.0 ps
+     - +50.8 ps, +7.1 ps
+   * - Port register skew at SS, ``core_clk`` and ``cfg_clk``
+     - 15.2 ps, 4.6 ps
+     - 15.2 ps, 4.6 ps
+   * - Static IR drop at 1.25 times the workload's power, VSS and VDD
+     - 2.80%, 1.56%
+     - 2.80%, 1.56%
+   * - Power at the workload, of it leakage
+     - 147.44 mW, 1.81639 mW
+     - 147.44 mW, 1.81639 mW
+   * - Instances placed
+     - 44,312
+     - 44,312
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 648, 0, 0, 0; 202 (against release 1.1)
+     - 0, 0, 0, 0; 48
+   * - Lines and branches covered; mutants caught, all and control
+     - 100%, 99.0%; 100%, 85%
+     - 100%, 99.0%; 100%, 85%
+
+Power and leakage do not move at the figures' precision, since no cell is added and the
+spares in use drive short nets of the register block. The IR map of release 1.3 is ``doc/ir_map_eco2.png``.
+
+What was not checked
+====================
+
+- The gate-level difference rests on random simulation (16,384 patterns, half of them
+  reads of 0x2C), not on a proof. The final netlist is proved equal to the twice-patched
+  RTL and to its synthesis by sign-off's equiv and rtl checks and by ``make eco2-equiv``.
+- The dry run is judged by sign-off's frozen check and equivalence alone; it is not
+  timed or signed off as a whole.

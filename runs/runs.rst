@@ -291,3 +291,63 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 15,009
      - spare
+   * - rev0
+     - release 1.2 and one trial spare
+     - held-wire routing trial
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 15,009
+     - eco2
+   * - rev1
+     - release 1.2 and the revision fix, commit 27774d1
+     - metal fix stage, partial sign-off
+     - +50.8 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 15,009
+     - eco2
+   * - rev3
+     - release 1.2 and the revision fix, commit 6170403
+     - whole sign-off before the bench change, record missing
+     - +50.8 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 15,009
+     - eco2
+   * - rev4
+     - release 1.2 and the revision fix, commit 1809177
+     - metal fix stage with the supply pins last, views
+     - +35.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 15,009
+     - eco2
+   * - dry
+     - release 1.3 with MINOR 4, not released
+     - select wires moved, frozen check
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 15,009
+     - eco2
+   * - so08
+     - release 1.2 and the revision fix, commit 2fd35e4
+     - whole sign-off of the metal fix, PASS
+     - +50.8 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 15,009
+     - eco2

@@ -31,6 +31,23 @@ rems_frag_eco1,setup_slack_ns,0.051655
 rems_frag_eco1,synth_cells,32544
 rems_frag_eco1,timed_endpoints,61385
 rems_frag_eco1,wire_length_um,514550
+rems_frag_eco2,bench_frag_cycles,25
+rems_frag_eco2,bench_latency_cycles,9
+rems_frag_eco2,bench_power_from_ns,4270
+rems_frag_eco2,bench_power_to_ns,8436
+rems_frag_eco2,cell_area_um2,7215.73
+rems_frag_eco2,core_area_um2,33018.5
+rems_frag_eco2,die_area_um2,34607.2
+rems_frag_eco2,excepted_endpoints,3220
+rems_frag_eco2,exceptions,7
+rems_frag_eco2,hold_slack_ns,0.007056
+rems_frag_eco2,max_delays_ns,10.889
+rems_frag_eco2,period_ns,0.889
+rems_frag_eco2,power_mw,147.442
+rems_frag_eco2,setup_slack_ns,0.050751
+rems_frag_eco2,synth_cells,32346
+rems_frag_eco2,timed_endpoints,61385
+rems_frag_eco2,wire_length_um,515618
 rems_frag_spare,bench_frag_cycles,25
 rems_frag_spare,bench_latency_cycles,9
 rems_frag_spare,bench_power_from_ns,4270

@@ -229,3 +229,9 @@ What was not checked
   an ungated ``core_clk`` leaf.
 - The spares are out of the scan chains; their stuck-at faults are untestable until a fix
   uses them, and none of them can disturb the design.
+- Found later by the mask list of release 1.3 (run record eco2): the stage moved one M5
+  wire and two V4 cuts of the start net ``net12938``, which a spare of c01 displaced, at
+  about (44.1, 33.6) to (44.1, 34.1) um. The stage set M2 to M4 for routing, yet the net's
+  wire up to M5 came out 0.53 um further north. The
+  statement above that the displaced wires keep to M4 and below is therefore wrong in this
+  one place. Release 1.2 changed base masks anyway, so no spin is affected.
