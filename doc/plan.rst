@@ -1418,8 +1418,9 @@ The read data and error registers take ``cfg_clk`` paths with 1,778 ps and
 ``core_clk`` to ``cfg_clk`` paths (the table and counter read data) with
 889 ps. In release 1.2's sign-off their worst setup slack at SS is 167 ps
 for bit 6, 191 ps for bit 0, 195 to 219 ps for bits 3, 4, 5, 7 and 8 and
-249 ps for ``read_error``. The gates add one cell and up to 25 um of wire to
-those paths. Bit 6 pays most, since its gate lies 11 um from its register.
+249 ps for ``read_error``. The gates add one cell and up to about 50 um of wire to
+those paths. Bit 4 pays most (97 ps in run so08), since its gate stands in c08, 20 um
+from its register, and bit 6 next (71 ps).
 The new decode paths are longer in cells: ``read_error`` is reached through
 six spares, and the tap of ``araddr_q[1]`` runs 82 um from its register to
 c08, but these start at ``cfg_clk`` registers and have the whole
