@@ -104,6 +104,14 @@ routed on M1 to M4. The stage takes 17 s.
        of the lines of the patched RTL covered and 30 of 30 mutants caught. The own checks
        of the layout (``make eco2-checks``) passed.
      - Release.
+   * - rel08
+     - ``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of commit f5c469c with
+       an empty HOME: releases 1.0 to 1.3 rebuilt from nothing and signed off as releases,
+       ``SIGNOFF PASS`` for each (30, 31, 31 and 31 checks, the lock and the record among
+       them, the figures equal to so05's, so06's, so07's and so08's). The own checks of
+       the four layouts, the mask list and its self-test, the gate-level difference, the
+       dry run and its equivalence passed. 100 minutes.
+     - Release 1.3 is commit f5c469c.
    * - dry
      - ``make eco2-dry-run``: the stage on release 1.3's DEF with ``MINOR`` 4. It moved the
        select pins of bits 0 and 1 to their clusters' tie nets and that of bit 2 to the hit

@@ -351,3 +351,13 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 15,009
      - eco2
+   * - rel08
+     - releases 1.0 to 1.3, commit f5c469c
+     - whole sign-off of the four with ``--release``, PASS
+     - +50.8 (sign-off, 1.3)
+     - 0
+     - +7.1 (sign-off, 1.3)
+     - 0
+     - 0
+     - 15,009
+     - eco2
