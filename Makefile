@@ -48,6 +48,9 @@ include flow/spare.mk
 # RELEASE 1.3
 include flow/eco2.mk
 
+# RELEASE 2.0
+include flow/fast.mk
+
 # OWN CHECKS
 
 include checks.mk

@@ -1,5 +1,10 @@
 source flow/load.tcl
-read_db $layout_dir/7_place.odb
+# A grade may add cells after placement in a stage of its own.
+set cts_start 7_place
+if {[info exists ::env(CTS_START)] && $::env(CTS_START) ne {}} {
+  set cts_start $::env(CTS_START)
+}
+read_db $layout_dir/$cts_start.odb
 source flow/scenes.tcl
 read_constraints
 set report_dir $layout_dir/reports

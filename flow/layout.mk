@@ -60,8 +60,10 @@ EARLY_DESIGN = $(LAYOUT_DIR)/7_place.def
 # Both modes at both corners from the clock tree on.
 ROUTE_COMMON = $(LAYOUT_COMMON) flow/scenes.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_HOOKS)
 
-$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_place.odb flow/cts.tcl $(ROUTE_COMMON)
-	$(call run_stage,cts,8_cts)
+CTS_START ?= 7_place
+
+$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/$(CTS_START).odb flow/cts.tcl $(ROUTE_COMMON)
+	$(call run_stage,cts,8_cts,CTS_START=$(CTS_START))
 
 $(LAYOUT_DIR)/9_grt.odb: $(LAYOUT_DIR)/8_cts.odb flow/grt.tcl $(ROUTE_COMMON)
 	$(call run_stage,grt,9_grt)

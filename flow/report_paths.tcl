@@ -20,10 +20,18 @@ read_def $::env(PATHS_DEF)
 # The constraints pick the port budgets' reference pins from the clock
 # arrivals, so the parasitics come first. They are read again after, since a
 # net's reduced model from before a set_load would otherwise stay.
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(PATHS_SDC)
-read_spef $::env(PATHS_SPEF)
+# A placed design without parasitics takes the placement's estimate, with
+# ideal clocks, for a trial.
+if {$::env(PATHS_SPEF) eq {}} {
+  source $platform_dir/setRC.tcl
+  read_sdc $::env(PATHS_SDC)
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(PATHS_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(PATHS_SDC)
+  read_spef $::env(PATHS_SPEF)
+}
 
 set report [open $::env(PATHS_REPORT) w]
 proc tell {text} {

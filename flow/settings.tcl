@@ -162,3 +162,10 @@ set gds_files [list \
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set gds_allow_empty {fake.*}             ;# the kit ships no layout of its SRAMs
 
+
+# GRADE
+# A speed grade of its own, such as release 2.0's, overrides some of the
+# settings above from a file of its own.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne {}} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
