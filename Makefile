@@ -54,6 +54,7 @@ include flow/fast.mk
 # OWN CHECKS
 
 include checks.mk
+include flow/fast_checks.mk
 include tools/window_sweep.mk
 
 # CONSTRAINT CHECK

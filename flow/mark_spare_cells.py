@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -13,6 +14,7 @@ parser.add_argument("picture", help="layout picture of the final DEF")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--plan", required=True, help="spare cell plan, for the name prefix")
 parser.add_argument("--used", help="lines 'used INSTANCE ...' of the spares that a fix connects")
+parser.add_argument("--revision", help="name pattern of the revision bits' tie cells, marked in cyan")
 parser.add_argument("-o", "--output", required=True)
 arguments = parser.parse_args()
 
@@ -35,6 +37,7 @@ if prefix is None:
 units = None
 die = None
 places = {}
+revision_places = {}
 in_components = False
 with open(arguments.def_file) as source:
     for line in source:
@@ -52,10 +55,14 @@ with open(arguments.def_file) as source:
             found = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", line)
             if name.startswith(prefix) and found:
                 places[name] = (float(found.group(1)), float(found.group(2)))
+            elif arguments.revision and found and fnmatch.fnmatchcase(name, arguments.revision):
+                revision_places[name] = (float(found.group(1)), float(found.group(2)))
 if units is None or die is None:
     fail(f"{arguments.def_file} gives no units or die area")
 if not places:
     fail(f"no placed cell of {arguments.def_file} starts with {prefix}")
+if arguments.revision and not revision_places:
+    fail(f"no placed cell of {arguments.def_file} matches {arguments.revision}")
 
 used = []
 if arguments.used:
@@ -103,6 +110,13 @@ for name in used:
     axes.scatter([px], [py], s=30, color="red", edgecolors="white", linewidths=0.5, zorder=3)
 if used:
     axes.annotate(f"red: {len(used)} spares in use", (8, pixels.shape[0] - 8), color="white", fontsize=7)
+if revision_places:
+    points = [pixel(*place) for place in revision_places.values()]
+    axes.scatter([x for x, _ in points], [y for _, y in points], s=12, color="cyan", edgecolors="black",
+                 linewidths=0.3, zorder=3)
+    axes.annotate(f"yellow: spare clusters, cyan: {len(revision_places)} revision cells",
+                  (8, pixels.shape[0] - 20), color="white", fontsize=7)
 axes.set_axis_off()
 figure.savefig(arguments.output, dpi=100)
-print(f"mark_spare_cells: {len(centres)} clusters of {len(places)} cells marked, {len(used)} in use")
+print(f"mark_spare_cells: {len(centres)} clusters of {len(places)} cells marked, {len(used)} in use, "
+      f"{len(revision_places)} revision cells")

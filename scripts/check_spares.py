@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -14,6 +15,11 @@ SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", 
                     "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "SCANCHAINS", "GROUPS"}
 TURNED = ("E", "W", "FE", "FW")
 SHOWN_PINS = 4
+REVISION_BITS = 16
+REVISION_MASTERS = ("TIEHIx1_", "TIELOx1_")
+TIE_MASTERS = ("TIEHI", "TIELO")
+CLOCK_TRACE_STEPS = 64          # buffers and inverters followed back from a leaf
+ROW_FLIPS = {"N": ("N", "FN"), "FS": ("FS", "S"), "S": ("S", "FS"), "FN": ("FN", "N")}
 
 
 class InputError(Exception):
@@ -44,6 +50,11 @@ class Plan:
     tie_master: str = None
     tie_loads: int = None
     top_layer: int = None
+    regions: list = field(default_factory=list)
+    clocked: tuple = ()                           # kinds whose clock pins are on the clock trees
+    cfg_origins: tuple = ()                       # origins of the clusters in the cfg domain
+    revision: str = None                          # instance pattern of the revision tie cells
+    revision_distance: float = None
 
 
 def read_plan(path):
@@ -76,7 +87,19 @@ def read_plan(path):
             elif key == "top_layer" and len(values) == 1 and plan.top_layer is None:
                 plan.top_layer = int(re.fullmatch(r"M(\d+)", values[0]).group(1))
             elif key in ("grid", "region") and len(values) >= 2:
+                if key == "region":
+                    plan.regions.append(values[0])
                 continue
+            elif key == "clocked" and values and not plan.clocked:
+                plan.clocked = tuple(values)
+            elif key == "cfg_clusters" and values and not plan.cfg_origins:
+                plan.cfg_origins = tuple(values)
+            elif key == "revision" and len(values) == 1 and plan.revision is None:
+                plan.revision = values[0]
+            elif key == "revision_distance_um" and len(values) == 1 and plan.revision_distance is None:
+                plan.revision_distance = float(values[0])
+                if not plan.revision_distance > 0:
+                    raise ValueError
             else:
                 raise ValueError
         except (ValueError, AttributeError):
@@ -86,6 +109,16 @@ def read_plan(path):
                                       ("tie", plan.tie_master)) if not value]
     if missing:
         raise InputError(f"{path} has no {', '.join(missing)} line")
+    unknown = [kind for kind in plan.clocked if kind not in plan.kinds]
+    if unknown:
+        raise InputError(f"{path}: clocked names {', '.join(unknown)}, not a cell kind of the plan")
+    unknown = [origin for origin in plan.cfg_origins if origin not in plan.regions]
+    if unknown:
+        raise InputError(f"{path}: cfg_clusters names {', '.join(unknown)}, not a region of the plan")
+    if plan.cfg_origins and not plan.clocked:
+        raise InputError(f"{path} has a cfg_clusters line but no clocked line")
+    if (plan.revision is None) != (plan.revision_distance is None):
+        raise InputError(f"{path} needs both a revision and a revision_distance_um line")
     return plan
 
 
@@ -164,6 +197,11 @@ class Layout:
     nets: dict = field(default_factory=dict)      # only the nets with a spare-prefixed pin
     pin_nets: dict = field(default_factory=lambda: defaultdict(list))
     net_layers: dict = field(default_factory=dict)  # routing layers of the spare nets
+    row_orients: list = field(default_factory=list)
+    # Every net and port, read only for the clock and revision checks
+    all_nets: dict = field(default_factory=dict)
+    pin_net: dict = field(default_factory=dict)
+    ports: dict = field(default_factory=dict)     # name: direction
 
 
 def parse_component(tokens, where):
@@ -199,7 +237,7 @@ def parse_connections(name, tokens, where):
     return pins
 
 
-def read_def(path, prefix):
+def read_def(path, prefix, whole=False):
     layout = Layout()
     declared = {}
     listed = {"COMPONENTS": 0, "NETS": 0}
@@ -243,6 +281,10 @@ def read_def(path, prefix):
                             in_header = False
                             pins = parse_connections(net, header, where)
                             listed["NETS"] += 1
+                            if whole:
+                                layout.all_nets[net] = pins
+                                for pin in pins:
+                                    layout.pin_net.setdefault(pin, net)
                             if any(instance.startswith(prefix) for instance, _ in pins):
                                 if net in layout.nets:
                                     raise InputError(f"{where}: net {net} listed twice")
@@ -267,6 +309,20 @@ def read_def(path, prefix):
                             raise InputError(f"{where}: component {name} listed twice")
                         layout.components[name] = component
                         listed["COMPONENTS"] += 1
+                        pending = []
+                    continue
+
+                # PORT STATEMENTS
+                if section == "PINS" and whole:
+                    if not pending and text.startswith("END PINS"):
+                        section = None
+                        continue
+                    pending += text.split()
+                    if text.endswith(";"):
+                        if pending[0] != "-" or len(pending) < 2:
+                            raise InputError(f"{where}: cannot parse port '{' '.join(pending[:8])}'")
+                        way = pending.index("DIRECTION") + 1 if "DIRECTION" in pending else None
+                        layout.ports[plain(pending[1])] = pending[way] if way else "UNKNOWN"
                         pending = []
                     continue
 
@@ -307,6 +363,7 @@ def read_def(path, prefix):
                         at = tokens.index("STEP")
                         sx, sy = int(tokens[at + 1]), int(tokens[at + 2])
                     layout.rows.append((tokens[1], tokens[2], int(tokens[3]), int(tokens[4]), nx, ny, sx, sy))
+                    layout.row_orients.append(tokens[5])
         except UnicodeDecodeError as error:
             raise InputError(f"cannot read {path}: {error}")
         except (ValueError, IndexError):
@@ -349,14 +406,35 @@ def read_used(path):
 
 def read_dont_touch(path):
     values = {}
+    nets = {}
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split("#", 1)[0].split()
         if not words:
             continue
+        if len(words) == 3 and words[0] == "net" and words[2] in ("0", "1"):
+            nets.setdefault(plain(words[1]), set()).add(words[2])
+            continue
         if len(words) != 2 or words[1] not in ("0", "1"):
             raise InputError(f"{path} line {number}: cannot parse '{line.strip()}'")
         values.setdefault(plain(words[0]), set()).add(words[1])
-    return values
+    return values, nets
+
+
+# CLUSTER LIST
+
+def read_clusters(path):
+    origins = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        match = re.fullmatch(r"c(\d\d+)", words[0])
+        if len(words) != 4 or not match or match.group(1) in origins:
+            raise InputError(f"{path} line {number}: cannot parse '{line.strip()}'")
+        origins[match.group(1)] = words[3]
+    if not origins:
+        raise InputError(f"{path} lists no cluster")
+    return origins
 
 
 # DIE AND SITES
@@ -435,9 +513,108 @@ def site_distances(layout, sites, centres):
     return count, largest, float(np.percentile(every, 99))
 
 
+def row_of(layout, component, master):
+    """The row whose sites hold the cell, or None."""
+    width = round(master.width * layout.scale) if master else 0
+    for (name, _, x, y, nx, ny, sx, sy), orient in zip(layout.rows, layout.row_orients):
+        for j in range(ny):
+            if component.y != y + j * sy:
+                continue
+            step = sx if nx > 1 else width
+            if component.x < x or (step and (component.x - x) % step) or component.x + width > x + nx * step:
+                continue
+            if component.orient in ROW_FLIPS.get(orient, (orient,)):
+                return name
+    return None
+
+
+# CLOCK NETS
+
+def signal_pins(master, way):
+    return [pin for pin, (direction, use) in master.pins.items() if direction == way and use not in ("POWER", "GROUND")]
+
+
+def net_drivers(masters, layout, net):
+    found = []
+    for instance, pin in layout.all_nets.get(net, []):
+        if instance == "PIN":
+            if layout.ports.get(pin) == "INPUT":
+                found.append((instance, pin))
+            continue
+        component = layout.components.get(instance)
+        master = masters.get(component.master) if component else None
+        if master is not None and master.pins.get(pin, [None])[0] == "OUTPUT":
+            found.append((instance, pin))
+    return found
+
+
+def clock_trunk(masters, layout, port):
+    """The port's net and the nets after it through cells that each net alone feeds, as the spare stage finds
+    the cfg clock behind the test clock mux, up to the output of the mux's last gate. Delay buffers that the
+    tree stage puts after the mux count as tree buffers."""
+    net = layout.pin_net.get(("PIN", port))
+    trunk = []
+    end = 1
+    while net is not None and net not in trunk:
+        trunk.append(net)
+        loads = []
+        for instance, pin in layout.all_nets.get(net, []):
+            component = layout.components.get(instance)
+            master = masters.get(component.master) if component else None
+            if master is not None and master.pins.get(pin, [None])[0] == "INPUT":
+                loads.append(instance)
+        if len(loads) != 1:
+            break
+        master = masters[layout.components[loads[0]].master]
+        outputs = signal_pins(master, "OUTPUT")
+        if any(use == "CLOCK" for _, use in master.pins.values()) or len(outputs) != 1:
+            break
+        net = layout.pin_net.get((loads[0], outputs[0]))
+        if len(signal_pins(master, "INPUT")) > 1:
+            end = len(trunk) + 1
+    return trunk[:end]
+
+
+def trace_clock(masters, layout, net, core_net, cfg_trunk):
+    """Follows a clock net back through buffers and inverters. Returns the verdict (core, cfg, tie, gated,
+    undriven or untraced), the cells passed and what stopped the trace."""
+    passed = []
+    while len(passed) <= CLOCK_TRACE_STEPS:
+        if net == core_net:
+            return "core", passed, None
+        if net in cfg_trunk:
+            return "cfg", passed, None
+        sources = net_drivers(masters, layout, net)
+        if not sources:
+            return "undriven", passed, f"net {net} has no driver"
+        if len(sources) > 1:
+            return "untraced", passed, f"net {net} has {len(sources)} drivers"
+        instance, pin = sources[0]
+        if instance == "PIN":
+            return "untraced", passed, f"port {pin}, not a clock port"
+        component = layout.components[instance]
+        master = masters.get(component.master)
+        if master is None:
+            return "untraced", passed, f"{instance} ({component.master}), in no LEF file"
+        if component.master.startswith(TIE_MASTERS):
+            return "tie", passed, f"tie cell {instance} ({component.master})"
+        if any(direction == "INPUT" and use == "CLOCK" for direction, use in master.pins.values()):
+            what = "clock gate" if component.master.startswith("ICG") else "register"
+            return "gated", passed, f"{what} {instance}/{pin} ({component.master})"
+        inputs = signal_pins(master, "INPUT")
+        if len(inputs) != 1:
+            return "untraced", passed, f"{instance} ({component.master}) with {len(inputs)} inputs"
+        passed.append(instance)
+        net = layout.pin_net.get((instance, inputs[0]))
+        if net is None:
+            return "undriven", passed, f"input {instance}/{inputs[0]} is open"
+    return "untraced", passed, f"more than {CLOCK_TRACE_STEPS} buffers"
+
+
 # SPARE CHECKS
 
-def check(plan, masters, sites, layout, dont_touch, used=frozenset()):
+def check(plan, masters, sites, layout, dont_touch, used=frozenset(), dont_touch_nets=None, clusters=None,
+          clock_ports=None, before_trees=False):
     faults = []
     lines = []
 
@@ -507,6 +684,13 @@ def check(plan, masters, sites, layout, dont_touch, used=frozenset()):
             full_clusters.append(cluster)
     if len(full_clusters) != plan.clusters:
         fault("count", f"full clusters: {len(full_clusters)}, plan {plan.clusters}")
+    if clusters is not None:
+        if len(clusters) != plan.clusters:
+            fault("count", f"the cluster list has {len(clusters)} clusters, plan {plan.clusters}")
+        for cluster in sorted(set(members) - set(clusters)):
+            fault("count", f"cluster {cluster} of the DEF is not in the cluster list")
+        for cluster in sorted(set(clusters) - set(members)):
+            fault("count", f"cluster {cluster} of the cluster list has no spare in the DEF")
 
     ties_per_cluster = [len(members[cluster]["tie"]) for cluster in members]
     rows = [("kind", "master", "per cluster", "clusters", "total")]
@@ -553,6 +737,8 @@ def check(plan, masters, sites, layout, dont_touch, used=frozenset()):
 
     # TIES AND OPEN OUTPUTS
     loads = []
+    clock_pins = []                               # (pin, cluster, net) of the clocked kinds
+    tie_nets = []
     for name, (cluster, kind, _) in sorted(spares.items()):
         component = layout.components[name]
         master = masters.get(component.master)
@@ -575,12 +761,17 @@ def check(plan, masters, sites, layout, dont_touch, used=frozenset()):
             net = nets[0] if nets else None
             others = [other for other in layout.nets.get(net, []) if other != pin]
 
+            if kind in plan.clocked and use == "CLOCK" and pin_direction == "INPUT":
+                clock_pins.append((pin, cluster, net))
+                continue
+
             if kind == "tie":
                 if pin_direction != "OUTPUT":
                     fault("ties", f"{pin_text(pin)} has direction {pin_direction}, not checked")
                     continue
                 if net is None:
                     continue
+                tie_nets.append(net)
                 if net != f"{name}_low":
                     fault("ties", f"{pin_text(pin)} drives net {net}, not a net named {name}_low")
                 outsiders = [other for other in others if not other[0].startswith(prefix)]
@@ -619,19 +810,99 @@ def check(plan, masters, sites, layout, dont_touch, used=frozenset()):
         lines.append(f"tie nets: {len(loads)}, {min(loads)} to {max(loads)} inputs each, "
                      f"plan at most {plan.tie_loads}")
 
+    # CLOCKED SPARES
+    # Each clock pin of a clocked kind must sit on a leaf of its cluster's
+    # clock: traced back through buffers and inverters, it reaches the core
+    # clock port's net or the cfg clock behind the test clock mux, and passes
+    # no clock gate on the way.
+    tree_nets = set()
+    extras = []
+    if plan.clocked:
+        core_port, cfg_port = clock_ports
+        core_net = layout.pin_net.get(("PIN", core_port))
+        cfg_trunk = clock_trunk(masters, layout, cfg_port)
+        for port, net in ((core_port, core_net), (cfg_port, cfg_trunk[-1] if cfg_trunk else None)):
+            if net is None:
+                fault("clocks", f"clock port {port} is on no net of the DEF")
+        for kind in plan.clocked:
+            master = masters.get(plan.kinds[kind][0])
+            if master is not None and not any(use == "CLOCK" for _, use in master.pins.values()):
+                fault("clocks", f"plan clocks {kind}, but {plan.kinds[kind][0]} has no clock pin")
+        domains = {"core": core_port, "cfg": cfg_port}
+        found = defaultdict(list)
+        depths = []
+        for pin, cluster, net in clock_pins:
+            if net is None:
+                fault("clocks", f"{pin_text(pin)} is open, plan clocked")
+                continue
+            tied = [other for other in layout.nets.get(net, [])
+                    if other[0] in spares and spares[other[0]][1] == "tie"]
+            verdict, passed, stop = trace_clock(masters, layout, net, core_net, cfg_trunk)
+            if tied or verdict == "tie":
+                driver = pin_text(tied[0]) if tied else stop
+                fault("clocks", f"{pin_text(pin)} is on tie net {net} of {driver}, plan clocked")
+                continue
+            tree_nets.add(net)
+            through = f" through {len(passed)} buffer{'s' if len(passed) > 1 else ''}" if passed else ""
+            if verdict == "undriven":
+                fault("clocks", f"{pin_text(pin)} is on net {net}, which has no driver" if not passed
+                      else f"{pin_text(pin)} is on net {net}, whose clock stops{through}: {stop}")
+            elif verdict == "gated":
+                fault("clocks", f"{pin_text(pin)} is on net {net} behind {stop}{through}, not an ungated leaf")
+            elif verdict == "untraced":
+                fault("clocks", f"{pin_text(pin)} is on net {net}, whose clock is not traced past {stop}{through}")
+            else:
+                depths.append(len(passed))
+                found[verdict].append(pin[0])
+                origin = clusters.get(cluster) if clusters is not None else None
+                if plan.cfg_origins and origin is None:
+                    fault("clocks", f"{pin_text(pin)}: cluster {cluster} has no origin in the cluster list, "
+                                    "its clock is not judged")
+                    continue
+                wanted = "cfg" if origin in plan.cfg_origins else "core"
+                if verdict != wanted:
+                    fault("clocks", f"{pin_text(pin)} of cluster {cluster} ({origin or 'no origin'}) is clocked "
+                                    f"by {domains[verdict]}{through}, plan {domains[wanted]}")
+        cfg_clusters = sorted({spares[name][0] for name in found["cfg"]})
+        lines.append(f"clock pins of {', '.join(plan.clocked)}: {len(clock_pins)}, {len(found['core'])} on "
+                     f"{core_port}, {len(found['cfg'])} on {cfg_port}"
+                     + (f" (clusters {', '.join('c' + cluster for cluster in cfg_clusters)})" if cfg_clusters else "")
+                     + (f", {min(depths)} to {max(depths)} buffers from the root" if depths else "")
+                     + f", {len(clock_pins) - len(depths)} not on an ungated leaf of a clock port")
+        if len(cfg_trunk) > 1:
+            lines.append(f"{cfg_port} behind the test clock mux: net {cfg_trunk[-1]}, "
+                         f"{len(cfg_trunk) - 1} cells after the port")
+        lines.append("clock pins: the DEF's connections tell each pin's driver, the buffers back to a clock port, "
+                     "any clock gate among them and so the domain; they do not tell the clocks that the "
+                     "constraints define, nor arrival, skew or slew at these leaves")
+        extras.append(f"{len(depths)} clock pins on ungated leaves")
+
     # WIRING LAYERS
     # A later metal-only fix reroutes the spare nets that it cuts, so they keep
-    # to the layers that such a fix may change.
+    # to the layers that such a fix may change. The clock nets of the clocked
+    # spares belong to the trees.
     if plan.top_layer is not None:
-        for net, layers in sorted(layout.net_layers.items()):
+        spare_layers = {net: layers for net, layers in layout.net_layers.items() if net not in tree_nets}
+        for net, layers in sorted(spare_layers.items()):
             high = sorted(layer for layer in layers
                           if not re.fullmatch(r"M(\d+)", layer) or int(layer[1:]) > plan.top_layer)
             if high:
                 fault("layers", f"spare net {net} has wires on {', '.join(high)}, above M{plan.top_layer}")
-        lines.append(f"spare nets: wires on {', '.join(sorted(set().union(*layout.net_layers.values())))}, "
-                     f"plan M{plan.top_layer} at most")
+        wired = ", ".join(sorted(set().union(*spare_layers.values())))
+        if not wired and (plan.clocked or plan.revision):
+            wired = "none yet"
+        lines.append(f"spare nets: wires on {wired}, plan M{plan.top_layer} at most")
+        if tree_nets:
+            tree_layers = set().union(*(layout.net_layers.get(net, set()) for net in tree_nets))
+            lines.append(f"clock nets of the clocked spares: {len(tree_nets)}, wires on "
+                         f"{', '.join(sorted(tree_layers)) or 'none yet'}, not held to M{plan.top_layer}")
 
     # DONT TOUCH FLAGS
+    # Before the clock trees the clocked kinds stay free, since the tree
+    # builder refuses a held sink.
+    free_kinds = plan.clocked if before_trees else ()
+    revision_names = sorted(name for name in layout.components
+                            if plan.revision is not None and fnmatch.fnmatchcase(name, plan.revision))
     for name in prefixed:
         values = dont_touch.get(name)
         if values is None:
@@ -639,9 +910,12 @@ def check(plan, masters, sites, layout, dont_touch, used=frozenset()):
         elif name in used:
             if values != {"0"}:
                 fault("dont_touch", f"{name} is in use and has dont_touch {' and '.join(sorted(values))}")
+        elif name in spares and spares[name][1] in free_kinds:
+            if values != {"0"}:
+                fault("dont_touch", f"{name} has dont_touch {' and '.join(sorted(values))} before the clock trees")
         elif values != {"1"}:
             fault("dont_touch", f"{name} has dont_touch {' and '.join(sorted(values))}")
-    for name in sorted(set(dont_touch) - set(prefixed)):
+    for name in sorted(set(dont_touch) - set(prefixed) - set(revision_names)):
         fault("dont_touch", f"the dont_touch list names {name}, not a spare-prefixed instance of the DEF")
 
     # PLACEMENT IN DIE
@@ -689,7 +963,95 @@ def check(plan, masters, sites, layout, dont_touch, used=frozenset()):
                 total = sum(len(members[cluster][kind]) for kind in plan.kinds)
                 kinds = ", ".join(spares[name][1] for name in taken)
                 lines.append(f"cluster c{cluster}: {len(taken)} in use ({kinds}), {total - len(taken)} left")
-    return lines, faults, (len(full_clusters), len(prefixed), figures)
+
+    # REVISION CELLS
+    # Each REVISION bit has a tie cell of either value. One drives the bit's
+    # read logic and the other is open beside it, so that a metal-only fix
+    # can move the bit. Both are held, and so are their nets.
+    if plan.revision is not None:
+        bits = defaultdict(list)
+        for name in revision_names:
+            bits[re.sub(r"[./][^./]*$", "", name)].append(name)
+        indexes = {}
+        for bit in bits:
+            match = re.search(r"\[(\d+)\]", bit)
+            indexes[bit] = int(match.group(1)) if match else -1
+        if len(bits) != REVISION_BITS:
+            fault("revision", f"{len(bits)} bits match {plan.revision}, {REVISION_BITS} wanted")
+        elif sorted(indexes.values()) != list(range(REVISION_BITS)):
+            fault("revision", f"the bits are numbered {', '.join(str(index) for index in sorted(indexes.values()))}, "
+                              f"0 to {REVISION_BITS - 1} wanted")
+        value = 0
+        gaps = []
+        revision_nets = []
+        for bit in sorted(bits, key=lambda bit: (indexes[bit], bit)):
+            cells = sorted(bits[bit])
+            if len(cells) != 2:
+                fault("revision", f"bit {bit} has {len(cells)} tie cells ({', '.join(cells)}), 2 wanted")
+                continue
+            kinds = sorted(layout.components[name].master for name in cells)
+            if not (kinds[0].startswith(REVISION_MASTERS[0]) and kinds[1].startswith(REVISION_MASTERS[1])):
+                high, low = (master.rstrip("_") for master in REVISION_MASTERS)
+                fault("revision", f"bit {bit} has {' and '.join(kinds)}, not one {high} and one {low}")
+            driving = []
+            for name in cells:
+                master = masters.get(layout.components[name].master)
+                if master is None:
+                    fault("lef", f"{layout.components[name].master} of {name} is in no LEF file, "
+                                 "its pins are not checked")
+                    continue
+                for output in signal_pins(master, "OUTPUT"):
+                    net = layout.pin_net.get((name, output))
+                    if net is not None:
+                        revision_nets.append(net)
+                        if any(other != (name, output) for other in layout.all_nets[net]):
+                            driving.append(name)
+            if len(driving) != 1:
+                fault("revision", f"bit {bit}: {len(driving)} of its tie cells drive a load, 1 wanted")
+                continue
+            used_cell = driving[0]
+            open_cell = cells[1] if used_cell == cells[0] else cells[0]
+            if layout.components[used_cell].master.startswith(REVISION_MASTERS[0]) and indexes[bit] >= 0:
+                value |= 1 << indexes[bit]
+            boxes = [cell_box(layout.components[name], masters.get(layout.components[name].master), layout.scale)
+                     for name in (used_cell, open_cell)]
+            centres = [((x1 + x2) / 2, (y1 + y2) / 2) for x1, y1, x2, y2 in boxes]
+            gap = (abs(centres[0][0] - centres[1][0]) + abs(centres[0][1] - centres[1][1])) / layout.scale
+            gaps.append(gap)
+            if gap > plan.revision_distance:
+                fault("revision", f"bit {bit}: open cell {open_cell} is {gap:.2f} um from {used_cell}, "
+                                  f"limit {plan.revision_distance:g} um")
+        for name in revision_names:
+            component = layout.components[name]
+            if component.status not in PLACED:
+                fault("revision", f"{name} is {component.status}")
+            elif row_of(layout, component, masters.get(component.master)) is None:
+                fault("revision", f"{name} at ({component.x / layout.scale:.3f}, {component.y / layout.scale:.3f}) "
+                                  f"{component.orient} is not on the sites of a row")
+            values = dont_touch.get(name)
+            if values != {"1"}:
+                state = f"has dont_touch {' and '.join(sorted(values))}" if values else "is not in the dont_touch list"
+                fault("dont_touch", f"revision cell {name} {state}")
+
+        # Tie nets and revision nets
+        listed_nets = dont_touch_nets or {}
+        held_nets = sorted(set(tie_nets)) + sorted(set(revision_nets))
+        for net in held_nets:
+            values = listed_nets.get(net)
+            if values != {"1"}:
+                state = f"has dont_touch {' and '.join(sorted(values))}" if values else "is not in the dont_touch list"
+                fault("dont_touch", f"net {net} {state}")
+        for net in sorted(set(listed_nets) - set(held_nets)):
+            fault("dont_touch", f"the dont_touch list names net {net}, not a tie net or a revision net")
+        spread = f"{min(gaps):.2f} to {max(gaps):.2f} um" if gaps else "not measured"
+        held_cells = sum(1 for name in revision_names if dont_touch.get(name) == {"1"})
+        held = sum(1 for net in held_nets if listed_nets.get(net) == {"1"})
+        lines.append(f"revision: {len(bits)} bits, value 0x{value:04x}, {len(revision_names)} tie cells, "
+                     f"open cells {spread} from their twins, limit {plan.revision_distance:g} um; "
+                     f"dont_touch on {held_cells} of {len(revision_names)} cells and {held} of {len(held_nets)} "
+                     "tie and revision nets")
+        extras.append(f"{len(bits)} revision bits (0x{value:04x})")
+    return lines, faults, (len(full_clusters), len(prefixed), figures), extras
 
 
 def main():
@@ -700,15 +1062,31 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell LEF, repeatable")
     parser.add_argument("--figures", help="text file for the run record")
     parser.add_argument("--used", help="lines 'used INSTANCE ...' naming the spares that a fix connects")
+    parser.add_argument("--clusters", help="cluster list of the cluster stage, for each cluster's origin")
+    parser.add_argument("--clock-ports", nargs=2, metavar=("CORE", "CFG"),
+                        help="clock ports of the core and cfg domains, for the plan's clocked kinds")
+    parser.add_argument("--before-clock-trees", action="store_true",
+                        help="a placed layout, whose clocked kinds are not dont_touch yet")
     arguments = parser.parse_args()
 
     try:
         plan = read_plan(arguments.plan)
+        if plan.clocked and not arguments.clock_ports:
+            raise InputError(f"{plan.path} has a clocked line, which needs --clock-ports")
+        if plan.cfg_origins and not arguments.clusters:
+            raise InputError(f"{plan.path} has a cfg_clusters line, which needs --clusters")
+        if arguments.before_clock_trees and not plan.clocked:
+            raise InputError(f"--before-clock-trees needs a clocked line in {plan.path}")
         masters, sites = read_lef(arguments.lef)
-        dont_touch = read_dont_touch(arguments.dont_touch)
-        layout = read_def(arguments.def_file, plan.prefix)
+        dont_touch, dont_touch_nets = read_dont_touch(arguments.dont_touch)
+        if dont_touch_nets and plan.revision is None:
+            raise InputError(f"{arguments.dont_touch} lists nets, which {plan.path} does not hold")
+        clusters = read_clusters(arguments.clusters) if arguments.clusters else None
+        layout = read_def(arguments.def_file, plan.prefix, whole=bool(plan.clocked or plan.revision))
         used = read_used(arguments.used) if arguments.used else frozenset()
-        lines, faults, (full, total, figures) = check(plan, masters, sites, layout, dont_touch, used)
+        lines, faults, (full, total, figures), extras = check(
+            plan, masters, sites, layout, dont_touch, used, dont_touch_nets, clusters, arguments.clock_ports,
+            arguments.before_clock_trees)
     except InputError as error:
         print(f"SPARE FAIL input: {error}")
         print("SPARE CHECK FAIL: 1 fault, check not run")
@@ -717,6 +1095,11 @@ def main():
     lines.insert(0, f"spare check of {arguments.def_file}: plan {plan.path}, prefix {plan.prefix}, "
                     f"{plan.clusters} clusters, limit {plan.max_distance:g} um, "
                     f"tie loads at most {plan.tie_loads}")
+    if plan.clocked:
+        core_port, cfg_port = arguments.clock_ports
+        lines.insert(1, f"clocked kinds {', '.join(plan.clocked)} on {core_port} and {cfg_port}"
+                        + (f", {cfg_port} for {', '.join(plan.cfg_origins)}" if plan.cfg_origins else "")
+                        + (", layout before the clock trees" if arguments.before_clock_trees else ""))
     for line in lines + faults:
         print(line)
     if arguments.figures:
@@ -732,7 +1115,8 @@ def main():
         return 1
     largest, percentile = figures
     print(f"SPARE CHECK PASS: {full} full clusters, {total} spare-prefixed instances, "
-          f"largest distance {largest:.2f} um (limit {plan.max_distance:g} um), 99th percentile {percentile:.2f} um")
+          f"largest distance {largest:.2f} um (limit {plan.max_distance:g} um), 99th percentile {percentile:.2f} um"
+          + "".join(f", {extra}" for extra in extras))
     return 0
 
 
