@@ -572,6 +572,10 @@ to them are ignored.
      - [23:0] ``INTERVAL``, ``core_clk`` cycles between tokens of the report
        rate limit (0 acts as 1). [27:24] ``BURST``, bucket size in reports.
        [31] ``ENABLE``, 1 to limit the rate of reports. From release 1.1.
+       ``INTERVAL`` counts cycles, so the same value gives a shorter time
+       in release 2.0 (750 ps a cycle) than in releases 1.1 to 1.3
+       (889 ps): 1 us takes 1,125 cycles at 1.125 GHz and 1,333 at
+       1.333 GHz.
    * - 0x10
      - ``RPT_SRC0``
      - RW
@@ -612,10 +616,10 @@ to them are ignored.
    * - 0x2C
      - ``REVISION``
      - RO
-     - 0x0000_0103
-     - [15:8] ``MAJOR``, the major release (1). [7:0] ``MINOR``, the minor
-       release (3). From release 1.3. The value is fixed, like that of
-       ``ID``.
+     - 0x0000_0103 in release 1.3, 0x0000_0200 in release 2.0
+     - [15:8] ``MAJOR``, the major release. [7:0] ``MINOR``, the minor
+       release. From release 1.3. The value is fixed, like that of ``ID``,
+       and section Release identification gives it for each release.
    * - 0x40 to 0x64
      - counters
      - RO
@@ -710,7 +714,7 @@ Release identification
 
 Software tells the releases apart by two reads. Release 1.2 has release
 1.1's function and its masks are made, so no read tells those two apart.
-This falls short of telling all four releases apart, and a driver needs no
+This falls short of telling all five releases apart, and a driver needs no
 workaround that separates them, since they behave alike at every port.
 
 .. list-table::
@@ -729,10 +733,20 @@ workaround that separates them, since they behave alike at every port.
      - SLVERR, data 0
      - OKAY, the register
      - release 1.1 function
-   * - 1.3 and later
-     - OKAY, 0x0000_0103 in 1.3
+   * - 1.3
+     - OKAY, 0x0000_0103
      - OKAY, the register
-     - ``MAJOR``.``MINOR``
+     - ``MAJOR``.``MINOR``, release 1.3
+   * - 2.0
+     - OKAY, 0x0000_0200
+     - OKAY, the register
+     - ``MAJOR``.``MINOR``, release 2.0
+
+Release 2.0 is a new layout of release 1.3's function for the 1.333 GHz
+grade, and reads ``MAJOR`` 2 and ``MINOR`` 0. Each of its 16 ``REVISION``
+bits is wired to one of two tie cells of its own, a high and a low one, which
+are both placed. A later metal-only release can therefore change any of the
+bits.
 
 A later metal-only release changes ``MINOR``, and a driver that finds
 ``REVISION`` applies its workarounds by that value. Neither read has an
