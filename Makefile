@@ -89,6 +89,7 @@ signoff: python-packages finish views $(LAYOUT_DIR)/power_sources.toml
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-spare
 	$(MAKE) signoff-eco2
+	$(MAKE) signoff-fast
 
 # The ECO of release 1.1 on the release 1.0 layout just rebuilt, its own
 # sign-off configuration, and the own checks and views of its layout.
@@ -115,6 +116,16 @@ signoff-eco2: python-packages eco2 eco2-synth eco2-views
 	@tail -1 build/signoff_eco2.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) eco2-checks eco2-equiv eco2-netlist-diff mask-list mask-list-selftest eco2-ir-map eco2-ir-views \
 	  eco2-picture eco2-dry-run eco2-dry-equiv
+
+# Release 2.0, the 1.333 GHz grade laid out anew, its own sign-off
+# configuration with release 1.0's outline and pins frozen, the own checks,
+# equivalence and views of its layout, its IR map and picture, and the dry
+# run of a metal spin with its equivalence.
+.PHONY: signoff-fast
+signoff-fast: python-packages fast-finish fast-power-sources fast-views
+	signoff run $(FAST_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_fast.log
+	@tail -1 build/signoff_fast.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+	$(MAKE) fast-checks fast-equiv fast-ir-map fast-ir-views fast-picture fast-dry-run fast-dry-equiv
 
 # CONTINUOUS INTEGRATION
 

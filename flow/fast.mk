@@ -134,6 +134,7 @@ fast-dry-run: $(FAST_DRY_LAYOUT)/final.def
 	  $(FAST_DRY_DIR)/signoff/report.json
 
 fast-dry-equiv: private RTL = $(FAST_DRY_RTL)
+fast-dry-equiv: private CELL_VT = $(FAST_CELL_VT)
 fast-dry-equiv: private SYNTH_DIR = $(FAST_DIR)/synth
 fast-dry-equiv: private EQUIV_DIR = $(FAST_DRY_DIR)/equiv
 fast-dry-equiv: $(FAST_DRY_LAYOUT)/final.v $(FAST_DRY_RTL) $(FAST_SYNTH) $(EQUIV_TOOL_FILES)
@@ -145,6 +146,7 @@ fast-dry-equiv: $(FAST_DRY_LAYOUT)/final.v $(FAST_DRY_RTL) $(FAST_SYNTH) $(EQUIV
 .PHONY: fast-equiv fast-equiv-placed
 fast-equiv fast-equiv-placed: private RTL = $(FAST_RTL)
 fast-equiv fast-equiv-placed: private SYNTH_DIR = $(FAST_DIR)/synth
+fast-equiv fast-equiv-placed: private CELL_VT = $(FAST_CELL_VT)
 fast-equiv: private EQUIV_DIR = $(FAST_DIR)/equiv
 fast-equiv-placed: private EQUIV_DIR = $(FAST_DIR)/equiv_placed
 

@@ -5,7 +5,8 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_SHIFT_SDC ?= $(SHIFT_SDC)
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
-LAYOUT_COMMON = flow/settings.tcl flow/load.tcl
+# A grade's own settings, where one is given, count as an input of every stage.
+LAYOUT_COMMON = flow/settings.tcl flow/load.tcl $(FLOW_GRADE_SETTINGS)
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -171,7 +172,8 @@ check-floorplan-selftest:
 
 power-sources: $(LAYOUT_DIR)/power_sources.toml
 
-$(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/7_place.def scripts/bump_sources.py scripts/layout_files.py flow/settings.tcl
+$(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/7_place.def scripts/bump_sources.py scripts/layout_files.py flow/settings.tcl \
+    $(FLOW_GRADE_SETTINGS)
 	$(PYTHON) -B scripts/bump_sources.py $< -o $@
 
 # PICTURE

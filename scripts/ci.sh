@@ -32,13 +32,14 @@ signoff_step() {
 }
 
 # FUNCTION CHECKS
-# The bench, coverage and mutants of releases 1.0, 1.1 and 1.3 run side by
-# side, each on its own copy of the RTL, since one after another they take
+# The bench, coverage and mutants of releases 1.0, 1.1, 1.3 and 2.0 run side
+# by side, each on its own copy of the RTL, since one after another they take
 # over 20 minutes.
 step eco1_source make eco1-source
 step eco2_source make eco2-source
+step fast_source make fast-source
 function_checks=(function signoff/rems_frag.toml eco1_function signoff/rems_frag_eco1.toml
-                 eco2_function signoff/rems_frag_eco2.toml)
+                 eco2_function signoff/rems_frag_eco2.toml fast_function signoff/rems_frag_fast.toml)
 pids=()
 for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
   name=${function_checks[index]}
@@ -54,7 +55,7 @@ for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
   name=${function_checks[index]}
   if [ "$(cat "$log_dir/$name.rc" 2>/dev/null)" = 0 ] && tail -1 "$log_dir/$name.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
     passed=$((passed + 1))
-    echo "=== $name: PASS ($(( $(date +%s) - start )) s for the three)"
+    echo "=== $name: PASS ($(( $(date +%s) - start )) s for the four)"
   else
     failed=$((failed + 1))
     failed_steps="$failed_steps $name"
@@ -72,6 +73,13 @@ step layout make ci-layout
 signoff_step early run signoff/rems_frag.toml --early build/layout/7_place.def --out "$log_dir/early"
 step equivalence make equiv EQUIV_NETLIST=build/layout/7_place.v
 step own_checks make checks checks-selftest LAYOUT_DIR=build/layout SCAN_NETLIST=build/layout/7_place.v CELLS_DEF=build/layout/7_place.def
+
+# RELEASE 2.0
+# The grade's synthesis and placement with its spares, its constraint check
+# on the placed design, and equivalence of the placed netlist to its RTL.
+step fast_layout make fast-spare
+signoff_step fast_early run signoff/rems_frag_fast.toml --early build/fast/layout/7_spare.def --out "$log_dir/fast_early"
+step fast_equivalence make fast-equiv-placed
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed:$failed_steps"; exit 1; }
