@@ -122,10 +122,13 @@ signoff-eco2: python-packages eco2 eco2-synth eco2-views
 # equivalence and views of its layout, its IR map and picture, and the dry
 # run of a metal spin with its equivalence.
 .PHONY: signoff-fast
-signoff-fast: python-packages fast-finish fast-power-sources fast-views
+# The checks of the views come last: the timing models' check at SS is an
+# open item of release 2.0 (README, section Open items).
+signoff-fast: python-packages fast-finish fast-power-sources fast-view-files
 	signoff run $(FAST_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_fast.log
 	@tail -1 build/signoff_fast.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) fast-checks fast-equiv fast-ir-map fast-ir-views fast-picture fast-dry-run fast-dry-equiv
+	$(MAKE) fast-views
 
 # CONTINUOUS INTEGRATION
 

@@ -9,10 +9,12 @@ read_spef $report_dir/11_finish.spef
 # VIOLATIONS LEFT
 # Timed on the parasitics extracted from the finished layout.
 set misses {}
+# A grade may ask for setup slack in hand, and may free cells for this round
+# alone.
 foreach scene [get_scenes] {
   foreach side {max min} {
     set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-    if {$slack < 0} {
+    if {$slack < ($side eq "max" ? $eco_setup_margin : 0)} {
       lappend misses [format "%s %s %.1f ps" [get_name $scene] [expr {$side eq "max" ? "setup" : "hold"}] $slack]
     }
   }
@@ -41,11 +43,34 @@ if {[llength $misses] == 0} {
 
   remove_fillers
   global_route -start_incremental
+  if {[llength $eco_free_cells] > 0} {
+    unset_dont_use $eco_free_cells
+  }
+
+  # Every port keeps its own buffer through the round, as placement left it.
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend port_buffers $inst
+      }
+    }
+  }
+
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $eco_setup_margin
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+  }
   detailed_placement
 
   set touched {}

@@ -54,25 +54,28 @@ $(FAST_SYNTH): $(FAST_RTL) $(FAST_SDC) $(SYNTH_TOOL_FILES)
 # The release flow's stages, run by a make of their own on the grade's
 # netlist, constraints and settings. Spares and the revision cells' places
 # come in a stage between placement and the clock trees.
+# The pins are release 1.0's, taken from its placed DEF, so that the grade
+# drops into the same slot.
+FAST_PIN_SOURCE = build/layout/7_place.def
 FAST_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(FAST_LAYOUT) LAYOUT_NETLIST=$(FAST_SYNTH) \
   LAYOUT_SDC=$(FAST_SDC) FLOW_GRADE_SETTINGS=$(FAST_SETTINGS) VIEWS_DIR=$(FAST_DIR)/views CTS_START=7_spare \
-  FINAL_SOURCE=$(FAST_LAYOUT)/13_hold.odb
+  FINAL_SOURCE=$(FAST_LAYOUT)/13_hold.odb PIN_SOURCE_DEF=$(FAST_PIN_SOURCE)
 
 .PHONY: fast-place fast-spare fast-cts fast-global-route fast-finish
 
-fast-place: $(FAST_SYNTH)
+fast-place: $(FAST_SYNTH) $(FAST_PIN_SOURCE)
 	$(FAST_MAKE) place
 
-fast-spare: $(FAST_SYNTH)
+fast-spare: $(FAST_SYNTH) $(FAST_PIN_SOURCE)
 	$(FAST_MAKE) $(FAST_LAYOUT)/7_spare.odb
 
-fast-cts: $(FAST_SYNTH)
+fast-cts: $(FAST_SYNTH) $(FAST_PIN_SOURCE)
 	$(FAST_MAKE) cts
 
-fast-global-route: $(FAST_SYNTH)
+fast-global-route: $(FAST_SYNTH) $(FAST_PIN_SOURCE)
 	$(FAST_MAKE) global-route
 
-fast-finish: $(FAST_SYNTH)
+fast-finish: $(FAST_SYNTH) $(FAST_PIN_SOURCE)
 	$(FAST_MAKE) finish
 
 # SPARE CELLS
@@ -96,7 +99,7 @@ $(FAST_LAYOUT)/13_hold.odb: $(FAST_LAYOUT)/12_eco.odb $(FAST_SPARE_PLAN) flow/fa
 # SUPPLY BUMPS
 # The feed points follow the grade's M9 straps under each bump.
 .PHONY: fast-power-sources
-fast-power-sources: $(FAST_SYNTH)
+fast-power-sources: $(FAST_SYNTH) $(FAST_PIN_SOURCE)
 	$(FAST_MAKE) power-sources
 
 # DRY RUN OF A METAL SPIN
@@ -173,12 +176,17 @@ doc/layout_fast.png: $(FAST_LAYOUT)/final.def flow/picture.tcl flow/mark_spare_c
 FAST_VIEWS_DIR = $(FAST_DIR)/views
 FAST_SIGNOFF_DIR = build/signoff/rems_frag_fast
 
-.PHONY: fast-views fast-ir-views fast-ir-map
-fast-views: $(FAST_LAYOUT)/final.odb $(FAST_LAYOUT)/final.def $(FAST_LAYOUT)/final.v $(FAST_LAYOUT)/final.gds views
-	$(FAST_MAKE) views VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_LAYOUT=$(FAST_LAYOUT)
+.PHONY: fast-view-files fast-views fast-ir-views fast-ir-map
+fast-view-files: $(FAST_LAYOUT)/final.odb $(FAST_LAYOUT)/final.def $(FAST_LAYOUT)/final.v $(FAST_LAYOUT)/final.gds \
+    $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/rems_frag_pins.csv
+	$(FAST_MAKE) view-files VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_LAYOUT=$(FAST_LAYOUT)
 	cmp $(VIEWS_DIR)/rems_frag.lef $(FAST_VIEWS_DIR)/rems_frag.lef
 	cmp $(VIEWS_DIR)/rems_frag_pins.csv $(FAST_VIEWS_DIR)/rems_frag_pins.csv
 	@echo "fast-views: LEF and pin list equal release 1.0's"
+
+# The views with every check of release 1.0's views.
+fast-views: fast-view-files views
+	$(FAST_MAKE) views VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_LAYOUT=$(FAST_LAYOUT)
 
 fast-ir-views:
 	$(FAST_MAKE) ir-views VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_LAYOUT=$(FAST_LAYOUT) IR_DIR=$(FAST_SIGNOFF_DIR)/ir

@@ -251,5 +251,24 @@ foreach net $revision_nets {
   $net setDoNotTouch 1
 }
 
+# PORT BUFFERS
+# Timing repair may fold a port's buffer into the logic behind it, which
+# leaves the port without a buffer of its own, so each is held from here on.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "$port_buffers port buffers held"
+
 write_db $layout_dir/7_spare.odb
 write_def $layout_dir/7_spare.def

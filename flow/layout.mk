@@ -30,8 +30,11 @@ $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/outline.tcl &: $(LAYOUT_NETLIST) flo
 $(LAYOUT_DIR)/2_macros.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)
 	$(call run_stage,macros,2_macros)
 
-$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/2_macros.odb flow/pins.tcl $(LAYOUT_COMMON)
-	$(call run_stage,pins,3_pins)
+# A grade in the release's slot takes its pins from the release's placed DEF.
+PIN_SOURCE_DEF ?=
+
+$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/2_macros.odb flow/pins.tcl $(LAYOUT_COMMON) $(PIN_SOURCE_DEF)
+	$(call run_stage,pins,3_pins,PIN_SOURCE_DEF=$(PIN_SOURCE_DEF))
 
 $(LAYOUT_DIR)/4_power_grid.odb: $(LAYOUT_DIR)/3_pins.odb flow/power_grid.tcl $(LAYOUT_COMMON)
 	$(call run_stage,power_grid,4_power_grid)
@@ -211,7 +214,10 @@ VIEW_FILES = $(VIEW_COPIES) $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/rems_frag_pi
 VIEW_CHECKS = $(VIEWS_DIR)/logs/check.log $(VIEW_CORNERS:%=$(VIEWS_DIR)/logs/check_model_%.log) \
   $(VIEW_MODES:%=$(VIEWS_DIR)/logs/check_sdc_%.log)
 
-.PHONY: views check-views-selftest ir-views ir-views-selftest
+.PHONY: views view-files check-views-selftest ir-views ir-views-selftest
+
+# The views alone, without their checks.
+view-files: $(VIEW_FILES)
 
 # $(call view_session,SCRIPT,LOG,ENVIRONMENT)
 define view_session

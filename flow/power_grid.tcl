@@ -63,16 +63,24 @@ proc mesh_strap {net layer position low high} {
   odb::dbSBox_create [dict get $mesh_wires $net] [$tech findLayer $layer] {*}$box STRIPE
 }
 
+# M9 carries the block's supply pins, so a grade that shares the mesh
+# otherwise may give M8 patterns of its own.
 foreach layer {M9 M8} {
+  set pattern $mesh_pattern
+  set corner_pattern $mesh_corner_pattern
+  if {$layer eq "M8" && [llength $mesh_m8_pattern] > 0} {
+    set pattern $mesh_m8_pattern
+    set corner_pattern $mesh_m8_corner_pattern
+  }
   set slot [expr {int(ceil(($core_low + $half_width - $slot_origin) / $slot_pitch))}]
   while {1} {
     set position [expr {$slot_origin + $slot * $slot_pitch}]
     if {$position + $half_width > ($layer eq "M9" ? $core_right : $core_top) + 1e-6} {
       break
     }
-    set index [expr {$slot % [llength $mesh_pattern]}]
-    set rail [expr {[lindex $mesh_pattern $index] eq "P" ? "VDD" : "VSS"}]
-    set corner_rail [expr {[lindex $mesh_corner_pattern $index] eq "P" ? "VDD" : "VSS"}]
+    set index [expr {$slot % [llength $pattern]}]
+    set rail [expr {[lindex $pattern $index] eq "P" ? "VDD" : "VSS"}]
+    set corner_rail [expr {[lindex $corner_pattern $index] eq "P" ? "VDD" : "VSS"}]
 
     # Straps beside the notch stop at the inner corner.
     if {$layer eq "M9"} {
@@ -150,5 +158,62 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# M7 THINNED IN THE NORTH
+# A grade with denser M7 straps than the release keeps them in the southern
+# leg, where the FIFO macros draw, and takes every third out above it, back
+# to the release's density, where the report stream's wires leave the pin
+# channel of the report macros. Each cut strap ends above its last via.
+if {$m7_thin_north} {
+  set cut_y [expr {round($core_inner_y * $units)}]
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M7" && [$sbox yMax] > $cut_y} {
+          lappend straps [list [$sbox xCenter] $sbox $swire]
+        }
+      }
+    }
+  }
+  set columns [lsort -integer -unique [lmap strap $straps {lindex $strap 0}]]
+  set removed 0
+  foreach strap $straps {
+    lassign $strap x sbox swire
+    if {[lsearch -exact -integer $columns $x] % 3 != 2} {
+      continue
+    }
+    set x_low [$sbox xMin]
+    set x_high [$sbox xMax]
+    set y_low [$sbox yMin]
+    set top $cut_y
+    foreach via [$swire getWires] {
+      if {![$via isVia] || [$via xCenter] < $x_low || [$via xCenter] > $x_high} {
+        continue
+      }
+      set definition [$via getTechVia]
+      if {$definition eq "NULL"} {
+        set definition [$via getBlockVia]
+      }
+      set layers [list [[$definition getBottomLayer] getName] [[$definition getTopLayer] getName]]
+      if {"M7" ni $layers} {
+        continue
+      }
+      if {[$via yCenter] > $cut_y} {
+        odb::dbSBox_destroy $via
+      } else {
+        set top [expr {max($top, [$via yMax])}]
+      }
+    }
+    set type [$sbox getWireShapeType]
+    set layer [$sbox getTechLayer]
+    odb::dbSBox_destroy $sbox
+    if {$top > $y_low} {
+      odb::dbSBox_create $swire $layer $x_low $y_low $x_high $top $type
+    }
+    incr removed
+  }
+  puts "M7: $removed pieces of [llength $columns] straps cut at y = [format %.2f $core_inner_y] um"
+}
 
 write_db $layout_dir/4_power_grid.odb

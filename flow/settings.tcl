@@ -86,12 +86,15 @@ set mesh_pattern        {G G P G P G P G P G P G P G P G}
 set mesh_corner_pattern {G G G G G G P G P G P G G P G G}   ;# slot 13 stays VDD over the FIFO pairs
 set mesh_corner_size {60.0 60.0}         ;# south-west box, from the die's corner, holding the nearest VSS bump
 set mesh_split_gap 2.0                   ;# where a strap changes rail at the box edge
+set mesh_m8_pattern {}                   ;# M8 as M9
+set mesh_m8_corner_pattern {}
 
 set fifo_macro fakeregfile_64x64
 set fifo_m5_strap {0.408 1.08 0.54}      ;# width, pitch, offset over the FIFO macros
 set macro_m5_strap {0.12 1.08 0.54}      ;# over the other macros
 set macro_grid_halo {1.0 0.5 1.0 0.5}  ;# left, bottom, right, top; within the rows' halo
 set cut_pitch_m6_m7 0.078
+set m7_thin_north 0                      ;# M7 at one density over the whole core
 set cut_pitch_m8_m9 0.114
 
 # TAPS
@@ -135,6 +138,10 @@ set hold_margin 10
 # Delay cells, barred from setup repair as weak drivers, serve hold repair.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# TIMING ECO
+set eco_setup_margin 0                   ;# ps of setup slack the round aims at
+set eco_free_cells {}                    ;# cells barred elsewhere that the round may use
 
 # GLOBAL ROUTE
 # Detailed routing starts only from a route with no overflow and slack
