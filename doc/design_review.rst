@@ -14,7 +14,9 @@ written. R21 to R26 come from a review of the spare cell plan of release 1.2,
 made on the plan and a trial layout before the release runs. R27 to R32 come
 from a review of the REVISION register of release 1.3, made on the
 specification, the interface and the RTL change before the bench change and
-the release runs. Every
+the release runs. R33 to R38 come from a review of the fast grade of release
+2.0 (Rems-FRAG specification, section Fast grade), made on the plan after
+the trial placement and before the release runs. Every
 fix is written into the Rems-FRAG specification or the Rems-FRAG interface
 document. The bench runs named below are those of the specification, section
 Verification, and a row's test is closed only when its run passes. The run
@@ -417,3 +419,71 @@ records list which runs have passed.
        since 1.2's function is 1.1's and its masks are made.
      - none possible
      - Listed in the interface.
+   * - R33
+     - The plan shared the M8 and M9 slots 11 to 5 for VSS but left the
+       south-west box as it was, where the worst drop sits. Release 1.3's
+       19.6 mV on VSS at 1.25 times, scaled by 889/750, gives 23.3 mV
+       (3.3%), and the re-share cannot reach a drop that lies in the box.
+     - serious
+     - Measured, not scaled: run fast01 read 2.54% on VSS at the workload's
+       power (limit 2.4%). M9 stays as released, M8 gives VSS 13 of 16 slots
+       (15 in the box), and each rail's M7 straps stand 1.8 um apart in the
+       southern leg. The plan gives the figures of each grid tried.
+     - sign-off ``ir`` of runs fast01, irA, irB and so10, the IR map at
+       1.25 times
+     - Fixed in the plan and the grade's settings.
+   * - R34
+     - The report stream output and the chain end in functional mode had
+       over 139 ps of slack at 889 ps, and their budgets shrink by only 64
+       and 70 ps, yet the trial missed them by 45 and 32 ps. Their loss is
+       wire and an x1 driver, not cell delay as the plan said, and the
+       screen of families used 132 ps where a path loses 139 ps.
+     - serious
+     - The plan states the cause and the 139 ps screen. Repair buffers and
+       sizes both paths, and sign-off times every port against its budget.
+     - sign-off ``slack`` (port budgets) of the release run
+     - Fixed in the plan.
+   * - R35
+     - The plan's figures came from a netlist of RVT and LVT without the
+       revision patch or spares (33,057 cells), while its Vt plan counted
+       the grade's own netlist (32,399), and hold at FF with SLVT cells had
+       not been measured.
+     - minor
+     - The plan gives run fast01 on the grade's own netlist for setup, hold
+       and hold buffers, and the cell growth as 2.4% and 3.2%.
+     - run fast01, sign-off ``slack``
+     - Fixed in the plan.
+   * - R36
+     - Layout repair clones a constant's tie cell beside its loads, which
+       would leave a revision bit with two cells in use and no open twin,
+       and the plan said both that every placed cell stays and that the
+       open cells move.
+     - minor
+     - The spare stage stops unless every bit has one cell in use and one
+       open, moves only the open ones and holds all 32 and their nets. The
+       own check counts the pairs, their distance and ``dont_touch``.
+     - ``make fast-check-spares``, its self-test
+     - Fixed in the plan, the stage and the check.
+   * - R37
+     - With spare flops and gates on the clock trees, the spare check of
+       release 1.2 (every input tied) fails by design, and a register block
+       spare on the ``cfg_clk`` pin net would not shift on ``core_clk`` in
+       scan test.
+     - minor
+     - The check takes a clock pin on an ungated leaf of the cluster's
+       clock, traced to the clock pin or to the net behind the test clock
+       mux. The register block's clusters take that net.
+     - ``make fast-check-spares``, ``make fast-check-spares-selftest``
+     - Fixed in the check.
+   * - R38
+     - The interface and the integration notes gave only the 1.125 GHz
+       budgets. A chip that drives ``s_axis`` at 355 ps leaves the block
+       368 ps inside against the 423 ps it was closed for. ``INTERVAL`` of
+       the rate limit counts cycles, so 1,125 is 0.84 us, not 1 us, at
+       1.333 GHz.
+     - serious
+     - The integration notes give release 2.0's clock, budgets, reset
+       bound, power, IR and REVISION, and the interface says that
+       ``INTERVAL`` counts cycles of the grade's clock.
+     - the views of release 2.0, ``make fast-views``
+     - Fixed in the integration notes and the interface.

@@ -610,6 +610,92 @@ further fix of the register block takes those kinds from c11 (72, 128) or c12
 (106, 156), or from c08 (101, 101), which has used five cells. The other 24 clusters are
 untouched.
 
+Release 2.0
+===========
+
+Release 2.0 is the block for the chip's faster grade: release 1.3's function, with the
+same cycle counts, at ``core_clk`` 750 ps (1.333 GHz) and ``cfg_clk`` 1,500 ps, laid out
+anew in release 1.0's slot (Rems-FRAG specification, section Fast grade). Its views come
+from ``make fast-views`` and ``make fast-ir-views`` into ``build/fast/views``, with the same
+files and checks as release 1.0's, the timing models written at the grade's periods.
+
+What stays for the chip:
+
+- The outline, the pins, their shapes and their order, and the supply bumps are those of
+  release 1.0. The LEF and pin list are compared with release 1.0's byte for byte, and
+  sign-off's frozen check keeps release 1.0's ports, pins, pin order and outline.
+- The function, the register map, the reset lengths in cycles, the latency of at most 10
+  ``core_clk`` cycles and the scan ports and shift speed (100 MHz) are release 1.3's.
+- The block's drive and load assumptions at the ports (``BUFx2_ASAP7_75t_R``, 4 fF).
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Releases 1.0 to 1.3
+     - Release 2.0
+   * - ``core_clk``, ``cfg_clk``
+     - 889 ps, 1,778 ps
+     - 750 ps, 1,500 ps
+   * - ``s_axis_*`` budget
+     - 355 ps
+     - 300 ps
+   * - ``m_axis_*`` budget
+     - 400 ps
+     - 338 ps
+   * - ``rpt_axis_*`` budget
+     - 480 ps
+     - 405 ps
+   * - ``s_axil_*`` budget (``cfg_clk``)
+     - 890 ps
+     - 751 ps
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 444 ps, no data
+     - 375 ps, no data
+   * - Reset pins to the first synchronizer stage
+     - 889 ps
+     - 750 ps
+   * - Clock insertion delay in the Liberty models, SS, ``core_clk``
+     - 214.1 to 254.9 ps
+     - 270.2 to 307.2 ps
+   * - Power at the workload, of it leakage (estimate)
+     - 147.4 mW, 1.82 mW (release 1.3)
+     - 175.5 mW, 1.82 mW
+   * - Static IR drop at 1.25 times the workload's power (estimate)
+     - 2.80% VSS, 1.56% VDD
+     - 2.68% VSS, 2.72% VDD
+   * - ``REVISION`` at 0x2C
+     - 0x0000_0103 (release 1.3)
+     - 0x0000_0200
+
+The budgets keep each port's share of the period at 1.125 GHz, so the chip's neighbours must
+meet the shorter figures. The report stream crosses the die to the recirculation port, and
+its wire does not shrink with the clock, so the chip must confirm that it meets 405 ps.
+The 20 ps between the two clock pins at every corner stays as at 1.125 GHz.
+
+The rate limit's ``INTERVAL`` counts ``core_clk`` cycles, so a driver that wants 1 us
+between report tokens writes 1,333 in release 2.0 where it wrote 1,125 before.
+
+The supply bumps land on the same M9 straps as in release 1.0, three of their own rail under
+each bump, so the LEF's supply pins are release 1.0's too. Below M9 the grid differs: M8
+gives VSS 13 of every 16 slots (15 in the south-west box), since each VSS bump carries 1.7
+times the current of a VDD bump, and each rail's M7 straps stand 1.8 um apart in the southern
+leg. Nothing of this changes what the chip sees at M9.
+
+Setup slack is +11.5 ps at SS and hold slack +10.5 ps at FF at sign-off (run so10). At TT
+and FF the Liberty models agree with the block within the own check's bounds. At SS they
+read the ``s_axil`` ports up to 10.6 ps optimistic (hold at the ``araddr`` inputs, setup at
+the ready and read-data outputs), so the chip should keep 11 ps of margin against the SS
+model on those ports.
+
+A driver reads ``MAJOR`` 2 and ``MINOR`` 0 at 0x2C. Each of the 16 bits is built so that a
+later metal spin can change it: a dry run that set ``MINOR`` to 1 moved one bit's wire to the
+other tie cell of its pair, 2 nets on M1 to M3, no cell, and passed the frozen check against
+release 2.0 with the base layers and M5 to M9 kept.
+
 Hand-off views
 ==============
 

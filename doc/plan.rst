@@ -1428,6 +1428,321 @@ c08, but these start at ``cfg_clk`` registers and have the whole
 only. The run record lists the slack of the ten registers before and after.
 Hold only gains, since every changed path gets longer.
 
+Fast grade
+==========
+
+The chip's faster grade runs ``core_clk`` at 1.333 GHz (750 ps) and
+``cfg_clk`` at 1,500 ps. Release 2.0 is Rems-FRAG for that grade: release
+1.3's function with the same cycle counts, in the same L outline with the
+same pins, pin order and supply bumps, so it drops into release 1.0's slot.
+It is laid out anew, with new base masks, so it also carries spare cells and
+a ``REVISION`` register that metal can change from its first placement. The
+released RTL, bench and constraints stay as they are. The grade has its own
+constraints, a patch that sets ``REVISION`` to 2.0, its own flow settings
+where they differ, and its own sign-off configuration with the grade's
+limits.
+
+Budgets at 750 ps
+-----------------
+
+A core cycle leaves 750 - 27 = 723 ps after uncertainty, and
+723 / 1.05 = 689 ps of path delay with the late derate, against 821 ps at
+889 ps. A path from register to register loses the whole period cut, 139 ps
+of slack. The port budgets keep their share of the period, so a port path
+loses only the share that stays inside, 64 ps on ``rpt_axis`` for example.
+The bound on the reset pins follows the period (750 ps), and the crossings
+between the clocks keep 47 ps and 28 ps of uncertainty, which holds the
+chip's 20 ps of pin skew, so a crossing has 750 - 47 = 703 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 27 27
+
+   * - Path
+     - Outside
+     - Inside, after uncertainty
+     - Inside, before derate
+   * - ``s_axis``
+     - 300 ps
+     - 423 ps
+     - 403 ps
+   * - ``m_axis``
+     - 338 ps
+     - 385 ps
+     - 367 ps
+   * - ``rpt_axis``
+     - 405 ps
+     - 318 ps
+     - 303 ps
+   * - ``s_axil`` (``cfg_clk``)
+     - 751 ps
+     - 722 ps
+     - 688 ps
+   * - ``scan_in``, ``scan_out`` (``func``)
+     - 375 ps
+     - 348 ps
+     - 331 ps
+
+At 889 ps six families had less than 139 ps of margin in the sign-off of
+release 1.0 (run so05): the checksum tree (52.8 ps), the tunnel table write
+from the register port (81.4), the table read to the decision (83.4), the
+walker step (99.0), the payload extract shifter (119.3) and the header merge
+(127.1). The SRAM reads kept 440 ps and more. A trial synthesis of release
+1.3's function against the grade's constraints met 750 ps in its own
+estimate, once with RVT and LVT cells (33,057 cells) and once with SLVT
+added (32,806), 3.2% and 2.4% more cells than release 1.0's 32,045. The
+trial with RVT and LVT was placed in the released floorplan (run trial00),
+and its paths were read by family at SS on the placement's wire estimate,
+with ideal clocks and before any repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Family
+     - 889 ps, so05
+     - 750 ps, trial00
+     - Path at 750 ps
+   * - Report checksum tree
+     - +52.8
+     - -32.9
+     - 618 ps of adder cells
+   * - Report stream output (``rpt_axis_tdata``)
+     - over +139
+     - -44.7
+     - the output register, an INVx1 and the port buffer on a long wire
+   * - Scan chain end (``scan_out``, ``func``)
+     - over +139
+     - -31.7
+     - 77 ps of wire from the ingress lanes to the pin
+   * - Table read to the decision
+     - +83.4
+     - +16.1
+     - 563 ps of cells
+   * - Walker step
+     - +99.0
+     - +54.1
+     - 516 ps of cells
+   * - Payload extract shifter
+     - +119.3
+     - +48.8
+     - 520 ps of cells, 21 ps of wire
+   * - Header merge and lane mux
+     - +127.1
+     - +43.8
+     - 530 ps of cells, 18 ps of wire
+   * - Tunnel table write
+     - +81.4
+     - +47.5
+     - 487 ps of cells, 45 ps of wire
+   * - Input buffer write, quote write
+     - +217.7, +253.1
+     - +203.3, +211.6
+     - 
+   * - Input buffer, table and quote reads
+     - +442.6 to +585.4
+     - +323.3 to +437.4
+     - the macros' clock-to-output
+
+Synthesis rebuilt the register-to-register families that lacked margin with
+faster cells and wider adders, so five of them kept 16 to 54 ps before
+repair. The checksum tree missed by 33 ps, all cell delay. The two port
+paths missed by 45 and 32 ps for another reason: before repair the output
+register stands far from its pin, behind an x1 driver, so most of their
+loss is wire and weak drive, not the period. Repair buffers and sizes both,
+as it did at 889 ps, where they kept over 139 ps. With the clock trees and
+repair the trial met setup with +5.1 ps and hold with +11.3 ps at global
+route, with no overflow. No path needs a change of RTL, so none is made:
+the grade is closed by Vt, sizing, placement and the clock tree.
+
+The grade's own netlist, with the revision patch and all three thresholds
+(32,399 cells), took the same way in run fast01: +5.6 ps setup after the
+trees, +3.4 ps at global route, and at sign-off +6.4 ps setup at SS and
++8.3 ps hold at FF, both modes, on extracted parasitics. The released
+layout, with its last round aiming at 20 ps, reads +11.5 ps and +10.5 ps at
+sign-off (run so10).
+
+Vt plan
+-------
+
+The base library is RVT. Synthesis takes RVT, LVT and SLVT together and
+weighs each cell's leakage against its delay, so it puts LVT and SLVT only
+on paths that need them: of 32,399 cells from synthesis, 2,489 are LVT and
+1,254 SLVT (3.9%). Placement, clock tree and route repair use RVT and LVT
+and add no SLVT. Only the last round on the routed layout may put SLVT
+cells on paths that still have less than 10 ps of setup slack. Clock
+buffers are LVT as in release 1.0. Spare cells are RVT, their tie cells LVT,
+and the revision cells RVT.
+
+The share is counted over placed standard cells, tie cells, spares and
+revision cells included, without tap, fill and decap cells and without the
+SRAM macros, which is how the own check and the sign-off count instances.
+The plan holds it under 5%, far below the specification's 25%. The released
+layout (run so10) has 48,948 such instances: 39,881 RVT, 8,797 LVT and 270
+SLVT (0.6%). Leakage at TT is 1.82 mW, as in release 1.3 (1.82 mW), since
+the SLVT cells are few and the LVT cells sit on the paths that need them.
+
+Hold at the fast corner
+-----------------------
+
+The faster cells shorten short paths at FF too. Hold is repaired at FF with
+the delay cells (RVT and LVT), with the 10 ps margin of release 1.0, which
+allows for sign-off timing each corner in a session of its own. In run
+fast01 the tree stage needed 3,000 hold buffers and global route 2,770 more,
+against 2,760 and 2,010 in release 1.0, a fifth more in all, room the
+floorplan has. Hold at FF read +10.5 ps at sign-off of the released layout
+(run so10). The SRAM inputs need
+about 50 ps of hold at every corner, as before.
+
+Power grid
+----------
+
+At 1.25 times the workload's power release 1.3 reads 2.80% on VSS and 1.56%
+on VDD. VSS drops 1.8 times as much because of the bumps, not the grid: the
+staggered array puts 12 VDD bumps and only 7 VSS bumps over the L, so each
+VSS bump carries 1.7 times the current of a VDD bump, and the eight FIFO
+macros in the south-west corner have four VDD bumps within 36 um and one VSS
+bump. The M8 and M9 mesh shared its slots 9 to 7 in favour of VSS, nearly
+evenly, and gave each VSS bump three straps under its pad, as many as a VDD
+bump.
+
+At 750 ps the SRAM power rises by 18.5% and so does the logic's switching
+power. Scaled from release 1.3, VSS would read about 3.3% at 1.25 times and
+VDD about 1.9%. Sign-off measures the drop at the workload's power, where the
+limit is 2.4%. The grids tried, each a whole layout of the grade's netlist
+with its sign-off power and drop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Run
+     - Grid
+     - VDD
+     - VSS
+   * - fast01
+     - release 1.3's, but the mesh shared 11 to 5 for VSS with all five
+       slots under each VSS bump, the south-west box as before
+     - 1.85%
+     - 2.54%
+   * - irA
+     - fast01, the box grown to 80 um with VDD only under its own bumps
+     - 2.70%
+     - 2.39%
+   * - irB
+     - fast01, the 60 um box with VDD only under its own bump
+     - 2.10%
+     - 2.43%
+   * - fast02
+     - irB with each rail's M7 straps 1.35 um apart, twice the density
+     - not routed
+     - not routed
+   * - fast03
+     - irB with each rail's M7 straps 1.8 um apart
+     - 1.88%
+     - 2.20%
+   * - fast09
+     - M9 as released, M8 shared 13 to 3 for VSS and 15 to 1 in the box,
+       each rail's M7 straps 1.8 um apart in the southern leg
+     - 2.18%
+     - 2.15%
+
+Sharing the slots moves drop from one rail to the other, since the FIFO
+macros draw from both and their VSS bump stands where VDD needs straps as
+well: irA meets VSS and fails VDD, irB the other way round. Placed trials
+of the same netlist, solved with irB's instance power and the same feed
+points, put much of the rest in the climb from the core grid to the mesh.
+The release's M7 straps, 0.544 um wide, stand 2.7 um apart for each rail,
+so a strap of either rail every 1.35 um. With each rail's straps 1.35 um
+apart both rails fell by a sixth there, and 1.8 um apart by a tenth, while
+a 45 um box or a single VDD slot in the box moved drop between the rails
+again. M7 carried under 7% of the signal wire (32,000 of 510,000 um in run
+fast01), but at 1.35 um it kept 733 um and detailed routing ended with
+1,659 violations (run fast02). At 1.8 um it routed clean with 19,000 um of
+signal wire on M7 (run fast03). With release 1.0's pins the report
+stream's wires, which leave the report macros' pin channel for the north
+edge, then found too few M7 tracks there, so above the southern leg every
+third strap is taken out, back to the release's density, where the drop is
+low (run fast05).
+
+The M9 straps are the block's supply pins, where the bumps land, so sharing
+them anew changed the LEF's supply pins against release 1.0's (run fast08).
+The grade keeps M9 exactly as released and shares M8 alone, which the
+placed trials put as good: VSS takes 13 of the 16 M8 slots of each bump
+pitch and 15 in the south-west box. The bumps land on the same straps as in
+release 1.0, so the sign-off's feed points are release 1.0's. No other
+layer changes. At 1.25 times the workload's power fast09 reads 2.72% on VDD
+and 2.68% on VSS (run so10), 2.0 mV and 2.2 mV under the 21 mV limit,
+estimates, since the SRAM power is.
+
+Spares
+------
+
+The mix of each cluster is release 1.2's (section Spare cells), and the
+clusters are derived anew from this netlist's placement by the same rules:
+the staggered grid, one cluster at the middle of each region where a fix is
+most likely, and fill clusters until no site outside the pin channels lies
+more than 30 um from a centre. The register block, where releases 1.2 and
+1.3 found c13 and c14 emptied by one fix, gets two more regions, its write
+path (write data, write address, strobes and table requests) and its
+configuration registers, so four clusters stand at it instead of two.
+
+On the grade's placement this gives 30 clusters: 13 on the grid, 6 at the
+regions (four of them at the register block, 3 to 20 um apart) and 11 that
+fill. That is 570 spare cells and 180 tie cells, 750 instances, 1.6% of the
+placed instances, as in release 1.2. Every site outside the pin channels
+lies within 30 um of a centre, and the farthest site of the core, at the far
+end of the report macros' channel, 56 um, under the plan's 60 um.
+
+The spares are created in a stage of their own after placement and before
+the clock trees. The legalizer gives them free sites while every placed cell
+is held, but the open revision cells below, and the spares are then fixed in
+place, so no later legalization moves them. Unlike release 1.2, the clock
+pins of the spare flops and clock gates join the ungated net of their
+cluster's clock before the trees are built, so the tree builder gives each a
+leaf, and a fix that uses a spare register needs no clock wire. This removes
+release 1.3's four northern clusters that stood 56 to 84 um from an ungated
+leaf. The register block's four clusters take the cfg domain's net behind
+the test clock mux, so their registers shift on ``core_clk`` in scan test as
+the block's own do, and the others take ``core_clk``. The cost is 60 clock
+pins on the trees, about 0.5% of their sinks, which switch with the clock
+while the spares' outputs stay still. The flops and gates are held
+(``dont_touch``) after routing, since the tree builder refuses a held sink;
+every other spare, tie cell and tie net is held from the spare stage on. The
+own check of the spares therefore takes a clock pin of a flop or gate on an
+ungated leaf of its cluster's clock, not on a tie net.
+
+Revision bits
+-------------
+
+``REVISION`` reads 0x0000_0200 (``MAJOR`` 2, ``MINOR`` 0). Each of its 16
+bits is a small wrapper with one ``TIEHIx1`` and one ``TIELOx1`` cell. The
+bit's read logic is driven by the cell of its value, and the other cell
+stays with its output open. Synthesis keeps both cells and keeps the read
+logic on the tie net for every bit, so the read decode has one gate input on
+each bit's tie net, whatever its value. Placement puts the cell in use beside
+its load. The spare stage checks that each bit still has one cell in use and
+one open, since a repair that cloned a tie cell would break the pair, moves
+each open cell beside its twin and holds all 32 cells and their nets
+(``dont_touch``) from then on. A metal-only release changes a bit by moving the short wire
+between the gate input and the tie cell from one output pin to the other,
+which changes M1 to M4 and V1 to V3 at most, on two neighbouring cells and
+one net. Base layers and M5 to M9 stay.
+
+Outline, pins and macros
+------------------------
+
+The outline, the pins, their order and the supply bumps are release 1.0's,
+since the grade is a drop-in. The pin step does not place the pins anew: it
+takes every signal pin, with its layer, shape and place, from release 1.0's
+placed DEF, since the pin placer follows the netlist and put the grade's
+pins elsewhere (run fast03). The macros keep their places. The trial met
+750 ps with them as placed, the SRAM read and write families keep 200 ps
+and more, and moving the FIFO macros away from the south-west corner would
+lengthen the ingress write paths from the west edge without moving them
+nearer to a VSS bump, since the corner's only VSS bump at (50, 50) already
+stands among them.
+
 Verification
 ============
 

@@ -361,3 +361,113 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 15,009
      - eco2
+   * - trial00
+     - RTL of 1.3 at 750 ps, RVT and LVT
+     - global route
+     - +5.1
+     - 0
+     - +11.3
+     - 0
+     - 
+     - 
+     - fast
+   * - fast01
+     - the grade's netlist, 32,399 cells
+     - sign-off slack and IR, IR FAIL
+     - +6.4 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 
+     - fast
+   * - irA
+     - fast01, 80 um box
+     - sign-off IR, VDD FAIL
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - fast
+   * - irB
+     - fast01, 60 um box
+     - sign-off IR, VSS FAIL
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - fast
+   * - fast02
+     - irB, M7 at 1.35 um
+     - detailed route, FAIL
+     - -24.9 (global route)
+     - 
+     - +10.4
+     - 0
+     - 1,659
+     - 
+     - fast
+   * - fast03
+     - irB, M7 at 1.8 um
+     - sign-off slack and IR, pins differ
+     - +9.3 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 0
+     - 0
+     - 
+     - fast
+   * - fast05
+     - fast03, release 1.0's pins, M7 thinned north
+     - routed
+     - +0.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 
+     - fast
+   * - fast06
+     - fast05, last round at 10 ps
+     - sign-off slack, electrical FAIL
+     - +6.9 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 
+     - fast
+   * - so09
+     - fast08, port buffers held
+     - whole sign-off, PASS; LEF supply pins differ
+     - +9.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0
+     - 15,349
+     - fast
+   * - so10
+     - fast09, M9 as released, commit 739a397
+     - whole sign-off, PASS
+     - +11.5 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 15,309
+     - fast
+   * - fastdry
+     - release 2.0 with MINOR 1, not released
+     - one bit's wire moved, frozen check
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 15,309
+     - fast

@@ -48,6 +48,23 @@ rems_frag_eco2,setup_slack_ns,0.050751
 rems_frag_eco2,synth_cells,32346
 rems_frag_eco2,timed_endpoints,61385
 rems_frag_eco2,wire_length_um,515618
+rems_frag_fast,bench_frag_cycles,25
+rems_frag_fast,bench_latency_cycles,9
+rems_frag_fast,bench_power_from_ns,3603
+rems_frag_fast,bench_power_to_ns,7117
+rems_frag_fast,cell_area_um2,7514.56
+rems_frag_fast,core_area_um2,33018.5
+rems_frag_fast,die_area_um2,34607.2
+rems_frag_fast,excepted_endpoints,3234
+rems_frag_fast,exceptions,7
+rems_frag_fast,hold_slack_ns,0.010512
+rems_frag_fast,max_delays_ns,10.75
+rems_frag_fast,period_ns,0.75
+rems_frag_fast,power_mw,175.528
+rems_frag_fast,setup_slack_ns,0.011455
+rems_frag_fast,synth_cells,32385
+rems_frag_fast,timed_endpoints,61392
+rems_frag_fast,wire_length_um,517572
 rems_frag_spare,bench_frag_cycles,25
 rems_frag_spare,bench_latency_cycles,9
 rems_frag_spare,bench_power_from_ns,4270
