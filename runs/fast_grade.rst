@@ -125,12 +125,8 @@ fast02
 ------
 
 irB with M7 straps at 1.35 um. Global route read -24.9 ps after repair, with the clock trees
-25 ps longer, and detailed routing failed::
-
-    [WARNING DRT-9910] 1659 violations are left after 6 rounds; this call does not close the route.
-    Error: drt.tcl, 23 1659 routing violations left
-
-M7 kept 733 um of signal wire (32,302 in fast01), since its via arrays to M6 block the
+25 ps longer, and detailed routing failed with 1,659 violations left after six rounds
+(``tools/README.rst`` has the router's lines). M7 kept 733 um of signal wire (32,302 in fast01), since its via arrays to M6 block the
 tracks between the straps. Not taken.
 
 fast03
@@ -154,11 +150,7 @@ fast04, fast05
 fast03 with the pin step taking release 1.0's pins from its placed DEF. Global route held
 (-3.4 ps after repair), but detailed routing left 50 violations, then 44 after a second call
 of the router, all at x = 48 to 50 um, y = 150 to 185 um, where the report stream's wires
-leave the report macros' pin channel for the north edge::
-
-    [WARNING DRT-9910] 44 violations are left after 6 rounds; this call does not close the route.
-
-The router named the supply straps over the report macros. fast05 takes every third M7
+leave the report macros' pin channel for the north edge. The router named the supply straps over the report macros. fast05 takes every third M7
 strap out above the southern leg, back to the release's density there, and keeps 1.8 um in
 the southern leg, where the FIFO macros draw. It routed clean in 44 s with 25,672 um of
 signal wire on M7, and read +0.7 ps of setup and +9.2 ps of hold on the flow's extraction,
@@ -273,7 +265,8 @@ M4 and checks the rules::
 
     REVISION 0x0201: 1 bits change
       bit 0 to high, 1 loads from _15943_ to u_regs.g_revision_bit\[0\].u_bit/_1_
-    [INFO DRT-9903] check_drc: 0 violations.
+
+and the rule check after the stage found no violation.
 
 Two nets changed, the tie-low cell's, which lost its load, and the tie-high cell's, routed on
 M1 to M3. Sign-off's frozen check against release 2.0, keeping the base layers and M5 to M9
