@@ -122,13 +122,14 @@ signoff-eco2: python-packages eco2 eco2-synth eco2-views
 # equivalence and views of its layout, its IR map and picture, and the dry
 # run of a metal spin with its equivalence.
 .PHONY: signoff-fast
-# The checks of the views come last: the timing models' check at SS is an
-# open item of release 2.0 (README, section Open items).
+# The checks of the views come last, and each runs even if the other fails:
+# the timing models' check at SS and the SAIF's pin count are open items of
+# release 2.0 (README, section Open items).
 signoff-fast: python-packages fast-finish fast-power-sources fast-view-files
 	signoff run $(FAST_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_fast.log
 	@tail -1 build/signoff_fast.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
-	$(MAKE) fast-checks fast-equiv fast-ir-map fast-ir-views fast-picture fast-dry-run fast-dry-equiv
-	$(MAKE) fast-views
+	$(MAKE) fast-checks fast-equiv fast-ir-map fast-picture fast-dry-run fast-dry-equiv
+	$(MAKE) -k fast-ir-views fast-views
 
 # CONTINUOUS INTEGRATION
 
