@@ -255,6 +255,39 @@ edge against a mean of 266 ps, and the model's clock arcs there fall about 10 ps
 the block's timing at SS. Not mended: it stays an open item, and the integration notes ask
 the chip for 11 ps of margin on those ports.
 
+rel09, rel10: release
+=====================
+
+Run rel09, ``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of d3cc02d with an
+empty HOME, rebuilt the five releases in 121 minutes and ended ``SIGNOFF PASS`` as a release
+for each::
+
+    SIGNOFF PASS rems_frag: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rems_frag_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS rems_frag_spare: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS rems_frag_eco2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS rems_frag_fast: 31 passed; not applicable: antenna, levels, faults
+
+Release 2.0's final DEF came out byte for byte as so10's. Its own checks passed up to the
+check of the workload's SAIF, which read 190,630 pins against the sign-off run's 190,662::
+
+    FAIL build/fast/views/rems_frag_workload.saif annotates 190630 pins, the sign-off run gives 190662
+
+The 32 pins are the outputs of the revision tie cells, whose flat names keep the slash of
+their kept wrapper module; the SAIF reader takes it for the divider. Escaping the slash in
+the SAIF gave the same count. ``make`` stopped there, before the picture, the dry run and the
+views' checks, which had passed on the same layout before (the picture, the dry run and its
+equivalence) or failed as listed (the timing models at SS). Commit 49dfdaf moves the SAIF
+check and the views' checks after the dry run and runs both even if one fails. Run rel10,
+``make signoff-fast SIGNOFF_OPTIONS=--release`` on the same checkout moved to 49dfdaf,
+ended ``SIGNOFF PASS`` as a release in 25 minutes::
+
+    SIGNOFF PASS rems_frag_fast: 31 passed; not applicable: antenna, levels, faults
+
+with so10's figures. The own checks, equivalence, the picture, the dry run (2 nets, frozen
+check passed) and its equivalence passed; the SAIF check and the timing models' check at SS
+failed as above, and ``make`` ended with an error on them. Both are open items.
+
 Dry run of a metal spin
 =======================
 

@@ -471,3 +471,23 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 15,309
      - fast
+   * - rel09
+     - releases 1.0 to 1.3 and 2.0, commit d3cc02d
+     - whole sign-off of the five with ``--release``, PASS; stopped at the SAIF check of 2.0
+     - +11.5 (sign-off, 2.0)
+     - 0
+     - +10.5 (sign-off, 2.0)
+     - 0
+     - 0
+     - 15,309
+     - fast
+   * - rel10
+     - release 2.0, commit 49dfdaf
+     - sign-off of 2.0 with ``--release`` and its own checks
+     - +11.5 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 15,309
+     - fast
