@@ -45,13 +45,21 @@ endef
 
 EQUIV_THREADS = 4
 EQUIV_WALL_S = 3600
-EQUIV_TOOL_FILES = tools/equiv.tcl tools/tools.mk
+EQUIV_TOOL_FILES = tools/equiv.tcl tools/equiv_netlists.tcl tools/tools.mk
 
 define check_equivalence
 	@echo "equivalence: $(1) against the RTL, log in $(EQUIV_DIR)/equiv.log"
 	@SYN=$(SYN) EQ=$(EQ) RTL="$(RTL)" CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
 	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	  tclsh tools/equiv.tcl $(1) $(SYNTH_DIR)/stages $(EQUIV_DIR)
+endef
+
+# Two netlists of one layout, register by register: $(call check_netlists,REFERENCE,COPY,FOLDER)
+EQUIV_NETLISTS = EQ=$(EQ) CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) \
+  EQUIV_WALL_S=$(EQUIV_WALL_S) tclsh tools/equiv_netlists.tcl
+define check_netlists
+	@echo "equivalence: $(2) against $(1), log in $(3)/equiv.log"
+	@$(EQUIV_NETLISTS) $(1) $(2) $(3)
 endef
 
 # SIMULATION
