@@ -48,7 +48,7 @@ include flow/spare.mk
 # RELEASE 1.3
 include flow/eco2.mk
 
-# RELEASE 2.0
+# RELEASE 2.0 AND 2.0.1
 include flow/fast.mk
 
 # OWN CHECKS
@@ -122,14 +122,13 @@ signoff-eco2: python-packages eco2 eco2-synth eco2-views
 # equivalence and views of its layout, its IR map and picture, and the dry
 # run of a metal spin with its equivalence.
 .PHONY: signoff-fast
-# The checks of the views come last, and each runs even if the other fails:
-# the timing models' check at SS and the SAIF's pin count are open items of
-# release 2.0 (README, section Open items).
+# The views are release 2.0.1's: the same layout, with plain names and the
+# models that keep the test_mode transitions, checked against release 2.0.
 signoff-fast: python-packages fast-finish fast-power-sources fast-view-files
 	signoff run $(FAST_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_fast.log
 	@tail -1 build/signoff_fast.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) fast-checks fast-equiv fast-ir-map fast-picture fast-dry-run fast-dry-equiv
-	$(MAKE) -k fast-ir-views fast-views
+	$(MAKE) fast-ir-views fast-views fast-views-checks
 
 # CONTINUOUS INTEGRATION
 

@@ -175,21 +175,64 @@ doc/layout_fast.png: $(FAST_LAYOUT)/final.def flow/picture.tcl flow/mark_spare_c
 # drop-in; the timing models are written at the grade's periods.
 FAST_VIEWS_DIR = $(FAST_DIR)/views
 FAST_SIGNOFF_DIR = build/signoff/rems_frag_fast
+# Release 2.0.1 issues the views again from the same layout: with plain names
+# for the 32 revision cells, which the SAIF reader could not find under the
+# slash of their wrapper, and with models that keep the test_mode net's
+# transitions (flow/model_modes.tcl).
+FAST_VIEWS_MAKE = $(FAST_MAKE) VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_LAYOUT=$(FAST_LAYOUT) \
+  VIEWS_SOURCE=$(FAST_VIEWS_DIR)/names/named VIEW_NAMES_EXPECTED=32 VIEW_MODEL_MODES=flow/model_modes.tcl
 
 .PHONY: fast-view-files fast-views fast-ir-views fast-ir-map
 fast-view-files: $(FAST_LAYOUT)/final.odb $(FAST_LAYOUT)/final.def $(FAST_LAYOUT)/final.v $(FAST_LAYOUT)/final.gds \
     $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/rems_frag_pins.csv
-	$(FAST_MAKE) view-files VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_LAYOUT=$(FAST_LAYOUT)
+	$(FAST_VIEWS_MAKE) view-files
 	cmp $(VIEWS_DIR)/rems_frag.lef $(FAST_VIEWS_DIR)/rems_frag.lef
 	cmp $(VIEWS_DIR)/rems_frag_pins.csv $(FAST_VIEWS_DIR)/rems_frag_pins.csv
 	@echo "fast-views: LEF and pin list equal release 1.0's"
 
 # The views with every check of release 1.0's views.
 fast-views: fast-view-files views
-	$(FAST_MAKE) views VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_LAYOUT=$(FAST_LAYOUT)
+	$(FAST_VIEWS_MAKE) views
 
 fast-ir-views:
-	$(FAST_MAKE) ir-views VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_LAYOUT=$(FAST_LAYOUT) IR_DIR=$(FAST_SIGNOFF_DIR)/ir
+	$(FAST_VIEWS_MAKE) ir-views IR_DIR=$(FAST_SIGNOFF_DIR)/ir
 
 fast-ir-map:
 	$(PYTHON) -B scripts/ir_map.py $(FAST_SIGNOFF_DIR)/ir --def $(FAST_LAYOUT)/final.def -o doc/ir_map_fast.png
+
+# RELEASE 2.0.1
+# The views' GDS against release 2.0's, layer by layer, with no layer allowed
+# to differ; FAST_REFERENCE_GDS may name the GDS of release 2.0's own run.
+# Then the netlist's equivalence and the model's self-test of the fault that
+# the mode file mends.
+FAST_REFERENCE_GDS ?= $(FAST_LAYOUT)/final.gds
+
+.PHONY: fast-gds-compare fast-model-modes-selftest fast-views-checks
+fast-gds-compare: $(FAST_REFERENCE_GDS) $(FAST_VIEWS_DIR)/rems_frag.gds scripts/mask_list.py
+	$(PYTHON) -B scripts/mask_list.py $(FAST_REFERENCE_GDS) $(FAST_VIEWS_DIR)/rems_frag.gds --top rems_frag \
+	  --tech $(KLAYOUT_TECH) -o $(FAST_VIEWS_DIR)/work/gds_compare.txt
+
+fast-model-modes-selftest:
+	$(FAST_VIEWS_MAKE) model-modes-selftest
+
+fast-views-checks: fast-gds-compare fast-views-equiv fast-views-equiv-selftest fast-model-modes-selftest
+
+# The hand-off netlist of release 2.0.1, whose names alone differ, against
+# release 2.0's routed netlist, register by register. The self-test plants a
+# tie-low in place of the tie-high of REVISION bit 9, which must fail.
+.PHONY: fast-views-equiv fast-views-equiv-selftest
+fast-views-equiv fast-views-equiv-selftest: private CELL_VT = $(FAST_CELL_VT)
+
+fast-views-equiv: $(FAST_LAYOUT)/final.v $(FAST_VIEWS_DIR)/rems_frag.v $(EQUIV_TOOL_FILES)
+	$(call check_netlists,$(FAST_LAYOUT)/final.v,$(FAST_VIEWS_DIR)/rems_frag.v,$(FAST_DIR)/equiv_views)
+
+fast-views-equiv-selftest: $(FAST_LAYOUT)/final.v $(FAST_VIEWS_DIR)/rems_frag.v $(EQUIV_TOOL_FILES)
+	@mkdir -p $(FAST_DIR)/equiv_views_selftest_in
+	@sed 's/^ TIEHIx1_ASAP7_75t_R \(\\u_regs.g_revision_bit\[9\]\.u_bit\.u_tie_high  \)(\.H(/ TIELOx1_ASAP7_75t_R \1(.L(/' \
+	  $(FAST_VIEWS_DIR)/rems_frag.v > $(FAST_DIR)/equiv_views_selftest_in/planted.v
+	@test $$(cmp -l $(FAST_VIEWS_DIR)/rems_frag.v $(FAST_DIR)/equiv_views_selftest_in/planted.v | wc -l) -gt 0
+	@if $(EQUIV_NETLISTS) $(FAST_LAYOUT)/final.v $(FAST_DIR)/equiv_views_selftest_in/planted.v $(FAST_DIR)/equiv_views_selftest \
+	    > $(FAST_DIR)/equiv_views_selftest.log 2>&1; then \
+	  echo "the netlist with REVISION bit 9 tied low passed" >&2; exit 1; fi
+	@grep -q "no proof that" $(FAST_DIR)/equiv_views_selftest.log
+	@echo "fast-views-equiv-selftest: the netlist with REVISION bit 9 tied low fails as planted"

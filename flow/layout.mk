@@ -202,6 +202,12 @@ ci-layout: place check-floorplan check-floorplan-selftest
 # point them at a copy of the final layout while the flow rebuilds its own.
 VIEWS_DIR ?= build/views
 VIEWS_LAYOUT ?= $(LAYOUT_DIR)
+# The database, DEF and netlist that the views are written from. A grade may
+# point them at a copy of the final layout whose names it has made plain.
+VIEWS_SOURCE ?= $(VIEWS_LAYOUT)/final
+# A Tcl file that replaces case analysis on mode ports in the models'
+# constraints by the arcs that it disables (flow/model_modes.tcl says why).
+VIEW_MODEL_MODES ?=
 VIEW_THREADS = 4
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
@@ -223,27 +229,42 @@ view-files: $(VIEW_FILES)
 define view_session
 	@mkdir -p $(VIEWS_DIR)/logs
 	@echo "views: $(2), log in $(VIEWS_DIR)/logs/$(2).log"
-	@LAYOUT_DIR=$(VIEWS_LAYOUT) VIEWS_DB=$(VIEWS_LAYOUT)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	@LAYOUT_DIR=$(VIEWS_LAYOUT) VIEWS_DB=$(VIEWS_SOURCE).odb VIEWS_DIR=$(VIEWS_DIR) MODEL_MODES=$(VIEW_MODEL_MODES) \
 	  VIEW_THREADS=$(VIEW_THREADS) VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) \
 	  $(PNR) -exit flow/$(1).tcl > $(VIEWS_DIR)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(VIEWS_DIR)/logs/$(2).log; rm -f $@; exit 1; }
 endef
 
-$(VIEW_COPIES): $(VIEWS_DIR)/rems_frag.%: $(VIEWS_LAYOUT)/final.%
+$(filter-out %.gds,$(VIEW_COPIES)): $(VIEWS_DIR)/rems_frag.%: $(VIEWS_SOURCE).%
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(VIEWS_DIR)/rems_frag.gds: $(VIEWS_LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# A copy of the final layout with plain names (flow/view_names.tcl), for a
+# grade whose VIEWS_SOURCE points at it. VIEW_NAMES_EXPECTED is the count of
+# instances that must be renamed.
+VIEW_NAMES_EXPECTED ?=
+$(VIEWS_DIR)/names/named.odb $(VIEWS_DIR)/names/named.def $(VIEWS_DIR)/names/named.v &: $(VIEWS_LAYOUT)/final.odb \
+    flow/view_names.tcl $(ROUTE_COMMON)
+	@mkdir -p $(VIEWS_DIR)/names
+	$(call view_session,view_names,view_names,NAMES_DB=$(VIEWS_LAYOUT)/final.odb NAMES_OUT=$(VIEWS_DIR)/names/named \
+	  NAMES_EXPECTED=$(VIEW_NAMES_EXPECTED))
+	@grep "^names:" $(VIEWS_DIR)/logs/view_names.log
 
 $(VIEWS_DIR)/rems_frag_scan_chains.txt: $(VIEWS_LAYOUT)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/work/rems_frag_raw.lef $(VIEWS_DIR)/rems_frag_pins.csv $(VIEW_SPEF) $(VIEW_SDC) &: \
-    $(VIEWS_LAYOUT)/final.odb flow/views.tcl $(ROUTE_COMMON)
+    $(VIEWS_SOURCE).odb flow/views.tcl $(ROUTE_COMMON)
 	$(call view_session,views,views)
 
-$(VIEWS_DIR)/rems_frag_%.lib: $(VIEWS_LAYOUT)/final.odb $(VIEWS_DIR)/rems_frag_%.spef $(VIEWS_DIR)/rems_frag_func.sdc \
-    flow/timing_model.tcl flow/settings.tcl
+$(VIEWS_DIR)/rems_frag_%.lib: $(VIEWS_SOURCE).odb $(VIEWS_DIR)/rems_frag_%.spef $(VIEWS_DIR)/rems_frag_func.sdc \
+    flow/timing_model.tcl flow/settings.tcl $(VIEW_MODEL_MODES)
 	$(call view_session,timing_model,timing_model_$*,VIEW_CORNER=$*)
 
 # CHECKS OF THE VIEWS
@@ -301,7 +322,7 @@ $(VIEWS_DIR)/logs/check_sdc_%.log: $(VIEWS_DIR)/rems_frag_%.sdc $(VIEWS_DIR)/rem
 # Every hand-off file with the make target and the source that wrote it.
 # The IR part exists only once make signoff has run ir-views.
 VIEW_MANIFEST = $(VIEWS_DIR)/MANIFEST
-MANIFEST_ROWS = $(foreach view,$(VIEW_COPIES),$(view)@views@$(VIEWS_LAYOUT)/final$(suffix $(view))) \
+MANIFEST_ROWS = $(foreach view,$(VIEW_COPIES),$(view)@views@$(if $(filter %.gds,$(view)),$(VIEWS_LAYOUT)/final,$(VIEWS_SOURCE))$(suffix $(view))) \
   $(VIEWS_DIR)/rems_frag_scan_chains.txt@views@$(VIEWS_LAYOUT)/scan_chains.txt \
   $(foreach view,$(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/rems_frag_pins.csv $(VIEW_SPEF) $(VIEW_SDC),$(view)@views@flow/views.tcl) \
   $(foreach view,$(VIEW_LIBS),$(view)@views@flow/timing_model.tcl) \
@@ -413,6 +434,26 @@ check-views-selftest: $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/work/rems_frag_raw
 	@grep -q "^FAIL .*port 'm_axis_last' not found" $(SELFTEST_DIR)/sdc.log
 	@test $$(grep -c "^FAIL" $(SELFTEST_DIR)/sdc.log) -eq 1
 	@echo "check-views-selftest: every bad view fails as planted"
+
+# Where VIEW_MODEL_MODES is set, the SS model written without it, with the
+# case analysis on test_mode as the constraints give it, must fail the
+# model's check, and only at the cfg_clk ports and that clock's insertion
+# delay, the fault that the mode file mends.
+.PHONY: model-modes-selftest
+model-modes-selftest: $(VIEWS_SOURCE).odb $(VIEWS_DIR)/rems_frag_ss.spef $(VIEWS_DIR)/rems_frag_func.sdc \
+    $(VIEWS_DIR)/logs/check_model_ss_flat.log $(VIEWS_DIR)/rems_frag.lef $(VIEWS_DIR)/work/tech_overlap.lef \
+    flow/timing_model.tcl flow/check_model.tcl $(VIEW_MODEL_MODES)
+	@test -n "$(VIEW_MODEL_MODES)" || { echo "model-modes-selftest: VIEW_MODEL_MODES is not set" >&2; exit 1; }
+	@mkdir -p $(SELFTEST_DIR)
+	$(call view_session,timing_model,selftest_model_ss,VIEW_CORNER=ss MODEL_MODES= MODEL_OUT=$(SELFTEST_DIR)/unmoded_ss.lib)
+	@if $(MODEL_CHECK_ENVIRONMENT) CHECK_SIDE=model CHECK_CORNER=ss CHECK_LIB=$(SELFTEST_DIR)/unmoded_ss.lib \
+	    $(OPENROAD) -exit -no_splash -threads $(VIEW_THREADS) flow/check_model.tcl > $(SELFTEST_DIR)/unmoded.log 2>&1; then \
+	  echo "the model written under the case analysis on test_mode passed" >&2; exit 1; fi
+	@grep "^FAIL" $(SELFTEST_DIR)/unmoded.log | head -5
+	@grep -q "^FAIL cfg_clk insertion delay, latest" $(SELFTEST_DIR)/unmoded.log
+	@grep -q "^FAIL hold at s_axil_araddr" $(SELFTEST_DIR)/unmoded.log
+	@! grep "^FAIL" $(SELFTEST_DIR)/unmoded.log | grep -v "^FAIL \(setup\|hold\) at s_axil_\|^FAIL cfg_clk insertion delay, latest\|^FAIL and [0-9]* more$$"
+	@echo "model-modes-selftest: the model without the mode file fails at the cfg_clk ports as planted"
 
 # A copy of the SAIF with one instance renamed must fail the activity check,
 # and the IR report must refuse a layout that the sign-off run did not read.
