@@ -685,11 +685,27 @@ gives VSS 13 of every 16 slots (15 in the south-west box), since each VSS bump c
 times the current of a VDD bump, and each rail's M7 straps stand 1.8 um apart in the southern
 leg. Nothing of this changes what the chip sees at M9.
 
-Setup slack is +11.5 ps at SS and hold slack +10.5 ps at FF at sign-off (run so10). At TT
-and FF the Liberty models agree with the block within the own check's bounds. At SS they
-read the ``s_axil`` ports up to 10.6 ps optimistic (hold at the ``araddr`` inputs, setup at
-the ready and read-data outputs), so the chip should keep 11 ps of margin against the SS
-model on those ports.
+Setup slack is +11.5 ps at SS and hold slack +10.5 ps at FF at sign-off (run so10).
+
+Release 2.0.1 is the same silicon: release 2.0's routed database and GDS, its views written
+again (``make fast-views`` and ``make fast-ir-views``). The chip gets anew:
+
+- Liberty models at SS, TT and FF that agree with the flat block within the own check's
+  bounds at every port and corner. Release 2.0's SS model read the ``s_axil`` ports up to
+  10.6 ps optimistic, because the router's timing gave the ``cfg_clk`` mux a faster slew
+  than the sign-off's timing does. On the optimistic side the models now read at most
+  1.2 ps above the block, so the 11 ps of margin that release 2.0 asked for on the
+  ``s_axil`` ports is no longer needed. The models have no arc on ``test_mode``, which the
+  chip holds at 0 in function mode as before.
+- A workload SAIF that annotates every pin that the sign-off's power read, 190,662, the 32
+  outputs of the revision tie cells included.
+- A netlist, DEF, SPEF and database in which those 32 cells and their 16 nets are named
+  ``u_regs.g_revision_bit[N].u_bit.u_tie_high`` (and ``u_tie_low``, ``_1_``), with a dot
+  where release 2.0's names had a slash. Nothing else is renamed, and the netlist is proved
+  equal to release 2.0's, register by register.
+
+The GDS, LEF, pin list, scan chains and constraints are release 2.0's, and ``REVISION``
+still reads 0x0000_0200, since the masks are the same.
 
 A driver reads ``MAJOR`` 2 and ``MINOR`` 0 at 0x2C. Each of the 16 bits is built so that a
 later metal spin can change it: a dry run that set ``MINOR`` to 1 moved one bit's wire to the
