@@ -16,7 +16,11 @@ from a review of the REVISION register of release 1.3, made on the
 specification, the interface and the RTL change before the bench change and
 the release runs. R33 to R38 come from a review of the fast grade of release
 2.0 (Rems-FRAG specification, section Fast grade), made on the plan after
-the trial placement and before the release runs. Every
+the trial placement and before the release runs. R39 to R41 come from a
+review of the power recovery of release 3.0 (Rems-FRAG specification,
+section Power recovery), made on the plan and the SRAM clock gate patch, with
+a trial of its own through global route, before the flow of release 3.0 was
+written. Every
 fix is written into the Rems-FRAG specification or the Rems-FRAG interface
 document. The bench runs named below are those of the specification, section
 Verification, and a row's test is closed only when its run passes. The run
@@ -487,3 +491,46 @@ records list which runs have passed.
        ``INTERVAL`` counts cycles of the grade's clock.
      - the views of release 2.0, ``make fast-views``
      - Fixed in the integration notes and the interface.
+   * - R39
+     - The plan said that scan never clocks the macros, but each new gate
+       has its test enable tied low and follows its enable in ``shift``,
+       which comes from scan flops. A shifted 1 in ``u_ingress.port_valid``
+       opens all eight input buffer write gates, and a shifted
+       ``u_table.slot_queued`` writes a shifted word into a table entry. The
+       free clock of release 2.0 did the same, but the text said otherwise,
+       and the gates broke the written rule that every clock gate takes its
+       test enable from ``scan_en``.
+     - minor
+     - The plan states that the gates are an exception to that rule, why,
+       and that a scan load leaves the macros' contents undefined, so
+       software writes the tunnel table again after scan test.
+     - none: a statement of behaviour that release 2.0 shares
+     - Fixed in the plan.
+   * - R40
+     - The report generator can hold a fetched quote row in the macro's
+       output while ``rpt_axis_tready`` is low, and a capture may write the
+       other row meanwhile. With the read data of the kit's reference
+       models, which give the old word of the written row on a write, the
+       waiting beat would be replaced and no longer match the checksum. Our
+       models hold the read data through a write. The gates pass write edges,
+       so they change nothing here, but the plan's argument leaned on the
+       hold without saying so. The exposure dates from release 1.0.
+     - minor
+     - The plan states the reliance. Registering the quote read data would
+       add a cycle to the report path, whose cycle counts are locked, so the
+       real macros' read-during-write behaviour must be confirmed before
+       silicon; listed in the README's open items.
+     - none yet: a bench with a quote model that gives the old word on a
+       write, holding ``tready`` low across a capture, is not written
+     - Open, listed.
+   * - R41
+     - The plan put the enable's extra setup at 30 to 60 ps. A trial through
+       global route read the gate's clock 66 to 79 ps ahead of the macro's
+       pin at SS and the gate's setup at 60 to 85 ps against the macro's
+       50 ps, 75 to 115 ps in all. The table banks' enable then had +6.2 ps
+       at global route.
+     - minor
+     - The plan gives the measured figures and adds the table enable at the
+       gate to the paths watched at each stage.
+     - sign-off ``slack`` of release 3.0's runs
+     - Fixed in the plan.

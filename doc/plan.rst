@@ -1743,6 +1743,222 @@ lengthen the ingress write paths from the west edge without moving them
 nearer to a VSS bump, since the corner's only VSS bump at (50, 50) already
 stands among them.
 
+Power recovery
+==============
+
+Release 3.0 is the fast grade's next base: release 1.3's function with the
+same cycle counts, at 750 ps, in the same outline with the same pins, pin
+order and supply bumps, so it drops into release 2.0's slot. Its goal is at
+most 158 mW at the workload, a tenth under release 2.0's 175.5 mW (run so10).
+
+Breakdown of release 2.0
+------------------------
+
+We split so10's power by instance, from its routed netlist, TT parasitics and
+workload activity, with ``scripts/power_breakdown.py``; the full tables are
+in the run record power. Instances are classed by what they are: the cells
+on the clock network from each clock port to the clock pins of registers
+and macros (clock tree buffers, the clock mux, clock gates), registers, the
+hold buffers of repair, the buffers at the ports, spares and tie cells, and
+the rest (combinational logic). Cells that synthesis or the layout named
+are counted in the unit whose cells their outputs drive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Class (run so10)
+     - Instances
+     - Internal, mW
+     - Switching, mW
+     - Total, mW
+   * - SRAM estimate that sign-off adds per macro
+     - 14
+     - 
+     - 
+     - 66.48
+   * - SRAM macros, their Liberty power
+     - 14
+     - 78.92
+     - 1.16
+     - 81.89
+   * - Registers (clock pins and internal)
+     - 11,216
+     - 11.59
+     - 1.69
+     - 13.28
+   * - Combinational logic
+     - 25,532
+     - 1.82
+     - 4.56
+     - 6.40
+   * - Clock tree buffers and mux
+     - 777
+     - 1.88
+     - 3.51
+     - 5.40
+   * - Port buffers
+     - 1,804
+     - 0.32
+     - 0.67
+     - 0.99
+   * - Hold buffers
+     - 8,158
+     - 0.40
+     - 0.59
+     - 0.99
+   * - Spare cells, clock gates, tie cells
+     - 1,461
+     - 0.10
+     - 0.01
+     - 0.10
+   * - Total
+     - 
+     - 
+     - 
+     - 175.53
+
+The 109 mW that is not the sign-off's SRAM estimate is mostly the macros
+again. Each clock pin of a macro takes 1.345 pJ on each edge in its Liberty
+view, whether the macro is enabled or not, which is 3.59 mW a pin at
+1.333 GHz. The 22 clock pins (two on each input buffer macro) make 78.9 mW,
+all of the macros' internal power. The logic itself takes 27.2 mW, below
+the first plan's 45 mW at 1.125 GHz (section Power grid).
+
+Leakage at TT is 1.823 mW, and 1.805 mW of it is the macros' own Liberty
+leakage, which no layout changes. The standard cells leak 0.019 mW: RVT
+0.0052 mW (44,800 cells with taps and ties), LVT 0.0106 mW (8,797) and SLVT
+0.0030 mW (270). This is why leakage read 1.82 mW from release 1.3 to 2.0
+while LVT cells rose from 4,871 to 8,797.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Unit (run so10)
+     - Instances
+     - Total, mW
+     - Of it macros, mW
+     - Logic, mW
+   * - Input buffer (``u_fifo``)
+     - 4,272
+     - 63.16
+     - 59.53
+     - 3.63
+   * - Tunnel table (``u_table``)
+     - 1,935
+     - 15.89
+     - 14.86
+     - 1.02
+   * - Report generator (``u_report``)
+     - 12,374
+     - 11.05
+     - 7.49
+     - 3.56
+   * - Fragmenter
+     - 10,669
+     - 6.89
+     - 
+     - 6.89
+   * - Egress
+     - 5,586
+     - 6.37
+     - 
+     - 6.37
+   * - Ingress
+     - 4,677
+     - 3.93
+     - 
+     - 3.93
+   * - Descriptor queue
+     - 4,919
+     - 1.16
+     - 
+     - 1.16
+   * - Register block, rate limit, walker, clocks and resets
+     - 3,762
+     - 0.61
+     - 
+     - 0.61
+
+Of the 11,216 functional registers, 6,861 (61.2%) sit behind one of the 83
+clock gates. The report generator's eight gates (2,666 registers) are
+enabled 17.1% of the cycles, the descriptor queue's 32 gates 0.2%, and the
+enables of the rest are listed in the run record. The macros' enables are
+high far less than their clocks run: the input buffer's read and write
+enables 82.0% of the cycles, the quote stores' 34.1%, table bank 0's 6.7%
+and banks 1 to 3 never in the workload.
+
+Plan
+----
+
+The levers in order of gain, each from the breakdown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Lever
+     - Saving
+     - Cost
+   * - Clock gate on every SRAM clock pin, enabled by that port's enable
+     - 29.2 mW
+     - 22 clock gates and a buffer behind each. The gate's clock runs 66 to
+       79 ps ahead of its macro's pin at SS and its setup is 60 to 85 ps
+       against the macro's 50 ps, so the enable must settle 75 to 115 ps
+       earlier than before. The table banks' enable is the tightest: +6.2 ps
+       at global route in a trial, against +8.1 ps at the macro pin in
+       release 2.0, so it joins the paths we watch. No area to speak of, less
+       current on the grid.
+   * - Hold buffers: repair against the macros' clock arrival and the order
+       of the chains, not by delay cells alone
+     - up to 0.5 mW
+     - Layout effort only. Not needed for the goal and not taken first.
+   * - Sizing and threshold recovery on paths with slack
+     - under 0.02 mW of leakage
+     - None, but cell leakage is 0.019 mW in all, so it is not a power
+       lever in this kit.
+
+The first lever alone gives 175.5 - 29.2 = 146.3 mW, 11.7 mW under the
+goal. Each pin saves 3.59 mW times the share of cycles that its port is not
+enabled: 10.35 mW on the 16 input buffer pins, 14.11 mW on the four table
+banks and 4.72 mW on the two quote stores. The gates and the buffer behind
+each add about 0.1 mW. We take no register gating beyond release 2.0's, since
+the registers' clock pins are 11.6 mW in all and 61% are gated already. Each
+new gate drives one buffer and one macro pin, so there are no tree levels
+behind them to save.
+
+Each gate is the project's clock gate wrapper in front of one macro clock
+pin, with its enable the same net as the macro's enable pin and its test
+enable tied low. The macro acts on a clock edge only when that enable is
+high (a write, or a read that loads the read data), so an edge that the gate
+holds back would have changed nothing: the memory keeps its words and the
+read data keeps the last word read. The input buffer and the table use the
+read data only after the read that loaded it. The report generator may hold
+a fetched quote row in the macro's output while ``rpt_axis_tready`` is low,
+and a capture may write the other row in that time, so it relies on the read
+data holding through a write edge, as our macro models define and as
+releases 1.0 to 2.0 did; the gates pass write edges and change nothing
+there. The kit's reference models give the old word of the written row
+instead, so the real macros' behaviour must be confirmed (design review
+R40).
+
+The gates are an exception to the rule that clock gates take their test
+enable from ``scan_en``: a macro needs no clock in ``shift``, so the test
+enable is tied low. In ``shift`` each gate still follows its enable, which
+comes from scan flops, so the macros are written as they were with the free
+clock of release 2.0, and a scan load leaves their contents undefined.
+Software writes the tunnel table again after scan test, as before.
+
+The Vt plan is release 2.0's: RVT base, synthesis weighs RVT, LVT and SLVT,
+repair adds no SLVT, and only the last round on the routed layout may, with
+the share under 5% against the specification's 25%. ``REVISION`` reads
+0x0000_0300 (``MAJOR`` 3, ``MINOR`` 0), a new base, with its 16 bits built
+of tie-cell pairs as in release 2.0 (section Revision bits), and the spare
+cells of release 2.0's plan go in after the first placement. The outline,
+the pins, their order, the supply bumps and the macro places are release
+2.0's, which are release 1.0's, so the base drops into the same slot.
+
 Verification
 ============
 
