@@ -51,10 +51,14 @@ include flow/eco2.mk
 # RELEASE 2.0 AND 2.0.1
 include flow/fast.mk
 
+# RELEASE 3.0
+include flow/lp.mk
+
 # OWN CHECKS
 
 include checks.mk
 include flow/fast_checks.mk
+include flow/lp_checks.mk
 include tools/window_sweep.mk
 
 # CONSTRAINT CHECK
@@ -90,6 +94,7 @@ signoff: python-packages finish views $(LAYOUT_DIR)/power_sources.toml
 	$(MAKE) signoff-spare
 	$(MAKE) signoff-eco2
 	$(MAKE) signoff-fast
+	$(MAKE) signoff-lp
 
 # The ECO of release 1.1 on the release 1.0 layout just rebuilt, its own
 # sign-off configuration, and the own checks and views of its layout.
@@ -129,6 +134,17 @@ signoff-fast: python-packages fast-finish fast-power-sources fast-view-files
 	@tail -1 build/signoff_fast.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) fast-checks fast-equiv fast-ir-map fast-picture fast-dry-run fast-dry-equiv
 	$(MAKE) fast-ir-views fast-views fast-views-checks
+
+# Release 3.0, the fast grade on a new base at lower power, its own sign-off
+# configuration with release 2.0's outline and pins frozen, the own checks,
+# equivalence and views of its layout, its IR map and picture, and the dry
+# run of a metal spin with its equivalence.
+.PHONY: signoff-lp
+signoff-lp: python-packages lp-finish lp-power-sources lp-view-files
+	signoff run $(LP_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_lp.log
+	@tail -1 build/signoff_lp.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+	$(MAKE) lp-checks lp-equiv lp-ir-map lp-picture lp-dry-run lp-dry-equiv
+	$(MAKE) lp-ir-views lp-views
 
 # CONTINUOUS INTEGRATION
 

@@ -1756,7 +1756,7 @@ Breakdown of release 2.0
 
 We split so10's power by instance, from its routed netlist, TT parasitics and
 workload activity, with ``scripts/power_breakdown.py``; the full tables are
-in the run record power. Instances are classed by what they are: the cells
+in the run record lp. Instances are classed by what they are: the cells
 on the clock network from each clock port to the clock pins of registers
 and macros (clock tree buffers, the clock mux, clock gates), registers, the
 hold buffers of repair, the buffers at the ports, spares and tie cells, and

@@ -32,14 +32,16 @@ signoff_step() {
 }
 
 # FUNCTION CHECKS
-# The bench, coverage and mutants of releases 1.0, 1.1, 1.3 and 2.0 run side
-# by side, each on its own copy of the RTL, since one after another they take
-# over 20 minutes.
+# The bench, coverage and mutants of releases 1.0, 1.1, 1.3, 2.0 and 3.0 run
+# side by side, each on its own copy of the RTL, since one after another they
+# take over 20 minutes.
 step eco1_source make eco1-source
 step eco2_source make eco2-source
 step fast_source make fast-source
+step lp_source make lp-source
 function_checks=(function signoff/rems_frag.toml eco1_function signoff/rems_frag_eco1.toml
-                 eco2_function signoff/rems_frag_eco2.toml fast_function signoff/rems_frag_fast.toml)
+                 eco2_function signoff/rems_frag_eco2.toml fast_function signoff/rems_frag_fast.toml
+                 lp_function signoff/rems_frag_lp.toml)
 pids=()
 for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
   name=${function_checks[index]}
@@ -55,7 +57,7 @@ for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
   name=${function_checks[index]}
   if [ "$(cat "$log_dir/$name.rc" 2>/dev/null)" = 0 ] && tail -1 "$log_dir/$name.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
     passed=$((passed + 1))
-    echo "=== $name: PASS ($(( $(date +%s) - start )) s for the four)"
+    echo "=== $name: PASS ($(( $(date +%s) - start )) s for the five)"
   else
     failed=$((failed + 1))
     failed_steps="$failed_steps $name"
