@@ -127,10 +127,16 @@ if {$side eq "flat"} {
     regexp "$clock period_min = (\\S+)" $periods -> period
     dict set clock_figures $clock [list $capacitance $period]
   }
+  # all_registers follows the clock network past the case analysis, so the
+  # core_clk list also holds the cfg_clk registers behind the test clock mux.
+  # Only pins that the clock reaches in the timing count for it.
   unset_timing_derate
   foreach clock {core_clk cfg_clk} {
     set arrivals {}
     foreach pin [all_registers -rise_clock $clock -clock_pins] {
+      if {$clock ni [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+        continue
+      }
       lappend arrivals [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
     }
     set arrivals [lsort -real $arrivals]
