@@ -712,6 +712,53 @@ later metal spin can change it: a dry run that set ``MINOR`` to 1 moved one bit'
 other tie cell of its pair, 2 nets on M1 to M3, no cell, and passed the frozen check against
 release 2.0 with the base layers and M5 to M9 kept.
 
+Release 3.0
+===========
+
+Release 3.0 is a new base for the faster grade: release 1.3's function, with the same cycle
+counts, at ``core_clk`` 750 ps and ``cfg_clk`` 1,500 ps, laid out anew in release 2.0's
+slot, with a clock gate in front of each SRAM clock pin (Rems-FRAG specification, section
+Power recovery). Its views come from ``make lp-views`` and ``make lp-ir-views`` into
+``build/lp/views``, with the same files and checks as release 2.0.1's.
+
+What stays for the chip: the outline, pins, their order, the supply bumps and the LEF and
+pin list (byte for byte release 1.0's, as for release 2.0), the clocks, every port budget,
+the reset bound, the scan ports and chains' lengths (16 chains of 316 to 727 flops, new
+orders in ``rems_frag_scan_chains.txt``), the function and the register map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.0 and 2.0.1
+     - Release 3.0
+   * - Power at the workload (estimate)
+     - 175.5 mW
+     - 145.8 mW
+   * - Static IR drop at 1.25 times the workload's power, VDD and VSS (estimate)
+     - 2.72%, 2.68%
+     - 2.43%, 2.40%
+   * - Setup slack at SS, hold slack at FF (sign-off)
+     - +11.5 ps, +10.5 ps
+     - +17.7 ps, +10.7 ps
+   * - ``REVISION`` at 0x2C
+     - 0x0000_0200
+     - 0x0000_0300
+
+Across the chip's 32 ports the block takes 4.67 W at the workload instead of 5.62 W, the
+SRAM estimates included. The current per bump falls in proportion.
+
+A driver reads ``MAJOR`` 3 and ``MINOR`` 0 and needs no workaround for it, since release 3.0
+behaves as release 2.0 at every port. Its 16 bits are built as in release 2.0, so a later
+metal spin can change any of them: a dry run that set ``MINOR`` to 1 moved one bit's wire, 2
+nets, no cell, and passed the frozen check against release 3.0 with the base layers and M5
+to M9 kept.
+
+In scan test the SRAM macros are written as in release 2.0, whenever the enable logic that
+the chains load is high, so a scan load leaves their contents undefined, and software writes
+the tunnel table again after scan test, as before.
+
 Hand-off views
 ==============
 

@@ -714,7 +714,7 @@ Release identification
 
 Software tells the releases apart by two reads. Release 1.2 has release
 1.1's function and its masks are made, so no read tells those two apart.
-This falls short of telling all five releases apart, and a driver needs no
+This falls short of telling every release apart, and a driver needs no
 workaround that separates them, since they behave alike at every port.
 
 .. list-table::
@@ -737,16 +737,24 @@ workaround that separates them, since they behave alike at every port.
      - OKAY, 0x0000_0103
      - OKAY, the register
      - ``MAJOR``.``MINOR``, release 1.3
-   * - 2.0
+   * - 2.0, 2.0.1
      - OKAY, 0x0000_0200
      - OKAY, the register
      - ``MAJOR``.``MINOR``, release 2.0
+   * - 3.0
+     - OKAY, 0x0000_0300
+     - OKAY, the register
+     - ``MAJOR``.``MINOR``, release 3.0
 
 Release 2.0 is a new layout of release 1.3's function for the 1.333 GHz
 grade, and reads ``MAJOR`` 2 and ``MINOR`` 0. Each of its 16 ``REVISION``
 bits is wired to one of two tie cells of its own, a high and a low one, which
 are both placed. A later metal-only release can therefore change any of the
-bits.
+bits. Release 2.0.1 is release 2.0's silicon with new hand-off views, so it
+reads the same. Release 3.0 is a new base for the same grade, with the SRAM
+clocks gated for power, and reads ``MAJOR`` 3 and ``MINOR`` 0; its bits are
+built as release 2.0's. Releases 2.0, 2.0.1 and 3.0 behave alike at every
+port.
 
 A later metal-only release changes ``MINOR``, and a driver that finds
 ``REVISION`` applies its workarounds by that value. Neither read has an

@@ -196,3 +196,23 @@ lp-ir-views:
 
 lp-ir-map:
 	$(PYTHON) -B scripts/ir_map.py $(LP_SIGNOFF_DIR)/ir --def $(LP_LAYOUT)/final.def -o doc/ir_map_lp.png
+
+# WORST PATHS
+# The known-risk path families at SS on the sign-off run's parasitics, for
+# releases 2.0 and 3.0 side by side.
+.PHONY: lp-paths
+lp-paths: $(LP_DIR)/paths/func_slow.txt $(FAST_DIR)/paths/func_slow.txt
+	@cat $^
+
+$(LP_DIR)/paths/func_slow.txt: private PATHS_LAYOUT = $(LP_LAYOUT)
+$(LP_DIR)/paths/func_slow.txt: private PATHS_PARASITICS = $(LP_SIGNOFF_DIR)/parasitics
+$(LP_DIR)/paths/func_slow.txt: $(LP_LAYOUT)/final.def $(LP_SIGNOFF_DIR)/parasitics/SS.spef
+$(FAST_DIR)/paths/func_slow.txt: private PATHS_LAYOUT = $(FAST_LAYOUT)
+$(FAST_DIR)/paths/func_slow.txt: private PATHS_PARASITICS = $(FAST_SIGNOFF_DIR)/parasitics
+$(FAST_DIR)/paths/func_slow.txt: $(FAST_LAYOUT)/final.def $(FAST_SIGNOFF_DIR)/parasitics/SS.spef
+$(LP_DIR)/paths/func_slow.txt $(FAST_DIR)/paths/func_slow.txt: flow/report_paths.tcl flow/settings.tcl $(LP_SDC)
+	@mkdir -p $(@D)
+	PATHS_MODE=func PATHS_CORNER=slow PATHS_DEF=$(PATHS_LAYOUT)/final.def PATHS_SPEF=$(PATHS_PARASITICS)/SS.spef \
+	  PATHS_SDC=$(LP_SDC) PATHS_REPORT=$@.part LAYOUT_DIR=$(PATHS_LAYOUT) \
+	  $(OPENROAD) -no_init -exit flow/report_paths.tcl > $(@D)/func_slow.log 2>&1 || { tail -20 $(@D)/func_slow.log; exit 1; }
+	@mv $@.part $@

@@ -117,7 +117,10 @@ alone (in the first 20 failures that the check lists). The model is otherwise wr
 before: one corner a session, from the hand-off constraints less the driving cells.
 
 Releases 1.0 to 1.3 keep their views as released; their models are written without the
-mode file and their checks pass as before.
+mode file. The check itself was corrected later (run record lp): its block figure for the
+latest ``core_clk`` insertion delay took the ``cfg_clk`` registers in too, and read 311.14 ps
+for both clocks here. Counting each clock's own registers, the block's ``core_clk`` latest
+reads 307.30 ps at SS against the model's 307.22 ps, and the views pass at every corner.
 
 The workload SAIF
 =================

@@ -491,3 +491,23 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 15,309
      - fast
+   * - lp01
+     - release 3.0, patched copy (32,454 cells), release 2.0's settings
+     - routed and last round; sign-off slack, electrical, power
+     - +17.7 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - 15,224
+     - lp
+   * - lp02, so11
+     - lp01 with its own spare plan (29 clusters), commit 521d5e0
+     - whole sign-off, PASS (30 checks), 145.8 mW; own checks, views, dry run
+     - +17.7 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - 15,224
+     - lp

@@ -65,6 +65,23 @@ rems_frag_fast,setup_slack_ns,0.011455
 rems_frag_fast,synth_cells,32385
 rems_frag_fast,timed_endpoints,61392
 rems_frag_fast,wire_length_um,517572
+rems_frag_lp,bench_frag_cycles,25
+rems_frag_lp,bench_latency_cycles,9
+rems_frag_lp,bench_power_from_ns,3603
+rems_frag_lp,bench_power_to_ns,7117
+rems_frag_lp,cell_area_um2,7430.19
+rems_frag_lp,core_area_um2,33018.5
+rems_frag_lp,die_area_um2,34607.2
+rems_frag_lp,excepted_endpoints,3240
+rems_frag_lp,exceptions,7
+rems_frag_lp,hold_slack_ns,0.010713
+rems_frag_lp,max_delays_ns,10.75
+rems_frag_lp,period_ns,0.75
+rems_frag_lp,power_mw,145.844
+rems_frag_lp,setup_slack_ns,0.017653
+rems_frag_lp,synth_cells,32440
+rems_frag_lp,timed_endpoints,61435
+rems_frag_lp,wire_length_um,513968
 rems_frag_spare,bench_frag_cycles,25
 rems_frag_spare,bench_latency_cycles,9
 rems_frag_spare,bench_power_from_ns,4270
