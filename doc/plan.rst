@@ -1579,8 +1579,10 @@ revision cells included, without tap, fill and decap cells and without the
 SRAM macros, which is how the own check and the sign-off count instances.
 The plan holds it under 5%, far below the specification's 25%. The released
 layout (run so10) has 48,948 such instances: 39,881 RVT, 8,797 LVT and 270
-SLVT (0.6%). Leakage at TT is 1.82 mW, as in release 1.3 (1.82 mW), since
-the SLVT cells are few and the LVT cells sit on the paths that need them.
+SLVT (0.6%). Leakage at TT is 1.82 mW, as in release 1.3 (1.82 mW), because
+1.805 mW of it is the SRAM macros' own Liberty leakage; the standard cells
+leak 0.019 mW in all, LVT 0.011 mW and SLVT 0.003 mW of it (section Power
+recovery).
 
 Hold at the fast corner
 -----------------------

@@ -175,6 +175,12 @@ Release 1.0's and release 2.0.1's views pass the corrected check as well.
 Not run
 =======
 
+No power estimate was run at placement or global route: the router's power needs the
+workload's activity, which only the sign-off's run of the routed netlist gives. The saving
+was estimated from release 2.0's breakdown (29.2 mW from the enables' shares) and first
+measured on lp01's routed layout (29.2 mW on the macros' clock pins). The timing cost was
+judged at placement and global route (table above).
+
 Hold was not reworked by cause: the breakdown puts the hold buffers at 0.99 mW in release
 2.0 (0.92 mW in 3.0), and the goal was met without it. Sizing and threshold recovery were not
 run for power, since the standard cells leak 0.019 mW in all.
