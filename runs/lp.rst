@@ -172,6 +172,18 @@ models pass at every corner, at most +1.3 ps on the optimistic side:
 
 Release 1.0's and release 2.0.1's views pass the corrected check as well.
 
+Port registers
+==============
+
+The ``araddr`` registers were said to take ``cfg_clk`` 46 ps after its mean arrival in release
+2.0. Measured in OpenROAD on each release's views at SS with the derates, they take it at
+321.9 to 323.9 ps in release 2.0 against a mean of 323.1 ps over the 320 ``cfg_clk``
+registers, and at 291.9 to 293.5 ps in release 3.0 against 294.1 ps: at the mean in both.
+The 266 ps that they had been held against is ``core_clk``'s mean, and the ``cfg_clk`` tree
+as a whole runs later than ``core_clk``'s, behind the test clock mux. The sign-off's port
+register skew reads 10.3 ps on ``core_clk`` and 3.0 ps on ``cfg_clk`` at SS (limits 37.5 and
+75 ps), so no port register was moved.
+
 Not run
 =======
 
