@@ -520,9 +520,10 @@ records list which runs have passed.
        add a cycle to the report path, whose cycle counts are locked, so the
        real macros' read-during-write behaviour must be confirmed before
        silicon; listed in the README's open items.
-     - none yet: a bench with a quote model that gives the old word on a
-       write, holding ``tready`` low across a capture, is not written
-     - Open, listed.
+     - ``make lp-check-quote-old-word``: the bench's random run 8 with a
+       quote model that gives the old word on a write fails (a report beat
+       replaced, its checksum wrong at edge 6,901)
+     - Open, listed; the check fails.
    * - R41
      - The plan put the enable's extra setup at 30 to 60 ps. A trial through
        global route read the gate's clock 66 to 79 ps ahead of the macro's

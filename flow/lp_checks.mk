@@ -76,3 +76,18 @@ lp-check-floorplan: $(LP_LAYOUT)/final.def $(LP_LAYOUT)/scan_chains.txt
 lp-check-floorplan-placed: $(LP_LAYOUT)/7_spare.def $(LP_LAYOUT)/scan_chains.txt
 	$(PYTHON) -B scripts/check_floorplan.py $< --chains $(LP_LAYOUT)/scan_chains.txt \
 	  --spares $$(awk '$$1 == "prefix" {print $$2}' $(LP_SPARE_PLAN))
+
+# READ DURING WRITE
+# The report generator may hold a fetched quote row in the macro's output
+# while rpt_axis_tready is low, and a capture may write the other row then.
+# With a quote model whose read data takes the written row's old word on a
+# write, as the kit's reference models do, the bench's random run 8 must
+# still pass. It fails today (README, section Open items; design review R40),
+# so it is not part of make signoff.
+.PHONY: lp-check-quote-old-word
+LP_BENCH = $(LP_SRC)/model/frag_model_pkg.sv $(LP_SRC)/tb/frag_tb_pkg.sv $(LP_SRC)/tb/rems_frag_tb.sv
+lp-check-quote-old-word: $(LP_RTL) $(LP_BENCH) tests/cases/fakeram7_64x256_old_word.sv $(CELL_MODELS)
+	$(call simulate,rems_frag_tb,$(LP_RTL) macros/fakeregfile_64x64.sv macros/fakeram_256x64.sv \
+	  tests/cases/fakeram7_64x256_old_word.sv $(LP_BENCH),$(CELL_MODELS),$(LP_CHECKS_DIR)/quote_old_word/sim.log,+test=random +seed=8)
+	@grep "^BENCH" $(LP_CHECKS_DIR)/quote_old_word/sim.log
+	@grep -q "^BENCH PASS" $(LP_CHECKS_DIR)/quote_old_word/sim.log

@@ -184,6 +184,22 @@ as a whole runs later than ``core_clk``'s, behind the test clock mux. The sign-o
 register skew reads 10.3 ps on ``core_clk`` and 3.0 ps on ``cfg_clk`` at SS (limits 37.5 and
 75 ps), so no port register was moved.
 
+Read during write
+=================
+
+Design review R40 asked what the report generator does if a quote macro's read data takes
+the old word of the written row on a write, as the kit's reference models do, rather than
+holding as the project's models do. ``make lp-check-quote-old-word`` runs the locked bench
+on release 3.0's RTL with such a model (``tests/cases/fakeram7_64x256_old_word.sv``). The
+runs backpressure (seed 3) and reports pass; random (seed 8) fails::
+
+  BENCH FAIL: edge 6901: rpt_axis: ICMPv6 checksum ae84 of a 1280-byte report is wrong
+  BENCH FAIL: edge 6901: rpt_axis: packet 135 (tunnel 618, 1696 bytes, reported): byte 384
+  (beat 6 lane 0) expected ec4c97b2bfe55186 seen 63e85ed405dda023, 128 bytes differ
+
+The check stays in as a listed miss. Registering the quote read data would add a cycle to
+the report path; the real macros' behaviour decides which is needed.
+
 Not run
 =======
 
