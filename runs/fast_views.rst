@@ -159,3 +159,19 @@ The layout
 release run): ``mask list: 46 layers compared in 42 s, 0 changed``, ``MASK LIST PASS: masks
 changed: none``. The final DEF and netlist rebuilt on this commit are byte for byte those of
 rel10. The LEF and pin list still equal release 1.0's byte for byte.
+
+rel12: release
+==============
+
+``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of commit 51e702d with an
+empty HOME, 175 minutes: ``SIGNOFF PASS rems_frag_fast: 31 passed`` with the lock and the
+record, release 2.0's final DEF and netlist byte for byte those of rel10, and every own check
+of the views: ``MODEL PASS`` at SS, TT and FF, ``ACTIVITY PASS`` with 190,662 pins
+annotated, ``MASK LIST PASS: masks changed: none``, the views' netlist equal to the final
+netlist register by register with its planted fault failing, and the self-test of the mode
+file. ``make`` exited 0 after the six releases.
+
+CI on the same commit, clean checkout, empty HOME: ``ci: 21 passed, 0 failed`` in 18 min 48 s,
+with rel12 running beside it; the five configurations' function checks took 837 s side by
+side.
+

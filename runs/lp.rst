@@ -172,6 +172,14 @@ models pass at every corner, at most +1.3 ps on the optimistic side:
 
 Release 1.0's and release 2.0.1's views pass the corrected check as well.
 
+rel12: release
+==============
+
+Within rel12 (run record fast_views), ``signoff run signoff/rems_frag_lp.toml --release``
+ended ``SIGNOFF PASS rems_frag_lp: 31 passed`` with the lock and so11's recorded figures
+(145.8 mW, setup +17.7 ps, hold +10.7 ps), and the own checks, equivalence, IR map,
+picture, dry run and its equivalence, the SAIF and the views' checks at every corner passed.
+
 Port registers
 ==============
 

@@ -511,3 +511,13 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 15,224
      - lp
+   * - rel12
+     - releases 1.0 to 1.3, 2.0.1 and 3.0, commit 51e702d
+     - whole sign-off of the six with ``--release``, PASS each, every own check, exit 0
+     - +17.7 (sign-off, 3.0)
+     - 0
+     - +10.7 (sign-off, 3.0)
+     - 0
+     - 0
+     - 15,224
+     - fast_views, lp
