@@ -3,7 +3,12 @@ LAYOUT_DIR ?= build/layout
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 RTL ?= $(wildcard rtl/*.sv)
-MACRO_MODELS = $(wildcard macros/*.sv)
+MACRO_NAMES = fakeram7_64x256 fakeram_256x64 fakeregfile_64x64
+MACRO_MODELS = $(MACRO_NAMES:%=macros/%.sv)
+
+# The kit's read port, and a write-through variant of it
+READ_PORT_MODELS = $(MACRO_NAMES:%=macros/%_read_port.sv)
+WRITE_THROUGH_MODELS = $(MACRO_NAMES:%=macros/%_write_through.sv)
 
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \

@@ -20,7 +20,10 @@ the trial placement and before the release runs. R39 to R41 come from a
 review of the power recovery of release 3.0 (Rems-FRAG specification,
 section Power recovery), made on the plan and the SRAM clock gate patch, with
 a trial of its own through global route, before the flow of release 3.0 was
-written. Every
+written. R42 to R46 come from a review of the macros' read ports against the
+kit's read port and a write-through variant (Rems-FRAG specification,
+section Macro read ports), made on the RTL of releases 1.3 and 3.0 and the
+fetch patch of release 3.1 with the bench's 12 runs on those models. Every
 fix is written into the Rems-FRAG specification or the Rems-FRAG interface
 document. The bench runs named below are those of the specification, section
 Verification, and a row's test is closed only when its run passes. The run
@@ -523,7 +526,8 @@ records list which runs have passed.
      - ``make lp-check-quote-old-word``: the bench's random run 8 with a
        quote model that gives the old word on a write fails (a report beat
        replaced, its checksum wrong at edge 6,901)
-     - Open, listed; the check fails.
+     - Fixed in release 3.1 (R43). Open for releases 1.0 to 3.0, listed in
+       the README's erratum; the check still fails on release 3.0.
    * - R41
      - The plan put the enable's extra setup at 30 to 60 ps. A trial through
        global route read the gate's clock 66 to 79 ps ahead of the macro's
@@ -535,3 +539,84 @@ records list which runs have passed.
        gate to the paths watched at each stage.
      - sign-off ``slack`` of release 3.0's runs
      - Fixed in the plan.
+   * - R42
+     - A 65-byte packet into an idle block on release 1.3. Beat 1 is read at
+       edge 3 and waits in the input buffer macros' output until beat 0 is
+       popped at edge 5. The free read clock gives the macros edge 4 with
+       ``ren_in`` low, and with the kit's read port the beat is then
+       unknown. Every bench run fails (``directed`` at edge 592, packet 0,
+       beat 1). Releases 1.0 to 2.0.1 share this buffer.
+     - serious
+     - None in releases 1.0 to 2.0.1, which are released. They rely on the
+       read data holding while the read enable is low, as ``macros/``
+       defines and no document of the macros promises. From release 3.0 the
+       read clock gate gives the macros no edge until the next read, which
+       is the edge that takes the waiting beat.
+     - ``make read-port-1.3`` (0 of 24 runs pass), ``make read-port-3.0``
+       and ``read-port-3.1`` (no input buffer failure), run rd01
+     - Fixed from release 3.0. Open for releases 1.0 to 2.0.1, listed in
+       the README's erratum.
+   * - R43
+     - The case of R40, now run. On release 3.0 with the kit's read port,
+       random run 8 fetches a quote row while ``rpt_axis_tready`` is low
+       with the output and skid registers full. The row waits in the macro
+       output, a capture of the next quote writes the macro, and the row
+       becomes the written row's old word (the write-through variant gives
+       the new word). The report's ICMPv6 checksum is wrong at edge 6,901.
+       In releases 1.0 to 2.0.1 the waiting row also meets idle edges.
+     - serious
+     - Release 3.1 fetches only when the row will be loaded into
+       ``read_data`` at the next edge: the fetch also waits while
+       ``rpt_axis_tvalid`` is high and two of ``sram_valid``,
+       ``read_valid`` and ``skid_valid`` are set. The specification gives
+       the case analysis. Made in spare cells and metal on release 3.0's
+       database.
+     - ``make read-port-3.0`` (22 of 24 pass, ``random`` fails),
+       ``make read-port-3.1`` (24 of 24), ``make report-rate``, run rd01
+     - Fixed in release 3.1. Open for releases 1.0 to 3.0, listed in the
+       README's erratum.
+   * - R44
+     - The kit's two-port read port gives the old word when a row is read
+       and written in one cycle, and the write-through variant an unknown
+       word. A design that read the row being written would depend on which
+       one the real macro has.
+     - note
+     - None needed. ``frag_fifo`` reads only while the pointers differ, so
+       a read and a write meet on one row only with all 64 rows unread.
+       ``fifo_free`` frees a row only after its beat leaves the output
+       register, and the ingress raises ``s_axis_tready`` only while a row
+       is free for every beat on its way, so that never happens. Both of
+       our two-port models stop the run with an ``$error`` at a read edge
+       that meets the write row. The 12 runs leave at most 40 rows unread.
+     - every run of ``make read-port-*`` (no ``$error``),
+       ``make read-port-selftest`` (the check stops a same-row access),
+       ``make fifo-full`` (the buffer filled to 64 unread rows)
+     - Closed.
+   * - R45
+     - A lookup or a table register access whose bank is idle, written back
+       or accessed at the edge after the read. With the kit's read port
+       the macro output then changes or becomes unknown.
+     - note
+     - None needed. ``read_q`` takes the read data at that very edge in
+       every release, and ``looked_up`` and the merged word come from
+       ``read_q``.
+     - ``make read-port-3.0`` and ``read-port-3.1``, which drive the
+       table's lookups and register accesses with the kit's read port
+     - Closed.
+   * - R46
+     - The fix of R43 judges room from registered state, so with
+       ``rpt_axis_tready`` high a fetch still waits while the SRAM and read
+       stages are both full, and a send moves one beat every two cycles
+       while the output register holds a beat. With reporting packets back
+       to back the unit sends one report every 48 cycles, against 42 in
+       release 3.0.
+     - minor
+     - Accepted. Taking ``rpt_axis_tready`` into the fetch keeps full rate,
+       but puts the port on the macros' enables, which section Budgets keeps
+       it off; on release 3.0's layout the metal fix then missed setup at
+       the output register's gate enable by 39 ps and hold at the send
+       counters' clock gate (run record rp). The workload's one report in
+       100 cycles and any rate limit up to the requirement's 1,000,000 a
+       second are far below the unit's rate.
+     - ``make report-rate`` (rates with and without backpressure), run rd01
+     - Accepted, stated in the specification.

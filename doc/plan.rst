@@ -1943,7 +1943,7 @@ data holding through a write edge, as our macro models define and as
 releases 1.0 to 2.0 did; the gates pass write edges and change nothing
 there. The kit's reference models give the old word of the written row
 instead, so the real macros' behaviour must be confirmed (design review
-R40).
+R40). Release 3.1 removes that reliance (section Macro read ports).
 
 The gates are an exception to the rule that clock gates take their test
 enable from ``scan_en``: a macro needs no clock in ``shift``, so the test
@@ -1960,6 +1960,309 @@ of tie-cell pairs as in release 2.0 (section Revision bits), and the spare
 cells of release 2.0's plan go in after the first placement. The outline,
 the pins, their order, the supply bumps and the macro places are release
 2.0's, which are release 1.0's, so the base drops into the same slot.
+
+Macro read ports
+================
+
+Each macro loads its read data on an edge with its enable high and drives
+it until a later edge changes it. No document of the macros says what those
+later edges do. The three read-port models that we simulate agree on the
+enabled read and differ after it. The ``$error`` is our models' own check
+(section Same row read and written).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Model
+     - Enabled write of a single-port macro
+     - Edge with the enable low
+     - Same row read and written in the two-port file
+   * - ``macros/``, read by the sign-off of releases 1.0 to 3.0
+     - read data holds
+     - read data holds
+     - old word
+   * - The kit's read port (``*_read_port.sv``), read from release 3.1
+     - old word of the written row
+     - read data unknown
+     - old word, and an ``$error``
+   * - Write-through (``*_write_through.sv``)
+     - new word
+     - read data unknown
+     - unknown, and an ``$error``
+
+For the two-port file of the input buffer the enable is the read enable and
+the edge is one of the read clock. Its write port never changes the read
+data in any model. Only our own models hold the read data through a write
+and while the macro is idle, and nothing in the kit promises that hold, so
+the design must not depend on it.
+
+In releases 1.0 to 2.0.1 every macro clock pin runs free. From release 3.0
+each pin is behind a clock gate enabled by that port's enable (section Power
+recovery), so a macro sees an edge only when it reads or writes, and an idle
+macro sees none.
+
+Where read data is taken
+------------------------
+
+The table gives, for each use of read data, the edge ``E`` of the enabled
+read, the edge at which a register of the core clock takes the data, and
+what the macro sees in between. A register clocked by the same edge as the
+macro's next access still takes the old read data, since the macro's output
+changes only after its clock-to-output delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 17 17 16
+
+   * - Macro and use
+     - Read
+     - Taken
+     - Releases 1.0 to 2.0.1
+     - Release 3.0
+     - Release 3.1
+   * - Input buffer, read-ahead into the output register (``fifo_rd_data``)
+     - ``E``, with ``ram_read``
+     - the first edge with ``advance``. This is ``E + 1`` when the output
+       register is empty or popped in that cycle, and later while it holds
+       a beat that is not popped.
+     - Waits over edges of the free read clock with ``ren_in`` low.
+       Relies on the hold.
+     - The read clock is gated. The next read edge is the taking edge, so
+       the data is kept.
+     - As release 3.0.
+   * - Tunnel table, lookup (``stage1_valid``, ``stage2_valid``)
+     - ``E``, edge 1 of the packet
+     - ``read_q`` at ``E + 1``. ``looked_up`` comes from ``read_q`` into the
+       decision and the write-back slot at ``E + 2``.
+     - Nothing. A lookup, write-back or access of the bank at ``E + 1``
+       comes after ``read_q`` took the word.
+     - Nothing.
+     - Nothing.
+   * - Tunnel table, register access (``ACCESS_READ``, ``ACCESS_MERGE``)
+     - ``E``, the issue edge, into ``ACCESS_READ``
+     - ``read_q`` at ``E + 1``, into ``ACCESS_MERGE``. The merged word goes
+       to ``access_word`` or to the read response at ``E + 2``.
+     - Nothing, as for a lookup.
+     - Nothing.
+     - Nothing.
+   * - Report quote, fetch into ``read_data``
+     - ``E``, with ``fetch``
+     - the first edge with ``read_load``. This is ``E + 1`` unless
+       ``read_valid`` and ``skid_valid`` are both set after ``E``, which
+       needs ``rpt_axis_tvalid`` high and ``rpt_axis_tready`` low.
+     - Waits over free edges. An idle edge or a capture write changes the
+       data in the kit's model.
+     - Waits. Idle edges are gated, but a capture writes the macro and
+       replaces the data in the kit's model.
+     - Always ``E + 1``.
+
+Three cases take data later than the macro's next clock edge:
+
+- The input buffer in releases 1.0 to 2.0.1. Beat 1 of a packet that
+  enters an idle block is read at edge 3 and waits over edge 4, until beat 0
+  is popped at edge 5 (section Pipeline and latency). A beat also waits
+  while the fragmenter repeats header words or egress is held. With the
+  kit's read port the waiting beat becomes unknown, so every packet of two
+  beats or more is corrupted.
+- The quote fetch in releases 1.0 to 2.0.1, whenever the report stream
+  holds ``rpt_axis_tready`` low while beats wait in the read and skid
+  registers. The waiting row meets idle edges and capture writes.
+- The quote fetch in release 3.0, in the same state. The gates remove the
+  idle edges, but a capture of the next quote may write the macro while the
+  row waits (design review R40).
+
+The input buffer of release 3.0 also takes data later than ``E + 1``, but
+not later than the macro's next read edge. With ``ram_valid`` set,
+``ram_read`` is high only together with ``advance``, so the read clock gate
+passes no edge until the output register takes the waiting beat.
+
+The table registers its read data at ``E + 1`` in every release and never
+relies on the hold. Note that ``read_q`` loads on every core edge, so
+between reads it follows whatever the macro drives. A packet that makes no
+lookup copies it into its descriptor, and its output never uses the copy.
+
+Rule
+----
+
+From release 3.1, the read data of a macro is taken no later than the
+macro's next clock edge after the enabled read that loaded it. For the
+two-port file only the read clock counts. A clock gate that gives the macro
+no edge keeps the read data, so the data may wait as long as the gate is
+closed. The design relies on nothing that a macro does at an edge with its
+enable low or at a write.
+
+Quote fetch
+-----------
+
+Release 3.1 adds one term to the fetch of the report generator. A fetch
+also needs the output register to be empty, or fewer than two of the three
+stages behind the macro to be full. The term is judged from registered state
+alone, like the rest of the fetch:
+
+.. code-block:: systemverilog
+
+   assign row_room  = !rpt_axis_tvalid || !(sram_valid && read_valid || sram_valid && skid_valid || read_valid && skid_valid);
+   assign fetch     = send_active && !cap_valid_q && (!sram_valid || read_load) && row_room;
+
+A fetch at edge ``E`` sets ``sram_valid``, and ``read_load`` is
+``sram_valid && !(read_valid && skid_valid)``. The row is therefore loaded
+into ``read_data`` at ``E + 1`` when ``read_valid`` or ``skid_valid`` is low
+after ``E``. We write ``s``, ``r`` and ``k`` for ``sram_valid``,
+``read_valid`` and ``skid_valid`` in the cycle of the fetch.
+
+- If ``rpt_axis_tvalid`` is low, the output register loads at ``E``, and
+  ``skid_valid`` is low after it.
+- Otherwise at most one of ``s``, ``r`` and ``k`` is set. With ``k`` set,
+  ``r`` and ``s`` are low, nothing loads or pushes, and ``read_valid`` stays
+  low. With ``k`` and ``r`` low, no push sets ``skid_valid``. With ``k`` low
+  and ``r`` set, ``s`` is low, so the row in ``read_data`` is pushed and
+  none is loaded, and ``read_valid`` falls.
+
+In every case ``read_valid`` or ``skid_valid`` is low after ``E``, so
+``read_load`` is high in the cycle after each fetch and no row ever waits in
+the macro output. ``rpt_axis_tready`` stays out of the fetch, as section
+Budgets requires. A fetch with ``rpt_axis_tready`` high would have room as
+well, but taking it in would put the port on the macros' enables, which
+release 3.0's layout cannot time in metal (run record rp).
+
+The price is the stream's rate. While the output register holds a beat, a
+fetch waits in every cycle with the SRAM and read stages both full, so a
+send moves one beat every two cycles even with ``rpt_axis_tready`` high. A
+report of 20 beats takes 26 to 46 cycles from its first beat offered to its
+last beat taken, against 20 to 40 in release 3.0, and with reporting
+1,500-byte packets back to back the unit sends one report for every two
+packets, one every 48 cycles or 23 million a second, where release 3.0 sent
+4 for every 7, one every 42. The table gives the report generator's own
+bench (``make report-rate``, run rd01), 100 reports a run (400 back to
+back) with captures at random gaps: beats taken per cycle with ``rpt_axis_tready`` high while a
+report waits, which counts the wait for the checksum and the pauses for
+captures, and the cycles from a report's first beat offered to its last
+beat taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 21 21
+
+   * - ``rpt_axis_tready``
+     - Beats per ready cycle, 3.1
+     - Beats per ready cycle, 3.0
+     - First beat offered to last taken, 3.1 (min, mean, max)
+     - Same, 3.0
+   * - always high
+     - 0.480
+     - 0.577
+     - 26, 36.2, 46
+     - 20, 27.2, 40
+   * - always high, 24-beat reporting packets back to back
+     - 0.417
+     - 0.530
+     - 26, 45.9, 46
+     - 20, 30.0, 40
+   * - high in 75% of cycles at random
+     - 0.560
+     - fails
+     - 26, 43.5, 55
+     - fails
+   * - high in 50% of cycles at random
+     - 0.683
+     - fails
+     - 36, 57.2, 84
+     - fails
+   * - high in every other cycle
+     - 0.700
+     - fails
+     - 39, 55.6, 58
+     - fails
+   * - random bursts, high half the time
+     - 0.617
+     - fails
+     - 33, 62.7, 111
+     - fails
+
+Release 3.0 fails the runs with backpressure on the first report beat that
+waited across a capture write (with both models). Release 3.1 gives the same
+figures with the kit's read port and with the write-through variant.
+
+The workload offers one report every 100 cycles and loses none, and the
+largest rate that the requirement asks for, 1,000,000 a second, is far below
+the unit's. The packet path is unchanged: 25 cycles for a 1,500-byte packet
+and at most 9 cycles of latency, as before.
+
+Same row read and written
+-------------------------
+
+The two-port file is never asked to read a row in the cycle that writes it,
+so its behaviour in that case does not matter. In ``frag_fifo`` a read is
+made only while ``write_pointer != read_pointer`` (``unread``). The pointers
+are 7 bits and the read pointer never passes the write pointer, so the two
+pointers name the same row only when they are exactly 64 apart, with all 64
+rows written and not yet read.
+
+The writer is held by ``fifo_free``, which counts a row free again only once
+its beat has been popped from the output register. The rows in use are
+therefore at least the rows written and not yet read. The ingress raises
+``s_axis_tready`` for a cycle only when ``fifo_free`` exceeds the beats
+still on their way to the buffer (``port_valid``, and the beat accepted in
+the current cycle), so a row is free for the beat that it may accept. The
+rows in use never exceed 64. A write at an edge where the pointers are 64
+apart would make 65, so it cannot happen.
+
+The kit's read-port model and the write-through model of the two-port file
+check this with an ``$error`` at every read edge on which the read and write
+addresses are equal with both enables high. The simulator and sign-off both
+fail a run on an ``$error``, so every bench run made with either model is
+that check. Our own model, which sign-off uses, does not check it.
+
+The check can only fire with all 64 rows unread. In the 12 runs at most 40
+rows are unread (``errors``), so the bench alone comes nowhere near it. The
+input buffer's own bench (``make fifo-full``, run rd01) has a writer as
+eager as the ingress's rule on ``fifo_free`` allows and a reader with long
+stalls, and fills the buffer to 64 unread rows some 700 times in each run
+of 200,000 cycles, with both two-port models. The row read never comes
+nearer than three rows to the row written, since two of the 64 beats sit
+in the read-ahead stages. A writer one beat past ``fifo_free`` fails the
+bench's own count of unread beats at once. The models' check fires only
+later, after ``fifo_free``, which is 7 bits and does not saturate, has
+wrapped from 0 to 127 and more beats follow, so the ingress's rule is what
+the buffer rests on.
+
+Checks
+------
+
+``make read-port-1.3``, ``read-port-3.0`` and ``read-port-3.1`` run the 12
+bench runs of section Verification on each release's RTL, once with the
+kit's read-port models of all three macros and once with the write-through
+models (run rd01). Releases 1.0 to 2.0.1 share release 1.3's input buffer,
+table and report generator. The runs of releases 1.3 and 3.0 are the
+erratum's record and stay outside ``make signoff``; release 3.1's are part
+of it. Sign-off's own bench runs of release 3.1 read the kit's read-port
+models (``signoff/rems_frag_rp_fast.toml`` and ``rems_frag_rp_base.toml``),
+and a third configuration runs its function checks with the write-through
+models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Result, both models alike
+   * - 1.3
+     - Every run fails, 0 of 24 pass. ``directed`` fails at edge 592 on
+       packet 0, a 65-byte packet whose beat 1 is unknown, and ``reports``
+       on a checksum with 66 unknown bytes, the unknown beat 1 of its first
+       packet captured into the quote and the checksum itself.
+   * - 3.0
+     - 22 of 24 pass. ``random`` (seed 8) fails at edge 6,901, where a
+       report's ICMPv6 checksum is wrong. A fetched quote row waited in the
+       macro output while the output and skid registers were full, and a
+       capture wrote the macro.
+   * - 3.1
+     - 24 of 24 pass, with no ``$error``.
+
+Note that with the input buffer failing first, the runs of release 1.3 do
+not show the quote fetch's own failure. By the table above it waits in the
+same state as release 3.0's, and over idle edges as well.
 
 Verification
 ============
