@@ -54,11 +54,15 @@ include flow/fast.mk
 # RELEASE 3.0
 include flow/lp.mk
 
+# RELEASE 3.1
+include flow/rp.mk
+
 # OWN CHECKS
 
 include checks.mk
 include flow/fast_checks.mk
 include flow/lp_checks.mk
+include flow/rp_checks.mk
 include tools/window_sweep.mk
 
 # CONSTRAINT CHECK
@@ -95,6 +99,7 @@ signoff: python-packages finish views $(LAYOUT_DIR)/power_sources.toml
 	$(MAKE) signoff-eco2
 	$(MAKE) signoff-fast
 	$(MAKE) signoff-lp
+	$(MAKE) signoff-rp
 
 # The ECO of release 1.1 on the release 1.0 layout just rebuilt, its own
 # sign-off configuration, and the own checks and views of its layout.
@@ -145,6 +150,27 @@ signoff-lp: python-packages lp-finish lp-power-sources lp-view-files
 	@tail -1 build/signoff_lp.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 	$(MAKE) lp-checks lp-equiv lp-ir-map lp-picture lp-dry-run lp-dry-equiv
 	$(MAKE) lp-ir-views lp-views
+
+# Release 3.1, a metal fix of release 3.0 for both grades: its sign-off at
+# the fast grade's limits with release 3.0 frozen and at the 1.125 GHz
+# grade's limits with release 1.3's outline and pins, the function checks
+# with the write-through variant of the macros' read port, the bench runs
+# with the kit's read port, the own checks, equivalence and views of its
+# layout at both grades, the mask list of the spin and its picture.
+RP_WT_CONFIG = signoff/rems_frag_rp_wt.toml
+
+.PHONY: signoff-rp
+signoff-rp: python-packages rp rp-synth
+	signoff run $(RP_FAST_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_rp_fast.log
+	@tail -1 build/signoff_rp_fast.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+	signoff run $(RP_BASE_CONFIG) $(SIGNOFF_OPTIONS) | tee build/signoff_rp_base.log
+	@tail -1 build/signoff_rp_base.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+	signoff run $(RP_WT_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/rems_frag_rp_wt \
+	  | tee build/signoff_rp_wt.log
+	@tail -1 build/signoff_rp_wt.log | grep -q '^SIGNOFF PARTIAL'
+	@! grep -q '^FAIL\|^ERROR' build/signoff_rp_wt.log
+	$(MAKE) read-port-3.1 read-port-selftest rp-checks rp-equiv rp-mask-list rp-picture rp-ir-maps
+	$(MAKE) rp-ir-views-fast rp-views-fast rp-ir-views-base rp-views-base
 
 # CONTINUOUS INTEGRATION
 
