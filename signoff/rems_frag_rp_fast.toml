@@ -1,0 +1,147 @@
+# Release 3.1 at the 1.333 GHz grade: release 3.0's layout with the report generator's fetch
+# fixed in spare cells and metal and MINOR 1, its macros read through the kit's read port.
+include = ["signoff/rems_frag_lp.limits.toml", "signoff/rems_frag_lp.power.toml"]
+name = "rems_frag_rp_fast"
+design = "eco/rems_frag_rp_fast.json"
+
+# cfg_clk is core_clk divided by two at the chip top, with rising edges aligned at the pins
+related_clocks = [["cfg_clk", "core_clk"]]
+
+[files]
+synth = "build/rp/synth/rems_frag.v"
+def = "build/rp/layout/final.def"
+gds = "build/rp/layout/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fast_func.sdc"]
+
+# scan shift runs at 100 MHz in both grades
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# The kit's read port: a write edge gives the written row's old word, and an edge with the
+# macro or its read port disabled leaves the read data unknown.
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64_read_port.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64_read_port.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256_read_port.sv"]
+
+# PORT DRIVE AND LOAD
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# scan chain ends in functional mode: no data, timed at half a core period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.375]
+
+# scan shift: every port on core_clk, 40% of the 10 ns period outside the block
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# RESETS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan test bypasses the synchronizers, and the tester holds both reset pins still while the chains shift"
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_axis_tkeep", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every report is 20 full beats, and the register slave answers only OKAY or SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "the register slave treats every protection type alike"
+
+# GENERATED FILES
+
+[[rebuilt]]
+committed = "signoff/rems_frag_lp.power.toml"
+built = "build/rp/layout/power_sources.toml"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ECO START
+# Release 3.0's routed database as its DEF. The fix is made in metal alone: the same cells in
+# the same places, fill included, and no wire or via on M5 and above.
+[frozen]
+start = "build/lp/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "release 3.0's base masks are made, so release 3.1 may change M1 to M4 and the vias up to V3 only"
+
+# ECO TARGETS
+# Set from the plan before the sign-off run (Rems-FRAG specification, section Macro read ports).
+
+# a metal fix: no cell is added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# 22 nets in the plan: 8 new nets of the fetch fix, 9 nets of release 3.0 that it taps or
+# leaves, 3 tie nets that lose a pin, and the 2 nets of the revision bit that moves
+[[goal]]
+figure = "nets_rerouted"
+max = 30
+
+# POWER
+# The workload runs twice, with the limit off and then under a limit above its report
+# rate; the second pass, the block as it will run, gives the activity.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
