@@ -120,7 +120,10 @@ RP_SIGNOFF_DIR_fast = build/signoff/rems_frag_rp_fast
 RP_SIGNOFF_DIR_base = build/signoff/rems_frag_rp_base
 RP_SDC_fast = $(LP_SDC)
 RP_SDC_base = $(FUNC_SDC)
-RP_VIEWS_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(RP_LAYOUT) LAYOUT_NETLIST=$(RP_SYNTH) \
+# The layout folder of the views' make is an empty one of its own, so that
+# the release flow's rules, which would rebuild the layout from its
+# floorplan, never apply to release 3.1's layout.
+RP_VIEWS_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(RP_DIR)/views_$(1)/flow LAYOUT_NETLIST=$(RP_SYNTH) \
   LAYOUT_SDC=$(RP_SDC_$(1)) FLOW_GRADE_SETTINGS=$(LP_SETTINGS) FINAL_SOURCE=$(RP_LAYOUT)/held.odb \
   VIEWS_DIR=$(RP_DIR)/views_$(1) VIEWS_LAYOUT=$(RP_LAYOUT) VIEWS_SOURCE=$(RP_DIR)/views_$(1)/names/named \
   VIEW_NAMES_EXPECTED=32 VIEW_MODEL_MODES=flow/model_modes.tcl
@@ -148,12 +151,14 @@ rp-ir-maps:
 REPORT_RATE_DIR = $(CHECKS_DIR)/report_rate
 REPORT_RATE_BENCH = tests/report_read_port_tb.sv
 REPORT_RATE_CASES = always random75 random50 alternate bursts back_to_back
-REPORT_RATE_ARGS_always = +ready=always
+# With the stream always ready a report takes at most 46 cycles
+# (Rems-FRAG specification, section Macro read ports).
+REPORT_RATE_ARGS_always = +ready=always +cycles_bound=46
 REPORT_RATE_ARGS_random75 = +ready=random +ready_pct=75
 REPORT_RATE_ARGS_random50 = +ready=random +ready_pct=50
 REPORT_RATE_ARGS_alternate = +ready=alternate
 REPORT_RATE_ARGS_bursts = +ready=bursts
-REPORT_RATE_ARGS_back_to_back = +ready=always +packet_beats=24 +reports=400
+REPORT_RATE_ARGS_back_to_back = +ready=always +packet_beats=24 +reports=400 +cycles_bound=46
 REPORT_RATE_RTL_3.0 = $(addprefix $(LP_SRC)/rtl/,frag_clock_gate.sv frag_ram_quote.sv frag_report.sv)
 REPORT_RATE_RTL_3.1 = $(addprefix $(RP_SRC)/rtl/,frag_clock_gate.sv frag_ram_quote.sv frag_report.sv)
 

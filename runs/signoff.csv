@@ -82,6 +82,40 @@ rems_frag_lp,setup_slack_ns,0.017653
 rems_frag_lp,synth_cells,32440
 rems_frag_lp,timed_endpoints,61435
 rems_frag_lp,wire_length_um,513968
+rems_frag_rp_base,bench_frag_cycles,25
+rems_frag_rp_base,bench_latency_cycles,9
+rems_frag_rp_base,bench_power_from_ns,4276
+rems_frag_rp_base,bench_power_to_ns,8447
+rems_frag_rp_base,cell_area_um2,7430.19
+rems_frag_rp_base,core_area_um2,33018.5
+rems_frag_rp_base,die_area_um2,34607.2
+rems_frag_rp_base,excepted_endpoints,3240
+rems_frag_rp_base,exceptions,7
+rems_frag_rp_base,hold_slack_ns,0.010713
+rems_frag_rp_base,max_delays_ns,10.889
+rems_frag_rp_base,period_ns,0.889
+rems_frag_rp_base,power_mw,123.247
+rems_frag_rp_base,setup_slack_ns,0.081357
+rems_frag_rp_base,synth_cells,32406
+rems_frag_rp_base,timed_endpoints,61435
+rems_frag_rp_base,wire_length_um,514055
+rems_frag_rp_fast,bench_frag_cycles,25
+rems_frag_rp_fast,bench_latency_cycles,9
+rems_frag_rp_fast,bench_power_from_ns,3607
+rems_frag_rp_fast,bench_power_to_ns,7126
+rems_frag_rp_fast,cell_area_um2,7430.19
+rems_frag_rp_fast,core_area_um2,33018.5
+rems_frag_rp_fast,die_area_um2,34607.2
+rems_frag_rp_fast,excepted_endpoints,3240
+rems_frag_rp_fast,exceptions,7
+rems_frag_rp_fast,hold_slack_ns,0.010713
+rems_frag_rp_fast,max_delays_ns,10.75
+rems_frag_rp_fast,period_ns,0.75
+rems_frag_rp_fast,power_mw,145.847
+rems_frag_rp_fast,setup_slack_ns,0.017357
+rems_frag_rp_fast,synth_cells,32406
+rems_frag_rp_fast,timed_endpoints,61435
+rems_frag_rp_fast,wire_length_um,514055
 rems_frag_spare,bench_frag_cycles,25
 rems_frag_spare,bench_latency_cycles,9
 rems_frag_spare,bench_power_from_ns,4270

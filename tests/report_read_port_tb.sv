@@ -61,6 +61,7 @@ module report_read_port_tb;
   int    beat_gap_pct = 0;
   int    packet_beats = 0;
   int    cycle_limit;
+  int    cycles_bound = 0;                // most cycles from a report's first beat offered to its last taken
   bit    started = 1'b0;
 
   initial begin
@@ -74,6 +75,7 @@ module report_read_port_tb;
     void'($value$plusargs("back_to_back_pct=%d", back_to_back_pct));
     void'($value$plusargs("beat_gap_pct=%d", beat_gap_pct));
     void'($value$plusargs("packet_beats=%d", packet_beats));
+    void'($value$plusargs("cycles_bound=%d", cycles_bound));
     cycle_limit = reports * 400 + 5000;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     if (ready_mode == "always")
@@ -371,6 +373,9 @@ module report_read_port_tb;
             report_cycles_min = cycles;
           if (cycles > report_cycles_max)
             report_cycles_max = cycles;
+          if (cycles_bound > 0 && cycles > cycles_bound)
+            fail($sformatf("report %0d took %0d cycles from its first beat offered to its last taken, more than %0d",
+                           sent, cycles, cycles_bound));
           sent++;
           send_beat = 0;
           offered = 1'b0;
