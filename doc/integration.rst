@@ -759,6 +759,70 @@ In scan test the SRAM macros are written as in release 2.0, whenever the enable 
 the chains load is high, so a scan load leaves their contents undefined, and software writes
 the tunnel table again after scan test, as before.
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0's silicon with a metal fix of the report generator, and it is the
+part for both grades: the same layout is signed off at the 1.333 GHz grade's limits and
+constraints and at the 1.125 GHz grade's, so it drops into the slot of every earlier release
+(Rems-FRAG specification, section Macro read ports). Its views come from ``make
+rp-views-fast`` and ``make rp-ir-views-fast`` into ``build/rp/views_fast``, and from ``make
+rp-views-base`` and ``make rp-ir-views-base`` into ``build/rp/views_base``: the same files
+and checks as release 3.0's, one set of timing models and constraints per grade, and the
+same LEF, pin list and GDS. The LEF and pin list of both sets are release 1.0's byte for
+byte.
+
+What the chip no longer needs to assume: that an SRAM macro's read data holds through a
+write or over an edge with the macro idle. Releases 1.0 to 3.0 need it (README, section
+Erratum); from release 3.1 every read is taken before the macro's next clock edge.
+
+What stays for the chip: the outline, pins, their order, the supply bumps, the function and
+register map apart from ``REVISION``, the cycle counts of the packet path (25 cycles for a
+1,500-byte packet, latency at most 9), the reset bound, the scan ports and chains (16 chains
+of 316 to 727 flops, release 3.0's order), and at each grade its clocks and port budgets.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Release 3.0
+     - Release 3.1 at 1.333 GHz
+     - Release 3.1 at 1.125 GHz
+   * - ``REVISION`` at 0x2C
+     - 0x0000_0300
+     - 0x0000_0301
+     - 0x0000_0301
+   * - Report beats with ``rpt_axis_tready`` high
+     - back to back between captures
+     - about every second cycle
+     - about every second cycle
+   * - Reports for back-to-back reporting 1,500-byte packets
+     - 4 for every 7
+     - 1 for every 2
+     - 1 for every 2
+   * - Power at the workload (estimate)
+     - 145.8 mW
+     - 145.9 mW
+     - 123.2 mW
+   * - Static IR drop at 1.25 times that power, VDD and VSS (estimate)
+     - 2.43%, 2.40%
+     - 2.43%, 2.40%
+     - 2.05%, 2.02%
+   * - Setup slack at SS, hold slack at FF (sign-off)
+     - +17.7 ps, +10.7 ps
+     - +17.4 ps, +10.7 ps
+     - +81.4 ps, +10.7 ps
+
+A driver reads ``MAJOR`` 3 and ``MINOR`` 1 and needs no workaround. The report stream's
+receiver must take ``rpt_axis_tvalid`` low between a report's beats, which the AXI4-Stream
+protocol allows and releases 1.0 to 3.0 already did while a capture paused a send. At the
+1.125 GHz grade the block is release 3.0's layout timed at 889 ps, so its port budgets are
+those of the 1.125 GHz grade's constraints and leave more margin inside than releases 1.0 to
+1.3 had; the Liberty models of ``build/rp/views_base`` give them.
+
 Hand-off views
 ==============
 

@@ -745,6 +745,10 @@ workaround that separates them, since they behave alike at every port.
      - OKAY, 0x0000_0300
      - OKAY, the register
      - ``MAJOR``.``MINOR``, release 3.0
+   * - 3.1
+     - OKAY, 0x0000_0301
+     - OKAY, the register
+     - ``MAJOR``.``MINOR``, release 3.1
 
 Release 2.0 is a new layout of release 1.3's function for the 1.333 GHz
 grade, and reads ``MAJOR`` 2 and ``MINOR`` 0. Each of its 16 ``REVISION``
@@ -754,7 +758,11 @@ bits. Release 2.0.1 is release 2.0's silicon with new hand-off views, so it
 reads the same. Release 3.0 is a new base for the same grade, with the SRAM
 clocks gated for power, and reads ``MAJOR`` 3 and ``MINOR`` 0; its bits are
 built as release 2.0's. Releases 2.0, 2.0.1 and 3.0 behave alike at every
-port.
+port. Release 3.1 is release 3.0's silicon with a metal fix of the report
+generator, reads ``MAJOR`` 3 and ``MINOR`` 1, and serves both grades in the
+slot of every earlier release. It differs from release 3.0 at one port only,
+in the spacing of report beats (section Requests that meet, row Report beats
+and ``rpt_axis_tready``).
 
 A later metal-only release changes ``MINOR``, and a driver that finds
 ``REVISION`` applies its workarounds by that value. Neither read has an
@@ -831,6 +839,18 @@ Counters, reports and registers
      - Both use the quote SRAMs, and the capture goes first. The report being
        sent pauses, with ``rpt_axis_tvalid`` low between beats, while the next
        quote is captured.
+   * - Report beats and ``rpt_axis_tready``
+     - From release 3.1 the unit fetches a quote row only when the register
+       stages behind the SRAMs are sure to take it at the next edge, judged
+       without ``rpt_axis_tready``. While ``rpt_axis_tvalid`` is high a
+       report's beats therefore follow each other about every second cycle,
+       with ``rpt_axis_tvalid`` low between them, even while
+       ``rpt_axis_tready`` stays high. A 20-beat report takes 26 to 46
+       cycles from its first beat offered to its last beat taken with the
+       stream always ready, and back-to-back reporting packets get one report
+       in two. Releases 1.0 to 3.0 send the beats of a report back to back
+       between captures. The rates under backpressure are in the Rems-FRAG
+       specification, section Macro read ports.
    * - Reporting packet and the two report slots
      - A slot is in use from the first beat of its capture until its report's
        last beat is sent. A reporting packet that finds both slots in use is

@@ -265,7 +265,10 @@ still in use when the third packet arrives, and it is dropped. With reporting
 1,500-byte packets back to back, simulation of the RTL sends 4 reports for
 every 7 packets, one every 42 cycles on average, or about 27 million reports
 per second. The workload, with every fourth packet reporting, offers about
-one report every 100 cycles and loses none.
+one report every 100 cycles and loses none. Release 3.1 sends at most one
+beat every two cycles while the report stream's register is full, and one
+report for every two such packets, one every 48 cycles (section Macro read
+ports).
 
 Report rate limit
 -----------------
@@ -329,7 +332,8 @@ and wraps, as every counter does. The timer cannot wrap, since it restarts at
 every token and every change.
 
 The report unit itself sustains one report every 40 cycles at most (section
-Reports), about 28 million a second, so a limit only matters below that rate.
+Reports), about 28 million a second, and from release 3.1 one every 48, so a
+limit only matters below that rate.
 The largest rate that the requirement asks for, 1,000,000 a second, is an
 ``INTERVAL`` of 1,125. The workload offers about one report every 100 cycles,
 so an ``INTERVAL`` of 50 with a ``BURST`` of 8 withholds none of them.

@@ -521,3 +521,103 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 15,224
      - fast_views, lp
+   * - rd01
+     - releases 1.3, 3.0 and 3.1 RTL with the read-port models, commit 6ff3da5
+     - 12 bench runs each with two models; unit benches
+     -
+     -
+     -
+     -
+     -
+     -
+     - rp
+   * - rp01
+     - release 3.0 routed DEF, fetch gated with ``rpt_axis_tready``
+     - metal fix, flow timing
+     - -334.1
+     - -3297.1
+     - +10.9
+     - 0
+     - 0
+     - 7,430
+     - rp
+   * - rp02
+     - as rp01, a spare clock gate on the send state
+     - refused by the fix stage (``scan_en`` net on M5 to M7)
+     -
+     -
+     -
+     -
+     -
+     -
+     - rp
+   * - rp03
+     - rp02 with a ``scan_en`` leaf on M4
+     - metal fix, flow timing
+     - -196.8
+     - -815.1
+     - -12.9
+     - 0
+     - 0
+     - 7,430
+     - rp
+   * - rp04
+     - macros read on each request, gate on six send flops
+     - metal fix, flow timing
+     - -39.2
+     - -48.3
+     - -4.0
+     - 0
+     - 0
+     - 7,430
+     - rp
+   * - rp05
+     - room from registered state (the released patch)
+     - metal fix, flow timing
+     - -41.6
+     - -85.8
+     - +10.9
+     - 0
+     - 0
+     - 7,430
+     - rp
+   * - rp06
+     - rp05, ``rpt_axis_tvalid`` from the port inverter
+     - refused by the fix stage (net on M5 and M6)
+     -
+     -
+     -
+     -
+     -
+     -
+     - rp
+   * - rp07
+     - rp05, fetch and its complement one gate after release 3.0's
+     - metal fix, MINOR 1, flow timing
+     - +13.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,430
+     - rp
+   * - so12
+     - rp07 at 1.333 GHz, commit 16cbba6
+     - whole sign-off, SIGNOFF PASS (30)
+     - +17.4 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - 7,430
+     - rp
+   * - so13
+     - rp07 at 1.125 GHz, commit 16cbba6
+     - whole sign-off, SIGNOFF PASS (30)
+     - +81.4 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - 7,430
+     - rp
