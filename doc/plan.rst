@@ -2216,7 +2216,9 @@ The kit's read-port model and the write-through model of the two-port file
 check this with an ``$error`` at every read edge on which the read and write
 addresses are equal with both enables high. The simulator and sign-off both
 fail a run on an ``$error``, so every bench run made with either model is
-that check. Our own model, which sign-off uses, does not check it.
+that check, sign-off's runs of release 3.1 included. The model in
+``macros/``, which the sign-off of releases 1.0 to 3.0 read, does not check
+it.
 
 The check can only fire with all 64 rows unread. In the 12 runs at most 40
 rows are unread (``errors``), so the bench alone comes nowhere near it. The

@@ -15,8 +15,8 @@ Read-port runs (rd01)
 =====================
 
 ``make read-port-1.3``, ``read-port-3.0`` and ``read-port-3.1`` ran the 12 bench runs of each
-release's RTL with the read-port models and with the write-through models, on commit
-6ff3da5's files. Release 1.3 passed 0 of 24 (the input buffer's beat 1 waits over a free
+release's RTL with the read-port models and with the write-through models, on the files of
+commit 6ff3da5 (``make report-rate`` again on those of 5049994, with the bound below). Release 1.3 passed 0 of 24 (the input buffer's beat 1 waits over a free
 read edge, ``directed`` fails at edge 592), release 3.0 passed 22 of 24 (``random`` seed 8
 fails at edge 6,901 with both models, a report's checksum wrong), release 3.1 passed 24 of
 24. ``make read-port-selftest`` saw both two-port models stop a same-row read and write.
