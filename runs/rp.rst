@@ -167,6 +167,18 @@ The write-through configuration, ``signoff run signoff/rems_frag_rp_wt.toml --on
 lock,design,bench,coverage,mutants``, ended ``SIGNOFF PARTIAL`` with those 5 passed: bench
 16 of 16, lines 100%, branches 99.0%, mutants 100% and control 85%.
 
+rel13 and ci14
+==============
+
+Run rel13, ``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of commit 5049994
+with an empty HOME, rebuilt every release and ended ``SIGNOFF PASS`` for each as a release,
+``rems_frag_rp_fast`` and ``rems_frag_rp_base`` with 31 checks each (the lock and the record
+of so12's and so13's figures among them), ran release 3.1's own checks, read-port runs,
+equivalence, mask list, picture, IR maps and the views of both grades, and exited 0 in
+270 minutes. Its release 3.1 and release 3.0 final DEF and netlist are byte for byte
+those of so12, so13 and so11. Run ci14, ``.ci/run`` on a clean checkout of commit e106ff4
+with an empty HOME beside rel13: 24 passed, 0 failed, 1,613 s.
+
 Not run
 =======
 

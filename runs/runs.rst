@@ -621,3 +621,23 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 7,430
      - rp
+   * - ci14
+     - commit e106ff4, clean checkout, empty HOME
+     - CI, 24 passed, 0 failed, 27 minutes beside rel13
+     -
+     -
+     -
+     -
+     -
+     -
+     - rp
+   * - rel13
+     - releases 1.0 to 1.3, 2.0.1, 3.0 and 3.1, commit 5049994
+     - whole sign-off of the eight configurations with ``--release``, PASS each, every own check, exit 0
+     - +17.4 (sign-off, 3.1 at 1.333 GHz)
+     - 0
+     - +10.7 (sign-off, 3.1)
+     - 0
+     - 0
+     - 7,430
+     - rp
