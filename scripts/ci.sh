@@ -72,6 +72,7 @@ step eco2_own_checks make eco2-check-xprop
 step rp_own_checks make rp-check-xprop read-port-selftest read-port-3.1 fifo-full report-rate
 signoff_step spare_config run signoff/rems_frag_spare.toml --only lock,design --out "$log_dir/spare_config"
 step spare_own_checks make spare-check-spares-selftest
+step release_chains_selftest make release-chains-selftest
 step window_sweep make window-sweep
 step layout make ci-layout
 signoff_step early run signoff/rems_frag.toml --early build/layout/7_place.def --out "$log_dir/early"
