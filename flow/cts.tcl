@@ -149,6 +149,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SCAN ORDER BY LEAF
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+  source flow/scan_leaf_order.tcl
+}
+
 # REPAIR AT BOTH CORNERS
 file delete $report_dir/8_cts_latency.rpt
 set ::clock_tree_built 1
