@@ -57,12 +57,18 @@ include flow/lp.mk
 # RELEASE 3.1
 include flow/rp.mk
 
+# RELEASE 4.0
+include flow/r4.mk
+
 # OWN CHECKS
 
 include checks.mk
 include flow/fast_checks.mk
 include flow/lp_checks.mk
 include flow/rp_checks.mk
+include flow/r4_checks.mk
+include flow/scan_table.mk
+include flow/hold_causes.mk
 include tools/window_sweep.mk
 
 # CONSTRAINT CHECK
@@ -231,6 +237,35 @@ release-3.1-checks:
 	$(MAKE) read-port-3.1 read-port-selftest rp-checks rp-equiv rp-mask-list rp-picture rp-ir-maps
 	$(MAKE) rp-ir-views-fast rp-views-fast rp-ir-views-base rp-views-base
 
+# Release 4.0, release 3.1's function with the report stream at full rate,
+# the macros quiet in scan shift and the input buffer's count saturated,
+# laid out anew in the same slot: its sign-off at both grades as for release
+# 3.1, the function checks with the write-through variant, the bench runs with
+# the kit's read port, the own checks, equivalence and views at both grades,
+# the dry run of a metal spin, the tunnel table across a scan load and the
+# hold buffers by cause.
+.PHONY: release-4.0-build release-4.0-signoff-fast release-4.0-signoff-base release-4.0-function \
+  release-4.0-checks signoff-r4
+release-4.0-build: r4 r4-timing
+
+release-4.0-signoff-fast:
+	$(call signoff_verdict,$(R4_FAST_CONFIG),build/signoff_r4_fast.log)
+
+release-4.0-signoff-base:
+	$(call signoff_verdict,$(R4_BASE_CONFIG),build/signoff_r4_base.log)
+
+release-4.0-function:
+	signoff run $(R4_WT_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/rems_frag_r4_wt \
+	  | tee build/signoff_r4_wt.log
+	@tail -1 build/signoff_r4_wt.log | grep -q '^SIGNOFF PARTIAL'
+	@! grep -q '^FAIL\|^ERROR' build/signoff_r4_wt.log
+
+release-4.0-checks:
+	$(MAKE) read-port-4.0 report-rate-4.0 report-share-selftest fifo-full-4.0 scan-table-4.0 scan-table-3.1-fails \
+	  r4-checks r4-equiv r4-picture r4-ir-maps \
+	  r4-dry-run r4-dry-equiv hold-causes-3.1 hold-causes-4.0 hold-causes-4.0-selftest
+	$(MAKE) r4-ir-views-fast r4-views-fast r4-ir-views-base r4-views-base
+
 # One release alone, in the chain's order, as before the chains ran side by side
 signoff-eco1: python-packages
 	$(MAKE) release-1.1-build
@@ -263,6 +298,13 @@ signoff-rp: python-packages
 	$(MAKE) release-3.1-signoff-base
 	$(MAKE) release-3.1-function
 	$(MAKE) release-3.1-checks
+
+signoff-r4: python-packages
+	$(MAKE) release-4.0-build
+	$(MAKE) release-4.0-signoff-fast
+	$(MAKE) release-4.0-signoff-base
+	$(MAKE) release-4.0-function
+	$(MAKE) release-4.0-checks
 
 # CONTINUOUS INTEGRATION
 

@@ -71,6 +71,8 @@ READ_PORT_RTL_3.0 = $(LP_RTL)
 READ_PORT_BENCH_3.0 = $(LP_BENCH)
 READ_PORT_RTL_3.1 = $(RP_RTL)
 READ_PORT_BENCH_3.1 = $(RP_BENCH)
+READ_PORT_RTL_4.0 = $(R4_RTL)
+READ_PORT_BENCH_4.0 = $(R4_BENCH)
 
 # $(call read_port_run,RELEASE,MODEL_KIND,RUN)
 define read_port_run
@@ -79,21 +81,22 @@ $(READ_PORT_DIR)/$(1)/$(2)/$(3).log: $$(READ_PORT_RTL_$(1)) $$(READ_PORT_BENCH_$
 	$$(call simulate_log,rems_frag_tb,$$(READ_PORT_RTL_$(1)) $$(MACRO_NAMES:%=macros/%_$(2).sv) $$(READ_PORT_BENCH_$(1)),$$(CELL_MODELS),$$@,$$(READ_PORT_ARGS_$(3)))
 endef
 
-$(foreach release,1.3 3.0 3.1,$(foreach kind,$(READ_PORT_MODEL_KINDS),$(foreach run,$(READ_PORT_RUNS),\
+$(foreach release,1.3 3.0 3.1 4.0,$(foreach kind,$(READ_PORT_MODEL_KINDS),$(foreach run,$(READ_PORT_RUNS),\
   $(eval $(call read_port_run,$(release),$(kind),$(run))))))
 
 READ_PORT_LOGS = $(foreach kind,$(READ_PORT_MODEL_KINDS),$(READ_PORT_RUNS:%=$(READ_PORT_DIR)/$(1)/$(kind)/%.log))
 READ_PORT_PAIRS = $(foreach kind,$(READ_PORT_MODEL_KINDS),$(foreach run,$(READ_PORT_RUNS),\
   $(kind)/$(run)=$(READ_PORT_DIR)/$(1)/$(kind)/$(run).log))
 
-.PHONY: read-port-1.3 read-port-3.0 read-port-3.1 read-port-logs-1.3 read-port-logs-3.0 read-port-logs-3.1 \
-  read-port-selftest
+.PHONY: read-port-1.3 read-port-3.0 read-port-3.1 read-port-4.0 read-port-logs-1.3 read-port-logs-3.0 \
+  read-port-logs-3.1 read-port-logs-4.0 read-port-selftest
 
 read-port-logs-1.3: $(call READ_PORT_LOGS,1.3)
 read-port-logs-3.0: $(call READ_PORT_LOGS,3.0)
 read-port-logs-3.1: $(call READ_PORT_LOGS,3.1)
+read-port-logs-4.0: $(call READ_PORT_LOGS,4.0)
 
-read-port-1.3 read-port-3.0 read-port-3.1: read-port-%: scripts/judge_runs.py
+read-port-1.3 read-port-3.0 read-port-3.1 read-port-4.0: read-port-%: scripts/judge_runs.py
 	@$(MAKE) --no-print-directory -j $(READ_PORT_JOBS) read-port-logs-$*
 	$(PYTHON) -B scripts/judge_runs.py "release $* with the kit's read port" $(call READ_PORT_PAIRS,$*) \
 	  -o $(READ_PORT_DIR)/$*/runs.txt

@@ -32,17 +32,20 @@ signoff_step() {
 }
 
 # FUNCTION CHECKS
-# The bench, coverage and mutants of releases 1.0, 1.1, 1.3, 2.0, 3.0 and 3.1
-# run side by side, each on its own copy of the RTL, since one after another
-# they take over 20 minutes. Release 3.1's read the kit's read-port models.
+# The bench, coverage and mutants of releases 1.0, 1.1, 1.3, 2.0, 3.0, 3.1 and
+# 4.0 run side by side, each on its own copy of the RTL, since one after
+# another they take over 20 minutes. Releases 3.1 and 4.0 read the kit's
+# read-port models.
 step eco1_source make eco1-source
 step eco2_source make eco2-source
 step fast_source make fast-source
 step lp_source make lp-source
 step rp_source make rp-source
+step r4_source make r4-source
 function_checks=(function signoff/rems_frag.toml eco1_function signoff/rems_frag_eco1.toml
                  eco2_function signoff/rems_frag_eco2.toml fast_function signoff/rems_frag_fast.toml
-                 lp_function signoff/rems_frag_lp.toml rp_function signoff/rems_frag_rp_fast.toml)
+                 lp_function signoff/rems_frag_lp.toml rp_function signoff/rems_frag_rp_fast.toml
+                 r4_function signoff/rems_frag_r4_fast.toml)
 pids=()
 for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
   name=${function_checks[index]}
@@ -58,7 +61,7 @@ for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
   name=${function_checks[index]}
   if [ "$(cat "$log_dir/$name.rc" 2>/dev/null)" = 0 ] && tail -1 "$log_dir/$name.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
     passed=$((passed + 1))
-    echo "=== $name: PASS ($(( $(date +%s) - start )) s for the six)"
+    echo "=== $name: PASS ($(( $(date +%s) - start )) s for the seven)"
   else
     failed=$((failed + 1))
     failed_steps="$failed_steps $name"
@@ -70,6 +73,7 @@ done
 step eco1_own_checks make eco1-check-xprop eco1-check-counter-wrap eco1-check-counter-wrap-selftest
 step eco2_own_checks make eco2-check-xprop
 step rp_own_checks make rp-check-xprop read-port-selftest read-port-3.1 fifo-full report-rate
+step r4_own_checks make r4-check-xprop read-port-4.0 fifo-full-4.0 report-rate-4.0 report-share-selftest
 signoff_step spare_config run signoff/rems_frag_spare.toml --only lock,design --out "$log_dir/spare_config"
 step spare_own_checks make spare-check-spares-selftest
 step release_chains_selftest make release-chains-selftest

@@ -28,6 +28,9 @@ module fifo_full_tb;
   frag_fifo dut (
     .clk           (clk),
     .rst           (rst),
+`ifdef FIFO_SCAN_EN
+    .scan_en       (1'b0),                // from release 4.0 the buffer quiets its macros in scan shift
+`endif
     .fifo_wr_valid (fifo_wr_valid),
     .fifo_wr_data  (fifo_wr_data),
     .fifo_wr_last  (fifo_wr_last),
