@@ -23,7 +23,11 @@ a trial of its own through global route, before the flow of release 3.0 was
 written. R42 to R46 come from a review of the macros' read ports against the
 kit's read port and a write-through variant (Rems-FRAG specification,
 section Macro read ports), made on the RTL of releases 1.3 and 3.0 and the
-fetch patch of release 3.1 with the bench's 12 runs on those models. Every
+fetch patch of release 3.1 with the bench's 12 runs on those models. R47
+lists a weakness of release 3.1 that release 4.0 fixes, R48 was found by the
+gate-level run of the tunnel table across a scan load, and R49 to R54 come
+from a review of release 4.0's plan (Rems-FRAG specification, section Release
+4.0) against the requirements alone, before its layout was signed off. Every
 fix is written into the Rems-FRAG specification or the Rems-FRAG interface
 document. The bench runs named below are those of the specification, section
 Verification, and a row's test is closed only when its run passes. The run
@@ -507,8 +511,9 @@ records list which runs have passed.
      - The plan states that the gates are an exception to that rule, why,
        and that a scan load leaves the macros' contents undefined, so
        software writes the tunnel table again after scan test.
-     - none: a statement of behaviour that release 2.0 shares
-     - Fixed in the plan.
+     - none: a statement of behaviour that release 2.0 shares;
+       from release 4.0 ``make scan-table-4.0``
+     - Fixed in the plan; fixed in the RTL from release 4.0 (R48).
    * - R40
      - The report generator can hold a fetched quote row in the macro's
        output while ``rpt_axis_tready`` is low, and a capture may write the
@@ -618,5 +623,98 @@ records list which runs have passed.
        counters' clock gate (run record rp). The workload's one report in
        100 cycles and any rate limit up to the requirement's 1,000,000 a
        second are far below the unit's rate.
-     - ``make report-rate`` (rates with and without backpressure), run rd01
-     - Accepted, stated in the specification.
+     - ``make report-rate`` (rates with and without backpressure), run rd01;
+       ``make report-rate-4.0``
+     - Accepted in release 3.1; fixed in release 4.0.
+   * - R47
+     - ``fifo_free`` is 7 bits and counts ``fifo_free - write + pop``. A
+       writer one beat past a full buffer wraps it from 0 to 127, the
+       ingress then sees free rows, and only the bench's own count of unread
+       beats notices.
+     - minor
+     - From release 4.0 the count stops at 0 and at 64, and two assertions
+       in ``frag_fifo`` stop any run that writes with no row free or pops an
+       empty buffer.
+     - ``make fifo-full-4.0``: the writer one beat past ``fifo_free`` stops on
+       the assertion
+     - Fixed in release 4.0.
+   * - R48
+     - With the macros quiet in scan shift alone, a gate-level run that
+       writes the table, shifts a full load and leaves test mode before the
+       resets loses one table row in six of eight seeds: the first function
+       edges run on the loaded state before the reset synchronizers assert.
+     - serious
+     - ``quiet`` is ``scan_en || rst``, and the specification gives the
+       tester's exit from scan test: reset pins low before ``scan_en``
+       falls, 16 edges, then ``test_mode`` falls.
+     - ``make scan-table-4.0`` (eight seeds), ``make scan-table-3.1-fails``
+     - Fixed in release 4.0.
+   * - R49
+     - A capture cycle of an ATPG pattern runs with ``scan_en`` low and the
+       resets high, so a loaded ``u_table.slot_queued`` writes a table entry
+       and the plan's claim that the tester's patterns keep the table is
+       false. With the kit's read-port models a capture with equal loaded
+       input buffer pointers also stops a pattern simulation on the
+       same-row check.
+     - minor
+     - The specification says that a scan load and the exit keep the
+       macros' words, that a pattern set with capture cycles leaves them
+       undefined, and that software writes the table again after scan test,
+       as before. Capture stays unchanged, as required.
+     - none: a statement of behaviour
+     - Fixed in the plan.
+   * - R50
+     - ``quiet`` puts one more gate level on the table banks' enable, the
+       tightest macro enable at 750 ps, which had 6 ps at global route in
+       release 3.0's trial.
+     - minor
+     - None in the RTL. The layout times it at both grades; the worst path
+       of release 4.0 is elsewhere (run record r4).
+     - sign-off's slack check of ``rems_frag_r4_fast`` and
+       ``rems_frag_r4_base``
+     - Closed by the sign-off runs.
+   * - R51
+     - The order by leaf could put a synchronizer's second stage ahead of
+       its first, or end a chain on a first stage, which breaks the scan
+       rules of section Clocks, modes and resets.
+     - minor
+     - The stage keeps each pair as one unit in order, and the floorplan and
+       scan check runs on the final layout.
+     - ``make r4-check-floorplan`` (0 chains end on or split a
+       synchronizer)
+     - Closed.
+   * - R52
+     - After the order by leaf the chain file written at placement no
+       longer matches the netlist. The scan shift run checks chain lengths
+       only, so it passes with the old file, and a tester's patterns made
+       from it would load the wrong flops.
+     - serious
+     - The stage writes the chain file again, and ``make
+       r4-check-scan-order`` traces every hop of the final netlist against
+       it.
+     - ``make r4-check-scan-order`` and its self-test with two flops swapped
+     - Closed.
+   * - R53
+     - The locked bench never raises ``scan_en`` and never reaches a limit
+       of ``fifo_free``, so a mutant of ``quiet`` or of the saturation is
+       seen only by the project's own runs, and the saturation's branches
+       cannot be covered.
+     - minor
+     - The runs that see them are part of make signoff: ``make
+       scan-table-4.0``, ``make fifo-full-4.0`` and the report generator's
+       bench. Sign-off's mutants and coverage are reported as drawn (run
+       record r4).
+     - ``make scan-table-4.0``, ``make fifo-full-4.0``, ``make
+       report-rate-4.0``
+     - Open as a limit of the locked bench.
+   * - R54
+     - The interface and the plan still describe release 3.1 in places: the
+       report beat spacing, ``REVISION``, the report rate in section Report
+       rate limit, the chain lengths, and the rule that
+       ``rpt_axis_tready`` lands in a flip-flop before it fans out, which
+       release 4.0 no longer keeps.
+     - minor
+     - The interface and the specification give release 4.0's figures and
+       the port's fan-out.
+     - none: document text
+     - Fixed in the documents.

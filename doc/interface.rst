@@ -10,7 +10,10 @@ control registers, the counters and the tunnel table over ``s_axil``.
 
 The streams run on ``core_clk`` and the register port on ``cfg_clk``. Every
 output is driven straight from a flip-flop, and every input, each ``tready``
-included, lands in a flip-flop before it fans out.
+included, lands in a flip-flop before it fans out. From release 4.0
+``rpt_axis_tready`` is the exception: it reaches nine flip-flops and the
+clock gate of the report's output register through a few gates, within the
+report stream's input budget.
 
 Ports
 =====
@@ -749,6 +752,10 @@ workaround that separates them, since they behave alike at every port.
      - OKAY, 0x0000_0301
      - OKAY, the register
      - ``MAJOR``.``MINOR``, release 3.1
+   * - 4.0
+     - OKAY, 0x0000_0400
+     - OKAY, the register
+     - ``MAJOR``.``MINOR``, release 4.0
 
 Release 2.0 is a new layout of release 1.3's function for the 1.333 GHz
 grade, and reads ``MAJOR`` 2 and ``MINOR`` 0. Each of its 16 ``REVISION``
@@ -762,7 +769,10 @@ port. Release 3.1 is release 3.0's silicon with a metal fix of the report
 generator, reads ``MAJOR`` 3 and ``MINOR`` 1, and serves both grades in the
 slot of every earlier release. It differs from release 3.0 at one port only,
 in the spacing of report beats (section Requests that meet, row Report beats
-and ``rpt_axis_tready``).
+and ``rpt_axis_tready``). Release 4.0 is a new base for both grades in the
+same slot, reads ``MAJOR`` 4 and ``MINOR`` 0, sends report beats back to
+back again, and keeps the tunnel table across a scan load that ends as the
+integration notes give.
 
 A later metal-only release changes ``MINOR``, and a driver that finds
 ``REVISION`` applies its workarounds by that value. Neither read has an
@@ -849,8 +859,12 @@ Counters, reports and registers
        cycles from its first beat offered to its last beat taken with the
        stream always ready, and back-to-back reporting packets get one report
        in two. Releases 1.0 to 3.0 send the beats of a report back to back
-       between captures. The rates under backpressure are in the Rems-FRAG
-       specification, section Macro read ports.
+       between captures, and so does release 4.0, whose stages hold up to
+       four rows and count them in a register: with the stream always ready
+       a 20-beat report takes 20 to 40 cycles, and back-to-back reporting
+       packets get four reports in seven. The rates under backpressure are
+       in the Rems-FRAG specification, sections Macro read ports and Release
+       4.0.
    * - Reporting packet and the two report slots
      - A slot is in use from the first beat of its capture until its report's
        last beat is sent. A reporting packet that finds both slots in use is

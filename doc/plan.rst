@@ -268,7 +268,8 @@ per second. The workload, with every fourth packet reporting, offers about
 one report every 100 cycles and loses none. Release 3.1 sends at most one
 beat every two cycles while the report stream's register is full, and one
 report for every two such packets, one every 48 cycles (section Macro read
-ports).
+ports). Release 4.0 sends at full rate again, with release 3.0's figures
+(section Release 4.0).
 
 Report rate limit
 -----------------
@@ -332,8 +333,8 @@ and wraps, as every counter does. The timer cannot wrap, since it restarts at
 every token and every change.
 
 The report unit itself sustains one report every 40 cycles at most (section
-Reports), about 28 million a second, and from release 3.1 one every 48, so a
-limit only matters below that rate.
+Reports), about 28 million a second, in release 3.1 one every 48 and from
+release 4.0 one every 40 again, so a limit only matters below that rate.
 The largest rate that the requirement asks for, 1,000,000 a second, is an
 ``INTERVAL`` of 1,125. The workload offers about one report every 100 cycles,
 so an ``INTERVAL`` of 50 with a ``BURST`` of 8 withholds none of them.
@@ -683,7 +684,10 @@ Scan and clock gating
   global placement.
 - 16 chains. The frozen layout has 11,041 scan flops: one chain of 287
   register-domain flops and 15 core chains of 716 or 717. The longest chain
-  loads in 717 shift cycles, 7.17 us at 100 MHz.
+  loads in 717 shift cycles, 7.17 us at 100 MHz. Release 4.0 has 11,735 scan
+  flops, 316 in the register domain and 761 or 762 in each core chain, which
+  loads in 7.62 us, and orders each chain again by clock leaf after the
+  trees are built (section Release 4.0).
 - No chain mixes the core and register domains, and no chain ends on the
   first stage of a synchronizer.
 - Clock gates are ``ICG`` cells behind a wrapper, with the test enable on
@@ -2269,6 +2273,249 @@ models.
 Note that with the input buffer failing first, the runs of release 1.3 do
 not show the quote fetch's own failure. By the table above it waits in the
 same state as release 3.0's, and over idle edges as well.
+
+Release 4.0
+===========
+
+Release 4.0 is release 3.1's function on a new base for both grades, in the
+same slot. It changes the RTL in three places, each for a weakness that
+release 3.1 lists: the report stream runs at full rate again (design review
+R46), the macros see no edge in scan shift or in a core reset (R39), and the
+input buffer's free-row count can no longer wrap (R47). The change is one
+patch after release 3.1's five. ``REVISION`` reads 0x0000_0400, and the
+expected value is the only change to the locked bench. The packet path is
+untouched, so a 1,500-byte packet cut for an MTU of 1,280 still leaves within
+25 cycles and the pass-through latency stays 9 cycles. The layout is new, with
+hold repaired by its cause (section Hold buffers by cause below).
+
+Report stream at full rate
+--------------------------
+
+In release 3.1 a fetch waits while the output register holds a beat and two
+of ``sram_valid``, ``read_valid`` and ``skid_valid`` are set (section Quote
+fetch). With ``rpt_axis_tready`` always high the SRAM and read stages stay
+full behind the output register, so every other fetch waits and a send moves
+one beat every two cycles. A report then takes 26 to 46 cycles from its first
+beat offered to its last taken, against 20 to 40 in release 3.0, and reporting
+1,500-byte packets back to back get one report in two.
+
+Release 4.0 adds a second skid entry and replaces ``row_room`` with a
+register that counts the rows held behind the macro, in the SRAM, read, skid
+and output stages:
+
+.. code-block:: systemverilog
+
+   assign push      = read_valid && skid_count != 2'd2;
+   assign read_load = sram_valid && (!read_valid || push);
+   assign fetch     = send_active && !cap_valid_q && rows_held < 3'd4;
+
+   rows_held <= rows_held + 3'(fetch) - 3'(rpt_axis_tvalid && rpt_axis_tready);
+
+The two skid entries form a queue in order, with ``skid_head`` and
+``skid_tail`` pointers, and each entry has its own clock gate. The output
+register loads from the head entry while the queue holds a row, and from the
+read register otherwise.
+
+Every fetched row is still taken at the next edge, as section Macro read
+ports requires. We write ``s``, ``r``, ``k`` and ``v`` for ``sram_valid``,
+``read_valid``, ``skid_count`` and ``rpt_axis_tvalid``, and ``H = s + r + k +
+v``.
+
+- Rows only move from stage to stage, so each edge changes ``H`` by the
+  fetch less the beat taken, as it changes ``rows_held``. Both are 0 after
+  reset, so ``rows_held`` equals ``H``. A fetch needs ``H`` at most 3, so
+  ``H`` is at most 4 after any edge, whatever ``rpt_axis_tready`` does.
+- ``k > 0`` implies ``v = 1``, since a row stays in the queue only while the
+  output register holds a beat that is not taken.
+- After a fetch at edge ``E``, ``s = 1``, so ``r + k + v <= 3``. If ``r = 1``
+  then ``k + v <= 2``, and ``k = 2`` would need ``v = 1``, so ``k <= 1`` and
+  ``push`` is high. ``read_load`` is therefore high in the cycle after each
+  fetch, and the row enters ``read_data`` at ``E + 1``.
+
+The argument uses no value of ``rpt_axis_tready``, because ``fetch``,
+``push`` and ``read_load`` come from registers only. Two immediate assertions
+in the report generator check it in every simulation after reset:
+``rows_held`` equals ``H``, and ``!sram_valid || read_load``. With the row
+limit raised to 5, and with a count that ignores ``rpt_axis_tready``, the
+report generator's bench fails in its four runs with backpressure on these
+assertions before any wrong byte.
+
+With ``rpt_axis_tready`` high the steady state is ``s = r = v = 1`` and ``k =
+0``, so a row is fetched and a beat taken in every cycle. ``make
+report-rate-4.0`` gives, with the kit's read port and with the write-through
+variant alike:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``rpt_axis_tready``
+     - Release 3.0
+     - Release 3.1
+     - Release 4.0
+   * - always high, cycles a report (min, mean, max)
+     - 20, 27.2, 40
+     - 26, 36.2, 46
+     - 20, 27.2, 40
+   * - always high, 24-beat reporting packets back to back
+     - 4 reports in 7
+     - 1 in 2
+     - 4 in 7 (400 for 699)
+   * - high in 50% of cycles at random, cycles a report
+     - not run
+     - 36, 57.2, 84
+     - 28, 53.3, 74
+
+The report generator's bench bound is therefore 40 cycles again with the
+stream always ready, and the back-to-back run must give at least four
+reports in seven (``scripts/check_report_share.py``, which fails on release
+3.1's run). With the bound at 40, release 3.1's runs fail.
+
+``fetch`` is now one gate on ``send_active``, ``cap_valid_q`` and bit 2 of
+``rows_held``, so the quote stores' enable, address and clock gate are nearer
+their registers than in release 3.1. ``rpt_axis_tready`` reaches
+``rpt_axis_tvalid``, ``rows_held``, the skid count and pointers, the sent
+count and the clock gate of the output register, nine flops where release
+3.1 had three, and no wide enable or data select, as section Budgets
+requires. The worst of these paths, ``rpt_axis_tready`` to the output
+register's clock gate, is the one that release 3.0 also had at the top of
+its list; its slack is in the run record. The change costs 519 flops and one
+clock gate.
+
+Macros quiet in scan shift and in reset
+---------------------------------------
+
+From release 3.0 each macro clock pin is behind a gate whose enable is that
+port's enable and whose test enable is tied low (section Power recovery). In
+``shift`` those enables come from scan flops, so a shifted 1 in
+``u_ingress.port_valid`` clocks and writes all eight input buffer macros, and
+a shifted ``u_table.slot_queued`` writes a table entry (design review R39).
+A gate-level run of release 3.1's routed netlist that writes all 1,024
+tunnel table entries, shifts a full random load through every chain and
+reads the table back finds 182 to 209 entries changed (``make
+scan-table-3.1-fails``, eight seeds).
+
+In release 4.0 each macro wrapper takes a ``quiet`` input, and the gate
+enables and the macro's write enable are ANDed with its inverse. Each unit
+drives ``quiet`` with ``scan_en || rst``, its core reset. With ``scan_en``
+alone, the bench found a second fault: with the loaded state still in the
+flops, the first function edges after ``test_mode`` falls can write a row
+before the reset synchronizers assert, which lost one row in six of eight
+seeds. Quiet in reset closes that, provided that scan test ends in this
+order, which the integration notes give to the tester:
+
+1. Both reset pins fall while ``scan_en`` is still high. In ``test_mode`` the
+   pins drive the resets directly (section Clocks, modes and resets), so
+   every macro is quiet from then on.
+2. ``scan_en`` falls, and at least 16 ``core_clk`` edges follow with the
+   pins low, so the registers are reset and both synchronizers hold their
+   reset.
+3. ``test_mode`` falls, then the pins rise after the reset's minimum length,
+   as after any reset.
+
+A capture (``scan_en`` low, resets high) clocks and writes the macros from
+the loaded state as before, so capture and function are unchanged. A scan
+load, a chain test and the exit above keep the macros' words, but an ATPG
+pattern set has capture cycles, and a loaded ``u_table.slot_queued`` then
+writes a table entry (design review R49). Software therefore still writes
+the tunnel table again after scan test with capture cycles. With the kit's
+read-port models, a capture whose loaded input buffer pointers are equal
+also stops a pattern simulation on the same-row check. ``make
+scan-table-4.0`` runs the bench of release 3.1 on release 4.0's routed
+netlist with the kit's read-port models and the exit above. ``quiet`` adds one gate level to the gate enables,
+and the core reset reaches 22 gate enables and 14 write enables, against the
+core clock in ``func`` and the 10 ns clock in ``shift``.
+
+Input buffer free rows
+----------------------
+
+``fifo_free`` is 7 bits and counted ``fifo_free - write + pop``. A writer one
+beat past a full buffer wrapped it from 0 to 127, the ingress then saw free
+rows, and in release 3.1 only the bench's own count of unread beats noticed
+(design review R47). The count now stops at 0 and at 64, and two immediate
+assertions in ``frag_fifo``, checked at every edge outside reset in the
+simulator and in Verilator, stop a run with an ``$error`` on a write with
+``fifo_free`` at 0 and on a pop with ``fifo_free`` at 64. In a legal run
+neither limit is reached and the count is the same as before. ``make
+fifo-full-4.0`` fills the buffer to 64 unread rows about 700 times a run, and
+its writer one beat past ``fifo_free`` stops on the first assertion.
+
+Hold buffers by cause
+---------------------
+
+Release 3.1's routed layout has 7,206 hold buffers, 15% of its instances.
+``make hold-causes-3.1`` times every chain of them at both corners in both
+modes on the layout's own parasitics, and ``runs/hold_causes_3_1.txt`` splits
+them by the path that they pad:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Cause
+     - Buffers
+     - Share
+     - Slack without the chain
+   * - Scan hop, flops on different clock leaves
+     - 4,619
+     - 64.1%
+     - 2,859 between 0 and 10 ps
+   * - Port paths (``s_axis_tdata``, ``s_axis_tkeep`` most)
+     - 1,451
+     - 20.1%
+     - median -31 ps
+   * - Into a macro
+     - 941
+     - 13.1%
+     - 282 into ``u_quote_low``
+   * - Functional register to register
+     - 193
+     - 2.7%
+     -
+   * - Scan hop, flops on one leaf
+     - 2
+     - 0.0%
+     -
+
+A scan hop joins a flop's ``QN`` to the next flop's ``SI`` with almost no
+delay. Where the two flops hang on different leaves of the tree, the 5%
+derate of the clock path that they do not share gives a median of 16 ps of
+hold skew, against 0.4 ps on one leaf, where only 2 of 3,417 hops need a
+buffer. The chains are stitched by location at placement, before the tree
+exists, so 7,783 of 11,200 hops cross leaves. Only 5 buffers bind in
+``shift`` alone, and the scan hops time the same in both modes, so shift
+gives nothing to remove.
+
+We take one remedy, the order of the chains by leaf. Once the trees are built
+and balanced, and before any repair, the clock-tree stage orders each chain
+again (``flow/scan_leaf_order.tcl``): it groups the chain's flops by leaf,
+visits the groups nearest first from the scan input pin and ends with the
+group nearest the scan output pin, and snakes through each group. Each chain
+keeps its flops, its ports and its length, and the two synchronizer pairs
+stay together. On release 3.0's own placed design the trial cut the
+crossings from 7,783 to 864 and the hold buffers inserted at the clock tree
+and global route from 5,607 to 3,605, with 2.4% less wire (run record r4).
+
+Not taken, with the reason:
+
+- A repair margin on the port paths alone. Every hold repair aims at 10 ps,
+  because sign-off reads the AXI4-Lite inputs' hold slack 10 ps lower than
+  the flow. 3,144 buffers of release 3.1 sit between 0 and 10 ps without
+  their chain, but 2,859 of them are scan hops, which the order by leaf
+  removes.
+- An earlier clock at the quote macros. ``u_quote_low``'s clock arrives 10
+  ps after the registers that feed it, 211 of its paths start at ``cfg_clk``
+  registers with the 28 ps hold uncertainty between the clocks, and its 282
+  buffers rest on the kit's typical-only SRAM timing, so the gain is an
+  estimate.
+- The port paths. ``s_axis_tdata`` and ``s_axis_tkeep`` need their 1,322
+  buffers under the zero minimum input delay of the constraints; a minimum
+  delay agreed with the header editor would remove them at integration.
+
+The spares, the revision cells and their plan are release 3.0's, and a dry
+run of a metal spin sets ``MINOR`` 1 on the routed layout. The outline, the
+pins, their order and the supply bumps are release 1.0's, so release 4.0
+takes the slot of releases 1.0 to 3.1 at either grade.
 
 Verification
 ============
