@@ -65,6 +65,21 @@ buffer_ports -buffer_cell $port_buffer
 insert_buffer -net [get_name [get_nets -of_objects [get_ports $test_mode_port]]] -buffer_cell $port_buffer \
   -buffer_name ${test_mode_port}_buffer -net_name ${test_mode_port}_buffered
 
+# A metal spin moves a REVISION bit by its tie cell, so a grade that asks for
+# it keeps repair off the bits' nets, and every load stays on the bit's cell.
+if {[info exists revision_tie_cells]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $revision_tie_cells [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement

@@ -7,7 +7,8 @@ R4_CHECKS_DIR = $(CHECKS_DIR)/r4
 .PHONY: r4-checks r4-check-spares r4-check-scan-shift r4-check-scan-order r4-check-xprop r4-check-cells \
   r4-check-floorplan
 
-r4-checks: r4-check-spares r4-check-scan-shift r4-check-scan-order r4-check-scan-order-selftest r4-check-xprop \
+r4-checks: r4-check-spares r4-check-scan-shift r4-check-scan-order r4-check-scan-order-selftest \
+  r4-check-revision-loads r4-check-revision-loads-selftest r4-check-xprop \
   r4-check-cells r4-check-floorplan
 
 # SPARES AND REVISION CELLS
@@ -168,3 +169,29 @@ fifo-full-4.0: scripts/judge_runs.py
 	    || { echo "fifo-full-4.0: the overrun failed, but not on the free-row assertion ($$log)" >&2; exit 1; }; \
 	  echo "overrun, $$(basename $$(dirname $$log)): $$(grep -m1 'frag_fifo: beat written' $$log)"; \
 	done
+
+# REVISION BITS
+# Every load of each REVISION bit must hang on the bit's own tie cell, so
+# that a metal spin changes the whole bit. Releases 2.0 to 3.1 let the layout
+# put a second load of some bits on a tie cell of its own, so a spin of those
+# bits would change them only in part (README, section Erratum); their run
+# is a listed miss outside make signoff, and release 3.1's serves as the
+# check's bad input.
+.PHONY: r4-check-revision-loads r4-check-revision-loads-selftest revision-loads-released
+r4-check-revision-loads: $(R4_SYNTH) $(R4_LAYOUT)/final.v scripts/check_revision_loads.py
+	$(PYTHON) -B scripts/check_revision_loads.py $(R4_SYNTH) $(R4_LAYOUT)/final.v
+
+# Release 3.1's files are read where they stand, so that no rule of its
+# flow can rebuild them here.
+r4-check-revision-loads-selftest: scripts/check_revision_loads.py
+	@test -s $(LP_SYNTH) && test -s $(RP_LAYOUT)/final.v
+	@mkdir -p $(R4_CHECKS_DIR)
+	@if $(PYTHON) -B scripts/check_revision_loads.py $(LP_SYNTH) $(RP_LAYOUT)/final.v \
+	    > $(R4_CHECKS_DIR)/revision_loads_selftest.log; then \
+	  echo "r4-check-revision-loads-selftest: release 3.1's split bits passed" >&2; exit 1; fi
+	@tail -1 $(R4_CHECKS_DIR)/revision_loads_selftest.log
+
+revision-loads-released: scripts/check_revision_loads.py
+	$(PYTHON) -B scripts/check_revision_loads.py $(FAST_SYNTH) $(FAST_LAYOUT)/final.v
+	$(PYTHON) -B scripts/check_revision_loads.py $(LP_SYNTH) $(LP_LAYOUT)/final.v
+	$(PYTHON) -B scripts/check_revision_loads.py $(LP_SYNTH) $(RP_LAYOUT)/final.v
