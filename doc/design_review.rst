@@ -27,7 +27,8 @@ fetch patch of release 3.1 with the bench's 12 runs on those models. R47
 lists a weakness of release 3.1 that release 4.0 fixes, R48 was found by the
 gate-level run of the tunnel table across a scan load, and R49 to R54 come
 from a review of release 4.0's plan (Rems-FRAG specification, section Release
-4.0) against the requirements alone, before its layout was signed off. Every
+4.0) against the requirements alone, before its layout was signed off. R55 was
+found by the dry run of a metal spin on release 4.0's first layout. Every
 fix is written into the Rems-FRAG specification or the Rems-FRAG interface
 document. The bench runs named below are those of the specification, section
 Verification, and a row's test is closed only when its run passes. The run
@@ -718,3 +719,19 @@ records list which runs have passed.
        the port's fan-out.
      - none: document text
      - Fixed in the documents.
+   * - R55
+     - The dry run of a metal spin of release 4.0's first layout set
+       ``MINOR`` 1 and failed equivalence at ``s_axil_rdata[0]``:
+       synthesis joined both inputs A2 and A3 of one AO32 to bit 0's net,
+       and placement's repair gave the second a tie cell of its own, so the
+       spin changed one of the two. Releases 2.0 to 3.1 have the same split
+       on bits 1, 3, 4, 5 and 6 (2.0) and 1 to 7 (3.0, 3.1); their dry runs
+       moved bit 0 only, which is whole.
+     - serious
+     - From release 4.0 placement keeps repair off the revision bits' nets,
+       and an own check traces every load of each bit to the bit's own tie
+       cell. Releases 2.0 to 3.1 are made; a later spin of an affected bit
+       must move its other load too (README, section Erratum).
+     - ``make r4-check-revision-loads`` and its self-test on release 3.1,
+       ``make r4-dry-equiv``; ``make revision-loads-released`` fails
+     - Fixed in release 4.0; open for releases 2.0 to 3.1.

@@ -2513,7 +2513,12 @@ Not taken, with the reason:
   delay agreed with the header editor would remove them at integration.
 
 The spares, the revision cells and their plan are release 3.0's, and a dry
-run of a metal spin sets ``MINOR`` 1 on the routed layout. The outline, the
+run of a metal spin sets ``MINOR`` 1 on the routed layout. Synthesis may join
+two inputs of one gate to a revision bit, and placement's repair then gave
+the second a tie cell of its own, so a spin would change that bit in part
+(design review R55). From release 4.0 placement keeps repair off the bits'
+nets, and ``make r4-check-revision-loads`` traces every load of each bit to
+the bit's own tie cell. The outline, the
 pins, their order and the supply bumps are release 1.0's, so release 4.0
 takes the slot of releases 1.0 to 3.1 at either grade.
 

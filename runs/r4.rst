@@ -1,0 +1,199 @@
+=====================================================
+r4: release 4.0, a new base for both grades
+=====================================================
+
+Release 4.0 is release 3.1's function with three weaknesses fixed in the RTL and hold
+repaired by its cause, laid out anew in the same slot (Rems-FRAG specification, section
+Release 4.0). The patch is ``eco/release_4_0.patch`` after release 3.1's five, in a copy
+under ``build/r4``. Slacks are the flow's own (``make r4-timing``: its extraction, SS setup
+and FF hold, both modes) unless a row says sign-off.
+
+Hold buffers of release 3.1 by cause (hs01)
+===========================================
+
+``make hold-causes-3.1`` read release 3.1's final database with its SPEF, both modes at both
+corners, and traced each of the 7,206 hold buffers (delay cells and hold repair's own
+instances) to the path that it pads. The stage's slacks equal the flow's timing report in all
+four scenes (hold +28.6 and +10.9 ps). A second pass removes every hold buffer in memory and
+times the chain exits again on placement-estimated wires: the estimate "slack without the
+chain" is pessimistic by a median of 3.4 ps (5% to 95%: -0.4 to 12.7 ps), so the counts of
+needed buffers lean high.
+
+.. code-block:: text
+
+   cause                            buffers   share  chains  short
+   scan hop, same leaf                    2    0.0%       2      0
+   scan hop, different leaf            4619   64.1%    3956    331
+   macro clock arrival                  941   13.1%     838    252
+   functional register to register      193    2.7%     126     55
+   port paths                          1451   20.1%     662   1410
+   total                               7206  100.0%    5584   2048
+
+Of 11,200 scan hops between registers, 3,417 join flops on one clock leaf and carry 2
+buffers; 7,783 cross leaves and carry 4,619, with a median hold skew of 12.6 ps from the 5%
+derate of the clock path that the two flops do not share. Only 5 buffers bind in shift
+alone. ``u_quote_low`` takes 282 buffers: its clock arrives 10 ps after its launching
+registers, and 211 of its paths start at ``cfg_clk`` registers. ``s_axis_tdata`` and
+``s_axis_tkeep`` take 1,322 buffers, needed under the zero minimum input delay. The whole
+report is ``runs/hold_causes_3_1.txt``.
+
+Order by leaf on release 3.0's placed design (lt01)
+===================================================
+
+The clock-tree and global-route stages ran twice from release 3.0's ``7_spare.odb`` in a
+folder of their own: once with release 3.0's settings, which gave databases byte for byte
+release 3.0's, and once with the chains ordered again by leaf after the trees
+(``flow/scan_leaf_order.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 3.0 (as built)
+     - Order by leaf
+   * - Hold buffers at the clock tree
+     - 2,996
+     - 1,741
+   * - Hold buffers at global route
+     - 2,611
+     - 1,864
+   * - Hold cells on scan hops after global route
+     - 3,206
+     - 485
+   * - Leaf crossings
+     - 7,783
+     - 864
+   * - Global-route wire length
+     - 622,533 um
+     - 607,629 um
+   * - Setup, hold at global route after repair (func_slow)
+     - -8.2 ps, +28.0 ps
+     - +1.2 ps, +29.1 ps
+
+Hold cells on other paths rose by about 700, mostly port inputs into ``u_ingress``, for a
+cause that was not found. All 16 chains shifted in simulation of a netlist written from the
+trial's global-route database with its new chain file. The first version ended a chain
+wherever its last leaf group lay, and the scan output's functional path fell to -257 ps
+before repair, so the group nearest the scan output port is now always last.
+
+Patch and bench runs (r4rtl)
+============================
+
+The first version of the patch quieted the macros on ``scan_en`` alone. Its 12 bench runs
+passed with both model kinds, but the gate-level run of the tunnel table across a scan load
+on release 3.1's netlist, with substitute models quiet on ``scan_en`` alone, kept the table
+in 2 of 8 seeds only: with the loaded state still in the flops, the first function edges
+after ``test_mode`` fell wrote one row before the reset synchronizers asserted (design
+review R48). With the models quiet on ``scan_en``, ``test_mode`` or a low ``core_rst_n``, 8 of
+8 passed. The patch therefore drives each wrapper's ``quiet`` with ``scan_en || rst``, and
+the specification gives the exit from scan test with the reset pins low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Run
+     - Result
+   * - ``make read-port-4.0``, 12 runs with the read-port models and 12 with the
+       write-through models
+     - 24 of 24 pass
+   * - ``make report-rate-4.0``, six patterns of ``rpt_axis_tready``, both models
+     - 12 of 12 pass with the bound at 40 cycles; always ready 20 to 40 cycles a report
+       (mean 27.2); back to back 400 reports for 699 packets, 4.01 in 7
+   * - ``make report-share-selftest``
+     - release 3.1's back-to-back run, 400 for 799, 3.50 in 7, fails the share
+   * - ``make fifo-full-4.0``, six runs a model
+     - 12 of 12 pass; the writer one beat past ``fifo_free`` stops on ``frag_fifo: beat
+       written with fifo_free 0`` with both models
+   * - ``make scan-table-3.1-fails``, release 3.1's routed netlist, eight seeds
+     - every seed fails on the compare alone, 182 to 209 of 1,024 entries changed
+   * - ``make scan-table-4.0``, release 4.0's routed netlist, eight seeds
+     - 8 of 8 pass, 1,024 entries kept across a load of 826 shifts
+
+Layouts (r401, r402)
+====================
+
+Synthesis at 750 ps gave 33,022 cells, 11,735 of them registers (release 3.0: 32,406 and
+11,216), and met the clock by 1 ps on its estimate. Each layout ran the release flow once,
+with release 3.0's settings and the order by leaf; r402 also kept placement's repair off the
+revision bits' nets (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage (r402; r401 in brackets)
+     - Setup func_slow
+     - Hold func_fast
+     - Hold buffers inserted
+   * - Clock tree, after repair
+     - +1.7 ps
+     - +10.0 ps
+     - 1,721 (1,703; release 3.0: 2,996)
+   * - Global route, after repair
+     - -14.2 ps (-12.5)
+     - +10.1 ps
+     - 1,583 (1,642; 2,611)
+   * - Last round on the routed layout
+     - +13.5 ps (+12.0)
+     - +13.0 ps (+12.2)
+     - 779 (651; 1,590)
+
+The order by leaf cut the crossings from 8,015 to 772. The worst path at global route ran
+from ``rpt_axis_tready`` to the clock gate of the report's output register (r401: -12.5 ps;
+the port's 405 ps budget is counted from the registers' mean arrival at 335 ps, the gate is
+clocked at 160 ps and needs 66 ps of setup), the path that release 3.0 also had on top; the
+last round closed it by sizing. Detailed routing left no violation. r402 has 45,144
+instances (SLVT 342, 0.8%) against release 3.1's 47,867, and 57.5% of the L core in cells,
+taps and macros (release 3.1: 57.4%).
+
+``make hold-causes-4.0`` splits r402's 4,080 hold buffers (``runs/hold_causes_4_0.txt``):
+
+.. code-block:: text
+
+   cause                            4.0 (r402)   3.1
+   scan hop, same leaf                    5        2
+   scan hop, different leaf             580     4619
+   macro clock arrival                  979      941
+   functional register to register      927      193
+   port paths                          1589     1451
+   total                               4080     7206
+
+The functional paths' count rose from 193 to 927, and 861 of them keep 10 ps or more
+without their chain by the estimate, so they were put in on an earlier stage's wires and
+are no longer needed; the flow has no step that takes such buffers out again. 82 hold
+buffers sit where the repair may not remove them (port buffers and held cells), so the
+stage's check of its estimate leaves their 42 chains out.
+
+``signoff run signoff/rems_frag_r4_fast.toml --only slack,electrical`` passed on r401 (setup
++16.8 ps, hold +11.9 ps) and on r402 (setup +17.9 ps, hold +12.7 ps, 13 of 13 electrical
+items).
+
+Equivalence and dry run
+=======================
+
+``make r4-equiv`` proved each final netlist equal to the patched RTL (exit 0). ``make
+r4-dry-run`` sets ``MINOR`` 1 by moving bit 0 of ``REVISION`` onto its tie-high cell and
+passed sign-off's frozen check against the layout with base layers and M5 to M9 kept (15 of
+15; one pin moved, 2 nets rerouted, no cell added, removed, moved or resized) on both
+layouts. On r401 ``make r4-dry-equiv`` failed twice, the second time with the reference's
+synthesis guiding it: the dry run's netlist differed from the RTL with ``MINOR`` 1 at
+``s_axil_rdata[0]``. Synthesis had joined inputs A2 and A3 of one AO32 to bit 0's net, and
+placement's repair, which splits tie nets with several pins, had given A3 a tie-low cell of
+its own, so the spin moved A2 alone and bit 0 still read 0 through A3. The new own check
+``scripts/check_revision_loads.py`` found the same on bits 0, 2, 3, 6 and 7 of r401, and on
+bits 1, 3, 4, 5 and 6 of release 2.0 and 1 to 7 of releases 3.0 and 3.1, whose dry runs
+moved bit 0 only, which is whole there (design review R55). r402 keeps repair off the
+bits' nets at placement (``revision_tie_cells`` in ``flow/r4_settings.tcl``): the check
+passes (21 load pins, each on its bit's tie cell) and ``make r4-dry-equiv`` proves the
+spin equal to the RTL with ``MINOR`` 1.
+
+Own checks on r402
+==================
+
+``make r4-checks`` passed: spares and revision cells against release 3.0's plan (29
+clusters, 725 spare instances, 16 bits reading 0x0400), scan shift through the 16 chains
+with the read-port models, the scan order hop by hop (11,735 flops) and its self-test,
+revision loads and their self-test on release 3.1, the four-state run, SLVT 0.8%, floorplan
+and scan targets. ``make scan-table-4.0`` kept all 1,024 entries in 8 of 8 seeds.
