@@ -751,7 +751,8 @@ SRAM estimates included. The current per bump falls in proportion.
 
 A driver reads ``MAJOR`` 3 and ``MINOR`` 0 and needs no workaround for it, since release 3.0
 behaves as release 2.0 at every port. Its 16 bits are built as in release 2.0, so a later
-metal spin can change any of them: a dry run that set ``MINOR`` to 1 moved one bit's wire, 2
+metal spin can change any of them, bits 1 to 7 only with a second load moved as well
+(section Release 4.0): a dry run that set ``MINOR`` to 1 moved one bit's wire, 2
 nets, no cell, and passed the frozen check against release 3.0 with the base layers and M5
 to M9 kept.
 
@@ -822,6 +823,92 @@ protocol allows and releases 1.0 to 3.0 already did while a capture paused a sen
 1.125 GHz grade the block is release 3.0's layout timed at 889 ps, so its port budgets are
 those of the 1.125 GHz grade's constraints and leave more margin inside than releases 1.0 to
 1.3 had; the Liberty models of ``build/rp/views_base`` give them.
+
+Release 4.0
+===========
+
+Release 4.0 is the part that we recommend for both grades. It is release 3.1's function on a
+new layout in the same slot: the outline, the pins, their order and the supply bumps are
+release 1.0's, and the LEF and pin list of its views are release 1.0's byte for byte. Its
+views come from ``make r4-views-fast`` and ``make r4-ir-views-fast`` into
+``build/r4/views_fast``, and from ``make r4-views-base`` and ``make r4-ir-views-base`` into
+``build/r4/views_base``, one set of timing models and constraints per grade, as for release
+3.1.
+
+What the chip gets anew:
+
+- The report stream sends a report's beats back to back again while ``rpt_axis_tready`` is
+  high: a 20-beat report takes 20 to 40 cycles from its first beat offered to its last taken,
+  and back-to-back reporting packets get four reports in seven, as in releases 1.0 to 3.0.
+  ``rpt_axis_tready`` now reaches nine flip-flops and one clock gate through a few gates,
+  inside the report stream's input budget at both grades.
+- The SRAM macros see no clock edge and no write while ``scan_en`` is high or the core reset
+  is asserted. A scan load that ends as below keeps the tunnel table, so a chain test or a
+  load and unload no longer costs the table. A pattern set with capture cycles can still
+  write table entries from the loaded state, so after such a set software writes the table
+  again, as before.
+- The input buffer's free count stops at its limits, and a write into a full buffer stops a
+  simulation with an error.
+- ``REVISION`` reads 0x0000_0400. Every load of each of its 16 bits hangs on the bit's own
+  tie cell, so a later metal spin can change any bit; a dry run set ``MINOR`` to 1 by metal
+  alone and was proved equal to the RTL.
+
+The tester ends scan test in this order, so that no macro edge runs on the loaded state:
+
+1. Both reset pins low while ``scan_en`` is still high.
+2. ``scan_en`` low, then at least 16 ``core_clk`` edges with the reset pins low.
+3. ``test_mode`` low, then the reset pins high after the reset's minimum length.
+
+The scan chains keep their ports and count, but each chain is ordered again by clock leaf
+after the clock trees are built, so the chain order of release 4.0's views
+(``rems_frag_scan_chains.txt``) is its own: 16 chains, 316 flops in the register domain and
+761 or 762 in each core chain, 7.62 us a load at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Release 3.1 (both grades)
+     - Release 4.0 at 1.333 GHz
+     - Release 4.0 at 1.125 GHz
+   * - ``REVISION`` at 0x2C
+     - 0x0000_0301
+     - 0x0000_0400
+     - 0x0000_0400
+   * - Report beats with ``rpt_axis_tready`` high
+     - about every second cycle
+     - back to back between captures
+     - back to back between captures
+   * - Reports for back-to-back reporting 1,500-byte packets
+     - 1 for every 2
+     - 4 for every 7
+     - 4 for every 7
+   * - Tunnel table across a scan load ended as above
+     - undefined
+     - kept
+     - kept
+   * - Power at the workload (estimate)
+     - 145.9 mW; 123.2 mW
+     - 145.8 mW
+     - 123.2 mW
+   * - Static IR drop at 1.25 times that power, VDD and VSS (estimate)
+     - 2.43%, 2.39%; 2.05%, 2.02%
+     - 2.43%, 2.40%
+     - 2.05%, 2.03%
+   * - Setup slack at SS, hold slack at FF (sign-off)
+     - +17.4 ps, +10.7 ps; +81.4 ps, +10.7 ps
+     - +17.9 ps, +12.7 ps
+     - +81.9 ps, +12.7 ps
+
+A driver reads ``MAJOR`` 4 and ``MINOR`` 0 and needs no workaround. The chip keeps release
+3.1's clocks, port budgets, reset bound and cycle counts (25 cycles for a 1,500-byte packet,
+latency at most 9).
+
+Releases 2.0 to 3.1 differ here: in each, placement's repair gave a second load of some
+``REVISION`` bits a tie cell of its own (bits 1, 3, 4, 5 and 6 of release 2.0, bits 1 to 7
+of releases 3.0 and 3.1), so a metal spin of such a bit must move that load as well. Bit 0,
+which their dry runs and release 3.1 moved, is whole.
 
 Hand-off views
 ==============

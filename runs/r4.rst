@@ -197,3 +197,86 @@ clusters, 725 spare instances, 16 bits reading 0x0400), scan shift through the 1
 with the read-port models, the scan order hop by hop (11,735 flops) and its self-test,
 revision loads and their self-test on release 3.1, the four-state run, SLVT 0.8%, floorplan
 and scan targets. ``make scan-table-4.0`` kept all 1,024 entries in 8 of 8 seeds.
+
+Earlier layouts with the new hooks (vl01)
+=========================================
+
+The order by leaf sits in the clock-tree stage and the hold on the revision nets in the
+placement stage, both behind a setting that only release 4.0's settings give. With both in
+the scripts, the working build rebuilt the layouts of releases 1.0 (from placement), 2.0
+and 3.0 (from the floorplan) and the ECO stages of releases 1.1, 1.2, 1.3 and 3.1, and
+``make release-compare`` found all 14 final DEFs and netlists byte for byte those of run
+rel13.
+
+Releases 1.0 to 3.1 side by side (rel14)
+========================================
+
+``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of commit dbed8ea with an
+empty HOME ran the three chains of ``flow/release_chains.txt`` and exited 0 after 12,657 s
+(211 minutes; run rel13, one release after another, took 270). Every target passed and
+``make release-compare`` found the 14 final DEFs and netlists byte for byte rel13's. From
+``build/chains/summary.txt``:
+
+.. code-block:: text
+
+   target                     chain  threads  start s  time s  cores   GiB  result
+   release-1.0-build          1.x          8        0     324    2.6   2.9  passed
+   release-1.0-signoff        1.x    signoff      324     854    9.9   9.6  passed
+   release-1.1-signoff        1.x    signoff     1178    1254    8.3  10.9  passed
+   release-1.2-signoff        1.x    signoff     2433    1184    9.1  10.6  passed
+   release-1.3-signoff        1.x    signoff     3617    1386    8.0  11.2  passed
+   release-2.0-signoff        2.0    signoff     5003    1490    8.1  12.2  passed
+   release-3.0-build          3.x          8     1821     686    2.1   3.6  passed
+   release-3.0-signoff        3.x    signoff     6494    1524    7.8  11.4  passed
+   release-3.1-signoff-fast   3.x    signoff     8018    1508    8.2  12.0  passed
+   release-3.1-signoff-base   3.x    signoff     9527    1666    7.6  10.1  passed
+   release-3.1-function       3.x    signoff    11193     744    3.4   3.7  passed
+   release-3.1-checks         3.x         12    11937     716    1.7   1.7  passed
+   elapsed 12653 s (211 min), peak memory 28.3 GiB, mean busy cores 11.5 of 15
+
+The sign-off runs, one at a time, make the critical path: from the end of release 1.0's
+build to the start of release 3.1's checks they ran back to back. Every build and check of
+the three chains ran beside them. The work on release 4.0 (its layouts, bench runs and
+function checks) ran on the same machine for most of the run, which slowed its sign-off
+runs (854 to 1,666 s), and the peak memory and busy cores count that work too. A probe of
+one sign-off run before the chains existed (release 3.1 at the fast grade, with other work
+beside it) took 1,426 s and 23.1 GiB of the machine at its peak. The sign-off runs averaged 7.6 to 9.9 cores, more than the 7 that
+the table counts for them, so the machine ran above 15 threads at times.
+
+Sign-off (so14, so15)
+=====================
+
+Both ran on r402 with ``--record``, one after the other, each alone on the machine apart from
+the end of rel14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - so14, ``rems_frag_r4_fast``
+     - so15, ``rems_frag_r4_base``
+   * - Verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup at SS, hold (worst, FF)
+     - +17.9 ps, +12.7 ps
+     - +81.9 ps, +12.7 ps
+   * - Port skew at SS, ``core_clk`` and ``cfg_clk``
+     - 7.4 ps, 4.0 ps
+     - 7.4 ps, 4.0 ps
+   * - Power at the workload (estimate)
+     - 145.8 mW
+     - 123.2 mW
+   * - IR at the workload, VDD and VSS; at 1.25 times (``make r4-ir-maps``)
+     - 1.94%, 1.92%; 2.43%, 2.40%
+     - 1.64%, 1.62%; 2.05%, 2.03%
+   * - Placed cells, cell area, utilization
+     - 45,144, 7,461 um2, 46.6%
+     - as so14
+
+The function checks with the write-through models (``rems_frag_r4_wt``, ``--only
+lock,design,bench,coverage,mutants``) passed: bench 16 of 16, lines 100%, branches 99.0%,
+mutants 100%, control 85%, with the three control survivors of earlier releases and none in
+the patch. The views of both grades passed their checks at SS, TT and FF, with the LEF and
+pin list byte for byte release 1.0's, the SDC read back and the SAIF activity check.

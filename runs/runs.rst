@@ -641,3 +641,73 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 7,430
      - rp
+   * - hs01
+     - release 3.1's routed layout
+     - hold buffers by cause, 7,206 split
+     -
+     -
+     - +10.9
+     -
+     -
+     -
+     - r4
+   * - lt01
+     - release 3.0's placed design, chains ordered by leaf
+     - global route, trial
+     - +1.2
+     - 0
+     - +29.1
+     - 0
+     -
+     -
+     - r4
+   * - r401
+     - release 4.0 patch, first layout
+     - routed, last round, flow timing; dry run's equivalence failed
+     - +12.0
+     - 0
+     - +12.2
+     - 0
+     - 0
+     -
+     - r4
+   * - r402
+     - r401 with the revision nets kept from repair
+     - routed, last round, flow timing
+     - +13.5
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 7,461
+     - r4
+   * - rel14
+     - releases 1.0 to 1.3, 2.0.1, 3.0 and 3.1, commit dbed8ea
+     - the three chains side by side with ``--release``, PASS each, every own check, exit 0, 211 minutes
+     - +17.4 (sign-off, 3.1 at 1.333 GHz)
+     - 0
+     - +10.7 (sign-off, 3.1)
+     - 0
+     - 0
+     - 7,430
+     - r4
+   * - so14
+     - r402 at 1.333 GHz, commit d91c04f
+     - whole sign-off, SIGNOFF PASS (30)
+     - +17.9 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0
+     - 7,461
+     - r4
+   * - so15
+     - r402 at 1.125 GHz, commit d91c04f
+     - whole sign-off, SIGNOFF PASS (30)
+     - +81.9 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0
+     - 7,461
+     - r4
