@@ -112,6 +112,7 @@ signoff: python-packages
 .PHONY: release-chains-selftest
 release-chains-selftest: scripts/release_chains.py tests/cases/release_chains.mk tests/cases/release_chains_table.txt
 	@rm -rf $(CHAIN_DIR)/selftest
+	@mkdir -p $(CHAIN_DIR)
 	@if $(PYTHON) -B scripts/release_chains.py tests/cases/release_chains_table.txt --out $(CHAIN_DIR)/selftest \
 	    --makefile tests/cases/release_chains.mk --every 1 > $(CHAIN_DIR)/selftest.log 2>&1; then \
 	  cat $(CHAIN_DIR)/selftest.log; echo "release-chains-selftest: a failed chain passed" >&2; exit 1; fi
