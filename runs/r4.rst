@@ -280,3 +280,23 @@ lock,design,bench,coverage,mutants``) passed: bench 16 of 16, lines 100%, branch
 mutants 100%, control 85%, with the three control survivors of earlier releases and none in
 the patch. The views of both grades passed their checks at SS, TT and FF, with the LEF and
 pin list byte for byte release 1.0's, the SDC read back and the SAIF activity check.
+
+Release runs of release 4.0 and CI (rr01, ci15, ci16)
+=====================================================
+
+``signoff run signoff/rems_frag_r4_fast.toml --release`` on commit a0f366c (rr01) was started
+beside CI on a clean checkout of the same commit (ci15), whose seven function checks run
+side by side. The machine ran out of memory: the kernel killed the sign-off run's main
+process after 17 of its checks had passed (the last, rtl, at 726 s), so it ended with no
+verdict, and one of CI's mutant runs, repeated under that pressure, failed to run again
+(``ERROR mutants``: a run that passed once did not pass again, its log empty), so ci15
+failed on ``eco1_function``. Both are failures of the machine's load, not of the design, but
+neither run counts. The run of release 4.0's 1.125 GHz configuration with ``--release`` was
+stopped to let CI run alone again as ci16. No ``--release`` run of release 4.0 has passed
+yet; a whole sign-off run must not share the machine with CI's function checks.
+
+ci16, CI alone on a clean checkout of a0f366c with an empty HOME, passed 27 steps and failed
+one in 1,719 s: the release chains' self-test wrote into ``build/chains``, which a clean
+checkout lacks. Commit 135610a makes the folder first; the self-test then passed in a fresh
+clone. The seven configurations' function checks took 1,305 s side by side, release 4.0's
+among them.

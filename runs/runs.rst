@@ -711,3 +711,33 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 7,461
      - r4
+   * - rr01
+     - r402 at 1.333 GHz with ``--release``, commit a0f366c
+     - killed by the machine's memory limit beside ci15, no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     - r4
+   * - ci15
+     - commit a0f366c, clean checkout, empty HOME
+     - CI, failed on a mutant rerun under memory pressure beside rr01, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - r4
+   * - ci16
+     - commit a0f366c, clean checkout, empty HOME, alone
+     - CI, 27 passed, 1 failed (the chains' self-test lacked its folder, fixed in 135610a), 29 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - r4
