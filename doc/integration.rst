@@ -157,7 +157,8 @@ inside the block, and each ``tready`` that enters it lands in a register.
 
 The MAC's timestamp correction can rely on a latency of at most 10
 ``core_clk`` cycles from a packet's first beat in to its first beat out,
-while ``m_axis_tready`` stays high and the header editor does not pause inside
+while ``m_axis_tready`` stays high from the packet's first beat in to its
+first beat out and the header editor does not pause inside
 the first ``HDR_WINDOW_BYTES`` bytes (192) of a packet.
 
 Timing against the model

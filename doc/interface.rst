@@ -346,8 +346,10 @@ reset takes it back. The header editor must follow the same rule on
   order between them.
 
 The block assumes that every packet on ``s_axis`` is an IPv6 packet with
-``tkeep`` as above. A packet of one beat is dropped and counted. The payload
-length field should equal the packet's length less 40. What the block does
+``tkeep`` as above. A packet of one beat is dropped and counted, whatever its
+payload length field gives. It reads no table entry, takes no identifier and
+holds no first beat behind it. The payload length field should equal the
+packet's length less 40. What the block does
 with a packet whose field disagrees with its beats is given under Length
 errors.
 
@@ -361,12 +363,13 @@ specification, section Admission.
 
 Latency is counted in ``core_clk`` cycles from the handshake of a packet's
 first beat on ``s_axis`` to the handshake of its first beat on ``m_axis``. It
-is at most 10 cycles for every packet while ``m_axis_tready`` stays high.
-Backpressure on ``rpt_axis`` does not change it. The bound assumes that the
-beats holding a packet's first ``HDR_WINDOW_BYTES`` bytes (192 as built)
-arrive without a pause. A pause there delays a packet that is fragmented by as
-many cycles as it lasts, because its unfragmentable length is not known before
-those beats arrive.
+is at most 10 cycles for every packet while ``m_axis_tready`` stays high from
+the packet's first beat in to its first beat out. Backpressure on ``rpt_axis``
+does not change it. The bound assumes that the beats holding a packet's first
+``HDR_WINDOW_BYTES`` bytes (192 as built) arrive without a pause. A pause
+there, before a beat that holds a header that the walk reads, delays a packet
+that is fragmented by at most as many cycles as it lasts, because its
+unfragmentable length is not known before those beats arrive.
 
 Length errors
 =============
@@ -404,7 +407,8 @@ are handled as below.
      - The same.
 
 A walk that needs a header in a beat that was never sent ends as a broken
-chain, and the packet is dropped into ``DROP_CHAIN``. Bytes of the last beat
+chain, and the packet is dropped into ``DROP_CHAIN``. A fragment header needs
+no beat of its own, so it still drops the packet into ``DROP_FRAG_HDR``. Bytes of the last beat
 outside ``tkeep`` are read as they are on ``tdata``.
 
 For such a packet, in every case:
@@ -949,8 +953,8 @@ its ready until then.
      - Unaffected.
    * - ``rpt_axis``
      - ``tvalid`` low.
-     - Unaffected. Reports captured after the reset carry the reset hop
-       limit and source address. The rate limit is off, with its bucket
+     - Unaffected. Reports whose capture starts four ``cfg_clk`` cycles or
+       more after the pin falls carry the reset hop limit and source address. The rate limit is off, with its bucket
        empty, from at most 10 ``core_clk`` cycles after the pin falls until
        ``RPT_LIMIT`` is written again. ``DROP_RPT_LIMIT`` keeps its count.
    * - ``s_axil``
@@ -971,14 +975,19 @@ A reset in the middle of traffic leaves each port as follows.
   as the first beat of a new packet.
 - ``rpt_axis``: a report being sent is cut in the same way, and recirculation
   must discard it.
-- ``s_axil`` under a core reset: a table access in progress ends in SLVERR.
-  The entry then holds either its old value or the new one, never a mix,
-  because the word is written whole. An access that arrives while the core
-  logic is still leaving reset also ends in SLVERR, so software waits for
-  ``STATUS[0]`` to read 0 before it uses the table or the counters.
-- ``s_axil`` under a register reset: a transaction in progress is lost and
-  its response is never sent, so the master must be reset with ``cfg_rst_n``
-  or abandon it. A table write already handed to the core domain may still
+- ``s_axil`` under a core reset: a table or counter access that the core
+  logic has not answered when the reset acts ends in SLVERR. One taken from
+  four ``core_clk`` cycles after the pin falls up to the last ``core_clk``
+  edge before it rises ends in SLVERR, one taken at the first edge after the
+  rise may end in either response, and a later one is served. The entry then
+  holds either its old value or the new one, never a mix, because the word is
+  written whole. Software waits for ``STATUS[0]`` to read 0 before it uses the
+  table or the counters.
+- ``s_axil`` under a register reset: a transaction in progress when the reset
+  acts is lost, and its response is never sent. One taken earlier may take
+  effect, and be answered, before the ports reach their reset state. The
+  master must be reset with ``cfg_rst_n`` or abandon a transaction in
+  progress. A table write already handed to the core domain may still
   take effect.
 
 A write-back reaches the SRAM before its packet's first beat can leave the

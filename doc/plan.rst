@@ -61,7 +61,9 @@ Packet decisions
 Each packet is judged once, on ingress, from its first beats, its tunnel's
 table entry and the walker's result:
 
-1. A packet of one beat is dropped (``DROP_RUNT``).
+1. A packet of one beat is dropped (``DROP_RUNT``), whatever its payload
+   length field gives. It reads no table entry, takes no identifier and holds
+   no first beat behind it.
 2. The effective MTU is the table's MTU, raised to 1,280 if it is lower, since
    1,280 is the IPv6 minimum link MTU (RFC 8200, section 5). The packet is
    oversize when 40 plus its payload length field exceeds the effective MTU.
@@ -105,6 +107,11 @@ is byte 6 of the IPv6 header. ``U`` starts at 40 with the next-header offset
 - Any other type ends the walk, and ``U`` keeps its last counted value.
 - A header that the walk must read, whose first 8 bytes lie beyond
   ``HDR_WINDOW_BYTES``, or a ``U`` beyond the window, is an overrun.
+
+A fragment header, and a header whose type ends the walk, is known from the
+next-header byte before it and is never read, so it may start at or past the
+window edge or in a beat that was never sent. A ``U`` equal to
+``HDR_WINDOW_BYTES`` is not an overrun.
 
 With these rules no walk looks at more than three headers (0, 60, 43), and
 it takes at most three steps. A fragment header further down the chain, after
@@ -184,7 +191,7 @@ and leave the walker as bytes.
    * - hop-by-hop (152), fragment
      -
      -
-     - overrun
+     - fragment header
 
 Fragmentation
 -------------
@@ -488,7 +495,10 @@ fragmented packet waits for the walk, which ends at edge 2 when ``U`` is 40
 and one edge later for each further step. It leaves after 7 cycles when the
 walk ends by edge 3, and after 8 when the walk takes three steps. With the
 192-byte window a header can start in beat 2 (byte 128 on), and a step that
-needs it waits one cycle for beat 2's decode. A hop-by-hop header of 88 bytes
+needs it waits one cycle for beat 2's decode. Only a step that reads a lane
+(the first hop-by-hop header, the first destination-options header, a routing
+header) waits. A step that meets a fragment header or a header whose type
+ends the walk reads no lane and does not wait for its beat. A hop-by-hop header of 88 bytes
 followed by a destination-options header, which then starts at byte 128, is
 such a case. Its walk ends at edge 5, and the packet leaves after 9 cycles,
 one under the bound of 10. At a 128-byte window no header starts in beat 2,
@@ -555,11 +565,11 @@ and 9,000-byte packets, was 9.
 Ingress pauses
 --------------
 
-A walker step needs the lane decode of the beat that holds its header. When
-the header editor pauses inside a packet's first beats, the step waits until
-that beat has arrived and been decoded. Only the descriptor of a packet that
+A walker step that reads a lane needs the lane decode of the beat that holds
+its header. When the header editor pauses inside a packet's first beats, the
+step waits until that beat has arrived and been decoded. Only the descriptor of a packet that
 needs the walker, an oversize packet on a fragmenting tunnel, waits, and its
-latency grows by the length of the pause. Every other packet keeps its
+latency grows by at most the length of the pause. Every other packet keeps its
 latency.
 
 Throughput
