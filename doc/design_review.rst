@@ -28,7 +28,9 @@ lists a weakness of release 3.1 that release 4.0 fixes, R48 was found by the
 gate-level run of the tunnel table across a scan load, and R49 to R54 come
 from a review of release 4.0's plan (Rems-FRAG specification, section Release
 4.0) against the requirements alone, before its layout was signed off. R55 was
-found by the dry run of a metal spin on release 4.0's first layout. Every
+found by the dry run of a metal spin on release 4.0's first layout. R56 to
+R58 are weaknesses of release 4.0's second layout, found against the
+requirements and fixed in its third. Every
 fix is written into the Rems-FRAG specification or the Rems-FRAG interface
 document. The bench runs named below are those of the specification, section
 Verification, and a row's test is closed only when its run passes. The run
@@ -735,3 +737,37 @@ records list which runs have passed.
      - ``make r4-check-revision-loads`` and its self-test on release 3.1,
        ``make r4-dry-equiv``; ``make revision-loads-released`` fails
      - Fixed in release 4.0; open for releases 2.0 to 3.1.
+   * - R56
+     - Behind a fragmented packet whose beats after the header window come
+       paced, the fragmenter waits for each beat, and the last fragment's
+       repeated header follows the last beat's pop. The owed count assumed
+       one unit done a cycle, so a 100-byte packet right behind a
+       2,796-byte packet (``U`` 192, MTU 1,500, a beat every second cycle)
+       left after 11 cycles. Releases 1.0 to 3.1 behave alike.
+     - serious
+     - The ingress also counts the extra beats owed and the edges until the
+       newest beat can be popped, and takes a first beat only while their
+       sum is at most 7 (Rems-FRAG specification, section Admission).
+     - bench run ingress_gaps (eight paced cases), ``make
+       window-sweep-4.0``
+     - Fixed in release 4.0; open for releases 1.0 to 3.1.
+   * - R57
+     - The workload's power window ran from the start of its pass to its
+       end, so 697 of its 4,686 cycles carried no packet and the power, the
+       IR drop and the activity handed over were averaged down by them.
+     - major
+     - The bench opens the window at the first packet beat in and closes it
+       at the last beat out, and fails a window more than 4 cycles from
+       that traffic.
+     - bench run workload, ``make power-window-selftest``
+     - Fixed in release 4.0.
+   * - R58
+     - CI ran release 4.0's bench only, so a landing that broke its
+       synthesis or placement, left an endpoint unconstrained or made its
+       placed netlist differ from its RTL passed.
+     - major
+     - CI synthesizes and places release 4.0 with the constraint checks,
+       runs sign-off's early check on the placed design and proves the
+       placed netlist equal to the RTL.
+     - CI steps r4_layout, r4_early and r4_equivalence
+     - Closed when CI passes them.

@@ -524,17 +524,48 @@ The ingress therefore keeps a count of the work units owed by admitted
 packets. A unit is one beat that the fragmenter hands to egress, or one buffer
 beat that it consumes for a report or a drop. Each accepted beat adds one
 unit, a fragmented packet adds its extra output beats, and each unit done
-takes one away. A packet's first beat is accepted only while at most 8 units
-are owed. Beats inside a packet are never held for it, so the input buffer
-still absorbs the repeated headers and egress stays busy.
+takes one away. Of these it also counts the extra output beats owed, and the
+edges until the newest accepted beat can be popped from the buffer. A
+packet's first beat is accepted only while at most 8 units are owed and the
+edges to that pop plus the extra beats owed come to at most 7. Beats inside a
+packet are never held for it, so the input buffer still absorbs the repeated
+headers and egress stays busy.
 
-The limit of 8 is derived as follows. The units owed ahead of a new first
-beat are done at one a cycle, in order, before its own first output beat, and
-that beat follows the last of them within two cycles. A first beat admitted at
-8 owed therefore leaves within 8 + 2 = 10 cycles, and one admitted with less
-owed leaves within its own pipeline latency of 7 to 9. Packets that pass
-unchanged through a pipeline of 9 cycles or less never owe more than 8 when
-the next first beat comes, so back-to-back passed packets are never held.
+The limits are derived as follows. A first beat's own first output beat
+follows the last unit owed ahead of it within two cycles, so it leaves within
+10 cycles when those units are done within 8. A unit whose input beat is
+already in the buffer is done at one a cycle, in order, so 8 units owed are
+done in time, and a first beat admitted with less owed leaves within its own
+pipeline latency of 7 to 9. A unit can also wait for a beat that is still on
+its way: a beat taken at edge ``t`` passes the port register, the buffer's
+write, its macro read and its output register, and can be popped at edge
+``t + 4`` at the earliest. Until then the fragmenter is idle, and every extra
+output beat owed may lie behind that pop, as when a packet's later beats come
+paced and its last fragment repeats the header window after the beat that
+ends the fragment before it. Once the newest beat can be popped, every unit
+owed is done at one a cycle. With ``w`` the edges from a first beat's
+handshake until the newest beat ahead of it can be popped and ``x`` the extra
+beats owed, the last unit ahead is therefore done by the later of the owed
+count's bound and ``w + x`` edges, and ``w + x`` at most 7 keeps it within the
+8 cycles.
+
+Passed packets owe no extra beat, so the second limit never holds them, and
+packets that pass unchanged through a pipeline of 9 cycles or less never owe
+more than 8 when the next first beat comes: back-to-back passed packets are
+never held. In the workload at most 1 extra beat is owed when a first beat
+is offered, so the 1,500-byte packets still take 25 cycles each. Behind a
+2,796-byte packet on a tunnel of MTU 1,500 with ``U`` of 192 whose beats after
+the header window come every second cycle, 5 extra beats lie behind its last
+beat's pop (the last beat of the second fragment and the four of a 212-byte
+last fragment). A 100-byte packet offered right after its last beat is then
+taken one edge later than the owed count alone would take it, and leaves 10
+cycles after its handshake, where the owed count alone gave 11.
+
+The count of extra beats owed may fall below zero for a while: a packet with
+many fragments can start its second fragment before its sum (below) is in.
+The sum is in long before the next first beat is offered, so no admission
+sees such a value. The count is 0 whenever the block is empty, which an
+assertion in the RTL checks in every simulation.
 
 The extra beats of a fragmented packet are summed one fragment a cycle once
 its walk is done. The packet brings more than 16 input beats for each
@@ -560,7 +591,9 @@ admission limit and for a full input buffer.
 
 In simulation of the RTL, packets entering an idle block left after 7, 8 and
 9 cycles as above, and the most seen under sustained load, after fragmented
-and 9,000-byte packets, was 9.
+and 9,000-byte packets, was 9. Behind the paced packets above it was 10.
+Releases 1.0 to 3.1 check the owed count alone and give 11 there (README,
+section Erratum).
 
 Ingress pauses
 --------------
@@ -2288,15 +2321,18 @@ Release 4.0
 ===========
 
 Release 4.0 is release 3.1's function on a new base for both grades, in the
-same slot. It changes the RTL in three places, each for a weakness that
-release 3.1 lists: the report stream runs at full rate again (design review
-R46), the macros see no edge in scan shift or in a core reset (R39), and the
-input buffer's free-row count can no longer wrap (R47). The change is one
-patch after release 3.1's five. ``REVISION`` reads 0x0000_0400, and the
-expected value is the only change to the locked bench. The packet path is
-untouched, so a 1,500-byte packet cut for an MTU of 1,280 still leaves within
-25 cycles and the pass-through latency stays 9 cycles. The layout is new, with
-hold repaired by its cause (section Hold buffers by cause below).
+same slot. It changes the RTL in four places, each for a weakness of release
+3.1: the report stream runs at full rate again (design review R46), the macros
+see no edge in scan shift or in a core reset (R39), the input buffer's
+free-row count can no longer wrap (R47), and a first beat waits for the beats
+still on their way into the buffer (R56, section Admission). The change is one
+patch after release 3.1's five. ``REVISION`` reads 0x0000_0400. The patch
+changes the locked bench in three places: the expected ``REVISION``, the paced
+packets of section Admission in the ingress gaps run, and the workload's power
+window (below). The data path is untouched, so a 1,500-byte packet cut for an
+MTU of 1,280 still leaves within 25 cycles and the pass-through latency stays
+9 cycles. The layout is new, with hold repaired by its cause (section Hold
+buffers by cause below).
 
 Report stream at full rate
 --------------------------
@@ -2449,6 +2485,41 @@ simulator and in Verilator, stop a run with an ``$error`` on a write with
 neither limit is reached and the count is the same as before. ``make
 fifo-full-4.0`` fills the buffer to 64 unread rows about 700 times a run, and
 its writer one beat past ``fifo_free`` stops on the first assertion.
+
+Admission behind beats on their way
+-----------------------------------
+
+Releases 1.0 to 3.1 take a first beat while at most 8 units are owed, on the
+assumption that the units are done at one a cycle. Behind a fragmented packet
+whose later beats come paced, the fragmenter catches up with its input and
+waits for each beat, and the repeated header of the last fragment follows the
+last beat's pop. A 100-byte packet right behind the 2,796-byte packet of
+section Admission then leaves after 11 cycles (R56). Release 4.0 counts the
+extra output beats owed in the ingress, from ``extra_step``, a unit done that
+popped no input beat, and the edges until the newest beat can be popped, and
+takes a first beat only while their sum is at most 7 as well. The comparison
+is against constants for each value of the edge count, so the ready path gains
+one comparator of a register and no adder. The bench's ingress gaps run sends
+the 2,796-byte packet and three more whose last fragment is as short (2,785,
+2,811 and 4,085 bytes), each with its beats after the header window every
+second and every third cycle, and a 100-byte packet behind each: release 3.1
+fails all eight with 11 cycles, and so does release 1.0 with its own bench;
+release 4.0 passes with 10. ``make window-sweep-4.0`` runs the directed,
+errors, latency and ingress gaps runs at windows of 96, 128, 160 and 192
+bytes: at most 9 cycles at 96 to 160 and 10 at 192.
+
+Power window
+------------
+
+Releases 3.0 and 3.1 take the workload's power window from the start of its
+pass to its end, so that it holds the table set-up before the traffic and the
+drain and counter reads after it: 697 of the window's 4,686 cycles carry no
+packet. Release 4.0's bench opens the window at the pass's first accepted
+packet beat and closes it at its last output beat on either stream, half a
+cycle outside each (3,990 edges of traffic), and fails the run when either end
+lies more than 4 cycles from that traffic. ``make power-window-selftest`` runs
+the workload with the window of the whole pass and sees the run fail on that
+check alone.
 
 Hold buffers by cause
 ---------------------

@@ -61,6 +61,152 @@ diff -ruN a/rtl/frag_fifo.sv b/rtl/frag_fifo.sv
      end
    end
  
+diff -ruN a/rtl/frag_fragmenter.sv b/rtl/frag_fragmenter.sv
+--- a/rtl/frag_fragmenter.sv
++++ b/rtl/frag_fragmenter.sv
+@@ -24,6 +24,7 @@
+   input  logic [31:0]  desc_ident,
+   input  logic [13:0]  desc_mtu,
+   output logic         work_step,
++  output logic         extra_step,
+   output logic         frag_idle,
+ 
+   // REPORT CAPTURE
+@@ -77,6 +78,7 @@
+   logic [31:0]  extract_ident;
+   logic [511:0] extract_data;
+   logic         extract_paid;              // counts as a unit of owed work
++  logic         extract_extra;             // pops no input beat: an extra output beat
+   logic         retire;
+   logic         can_load;
+ 
+@@ -442,9 +444,11 @@
+     if (rst) begin
+       extract_valid <= 1'b0;
+       extract_paid  <= 1'b0;
++      extract_extra <= 1'b0;
+     end else if (go) begin
+       extract_valid <= 1'b1;
+       extract_paid  <= !(pops_head && input_done);
++      extract_extra <= !pops_head;
+     end else if (retire) begin
+       extract_valid <= 1'b0;
+     end
+@@ -526,6 +530,7 @@
+ 
+   // EVENTS
+   assign work_step      = retire && extract_paid;
++  assign extra_step     = work_step && extract_extra;
+   assign frag_idle      = !active && !extract_valid;
+   assign count_frag_out = retire && extract_output && extract_fragment && extract_last;
+ 
+diff -ruN a/rtl/frag_ingress.sv b/rtl/frag_ingress.sv
+--- a/rtl/frag_ingress.sv
++++ b/rtl/frag_ingress.sv
+@@ -45,6 +45,7 @@
+   input  logic                           extra_valid,
+   input  logic [9:0]                     extra_beats,
+   input  logic                           work_step,
++  input  logic                           extra_step,
+   input  logic                           frag_idle,
+ 
+   // EVENTS
+@@ -62,11 +63,19 @@
+   // A packet of at most 1,280 bytes never exceeds the floored MTU.
+   localparam logic [15:0] LONG_PAYLOAD = 16'd1240;
+ 
+-  // The units owed ahead of a first beat retire one per cycle before its
+-  // first output beat, so admitting it at 8 owed keeps the latency within
+-  // 8 + 2 = 10 cycles, and back-to-back packets through a pipeline of
+-  // latency 9 or less never owe more than 8, so they stream at full rate.
+-  localparam logic [9:0] OWED_LIMIT = 10'd8;
++  // A first beat is taken only when the units owed ahead of it are done
++  // within 8 cycles, so that its own first output beat follows within 10
++  // (Rems-FRAG specification, section Admission). Units whose input beats
++  // are already in the buffer are done at one a cycle, so at most 8 may be
++  // owed. A beat taken at edge t can be popped at edge t + 4 at the
++  // earliest, and every extra output beat owed may lie behind that pop, so
++  // the edges until the newest beat's pop plus the extra beats owed must
++  // not exceed 7. Back-to-back packets through a pipeline of latency 9 or
++  // less never owe more than 8 and no extra beat, so they stream at full
++  // rate.
++  localparam logic [9:0]  OWED_LIMIT  = 10'd8;
++  localparam logic [2:0]  POP_DELAY   = 3'd4;
++  localparam logic [10:0] EXTRA_LIMIT = 11'd7;
+ 
+   function automatic logic [3:0] header_type(input logic [7:0] next_header);
+     header_type             = '0;
+@@ -223,6 +232,40 @@
+     end
+   end
+ 
++  // BEATS ON THEIR WAY AND EXTRA BEATS OWED
++  // beat_wait counts the edges until the newest accepted beat can be
++  // popped. extra_owed counts the extra output beats added and not yet
++  // done. A long packet's later fragments can start before its sum is in,
++  // so the count may be negative for a while, which no admission sees.
++  logic [2:0]  beat_wait;
++  logic [10:0] extra_owed;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      beat_wait <= '0;
++    end else if (accept) begin
++      beat_wait <= POP_DELAY;
++    end else if (beat_wait != '0) begin
++      beat_wait <= beat_wait - 3'd1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      extra_owed <= '0;
++    end else begin
++      extra_owed <= extra_owed + (extra_valid ? 11'(extra_beats) : 11'd0) - 11'(extra_step);
++    end
++  end
++
++  // Every extra beat added is done before the block is empty.
++  always_ff @(posedge clk) begin
++    if (!rst) begin
++      assert (!(owed == '0 && frag_idle && extra_owed != '0))
++        else $error("frag_ingress: %0d extra beats owed with the block empty", $signed(extra_owed));
++    end
++  end
++
+   // SHORT PACKET HOLD
+   // A packet whose field gives more than 1,280 bytes but whose tlast comes
+   // before the beats that the field gives makes the fragmenter send beats
+@@ -275,6 +318,8 @@
+   logic       within_limit_minus_one;
+   logic       within_limit;
+   logic       within_limit_plus_one;
++  logic       extra_room_taken;
++  logic       extra_room_idle;
+   logic       owed_room_taken;
+   logic       owed_room_idle;
+   logic       fifo_room_taken;
+@@ -286,8 +331,18 @@
+   assign within_limit           = port_valid ? owed < OWED_LIMIT : owed <= OWED_LIMIT;
+   assign within_limit_plus_one  = port_valid ? owed <= OWED_LIMIT : owed <= OWED_LIMIT + 10'd1;
+ 
+-  assign owed_room_taken = !extra_valid && !short_hold && (work_step ? within_limit : within_limit_minus_one);
+-  assign owed_room_idle  = !extra_valid && !short_hold && (work_step ? within_limit_plus_one : within_limit);
++  // A first beat taken at the edge after next finds the newest beat
++  // POP_DELAY - 1 edges from its pop if this cycle takes a beat, and
++  // beat_wait - 2 edges from it if not. An extra beat done meanwhile only
++  // adds margin, so the count is not corrected for it.
++  assign extra_room_taken = $signed(extra_owed) <= $signed(EXTRA_LIMIT - 11'(POP_DELAY - 3'd1));
++  assign extra_room_idle  = beat_wait <= 3'd2 ? $signed(extra_owed) <= $signed(EXTRA_LIMIT) :
++                                                $signed(extra_owed) <= $signed(EXTRA_LIMIT - 11'(beat_wait - 3'd2));
++
++  assign owed_room_taken = !extra_valid && !short_hold && extra_room_taken &&
++                           (work_step ? within_limit : within_limit_minus_one);
++  assign owed_room_idle  = !extra_valid && !short_hold && extra_room_idle &&
++                           (work_step ? within_limit_plus_one : within_limit);
+   assign fifo_room_taken = fifo_free > 7'(port_valid) + 7'd1;
+   assign fifo_room_idle  = fifo_free > 7'(port_valid);
+ 
 diff -ruN a/rtl/frag_ram_fifo.sv b/rtl/frag_ram_fifo.sv
 --- a/rtl/frag_ram_fifo.sv
 +++ b/rtl/frag_ram_fifo.sv
@@ -457,7 +603,23 @@ diff -ruN a/rtl/frag_table.sv b/rtl/frag_table.sv
 diff -ruN a/rtl/rems_frag.sv b/rtl/rems_frag.sv
 --- a/rtl/rems_frag.sv
 +++ b/rtl/rems_frag.sv
-@@ -208,6 +208,7 @@
+@@ -106,6 +106,7 @@
+   logic [31:0]  desc_ident;
+   logic [13:0]  desc_mtu;
+   logic         work_step;
++  logic         extra_step;
+ 
+   // PER-PACKET PIPELINE
+   logic                           lookup_valid;
+@@ -199,6 +200,7 @@
+     .extra_valid     (extra_valid),
+     .extra_beats     (extra_beats),
+     .work_step       (work_step),
++    .extra_step      (extra_step),
+     .frag_idle       (frag_idle),
+     .count_pkt_in    (count_event[0])
+   );
+@@ -208,6 +210,7 @@
      .clk             (core_clk),
      .rst             (core_rst),
      .cfg_rst         (cfg_rst),
@@ -465,7 +627,7 @@ diff -ruN a/rtl/rems_frag.sv b/rtl/rems_frag.sv
      .lookup_valid    (lookup_valid),
      .lookup_index    (lookup_index),
      .lookup_mtu      (lookup_mtu),
-@@ -284,6 +285,7 @@
+@@ -284,6 +287,7 @@
    frag_fifo u_fifo (
      .clk           (core_clk),
      .rst           (core_rst),
@@ -473,6 +635,14 @@ diff -ruN a/rtl/rems_frag.sv b/rtl/rems_frag.sv
      .fifo_wr_valid (fifo_wr_valid),
      .fifo_wr_data  (fifo_wr_data),
      .fifo_wr_last  (fifo_wr_last),
+@@ -318,6 +322,7 @@
+     .desc_ident          (desc_ident),
+     .desc_mtu            (desc_mtu),
+     .work_step           (work_step),
++    .extra_step          (extra_step),
+     .frag_idle           (frag_idle),
+     .rpt_slot_free       (rpt_slot_free),
+     .rpt_token           (rpt_token),
 diff -ruN a/tb/rems_frag_tb.sv b/tb/rems_frag_tb.sv
 --- a/tb/rems_frag_tb.sv
 +++ b/tb/rems_frag_tb.sv
@@ -484,4 +654,124 @@ diff -ruN a/tb/rems_frag_tb.sv b/tb/rems_frag_tb.sv
 +  localparam bit [31:0] REVISION_VALUE = 32'h0000_0400;   // release 4.0
    localparam bit [1:0] RESP_OKAY = 2'b00;
    localparam bit [1:0] RESP_SLVERR = 2'b10;
+ 
+@@ -1135,6 +1135,48 @@
+     end
+   end
+ 
++  // POWER WINDOW
++  // The workload's pass under the limit gives the activity for power. Its window opens at the
++  // pass's first accepted packet beat and closes at its last output beat on either stream, so
++  // the table set-up before the traffic and the drain and counter reads after it stay out. A
++  // window whose ends lie more than POWER_SLACK cycles from that traffic fails the run;
++  // +power_window=pass gives the window of the whole pass, which the check must refuse.
++  localparam int POWER_SLACK = 4;
++  bit power_watch;
++  longint power_first_in_edge;
++  longint power_last_out_edge;
++  realtime power_first_in_ns;
++  realtime power_last_out_ns;
++
++  always @(posedge core_clk) begin
++    if (power_watch) begin
++      if (s_axis_tvalid && s_axis_tready && power_first_in_edge < 0) begin
++        power_first_in_edge = edge_count;
++        power_first_in_ns = $realtime;
++      end
++      if ((m_axis_tvalid && m_axis_tready) || (rpt_axis_tvalid && rpt_axis_tready)) begin
++        power_last_out_edge = edge_count;
++        power_last_out_ns = $realtime;
++      end
++    end
++  end
++
++  task automatic power_window_check(realtime from_ns, realtime to_ns);
++    real lead;
++    real trail;
++    if (power_first_in_edge < 0 || power_last_out_edge < 0) begin
++      fail("power window: no packet beat in or out in the workload's pass");
++      return;
++    end
++    lead = (power_first_in_ns - from_ns) / period_ns;
++    trail = (to_ns - power_last_out_ns) / period_ns;
++    $display("power window: %0.1f cycles before the first beat in, %0.1f after the last beat out, %0d edges of traffic",
++             lead, trail, power_last_out_edge - power_first_in_edge + 1);
++    if (lead < 0.0 || lead > POWER_SLACK || trail < 0.0 || trail > POWER_SLACK)
++      fail($sformatf("power window: from %0.3f ns to %0.3f ns lies %0.1f and %0.1f cycles from the traffic, more than %0d",
++                     from_ns, to_ns, lead, trail, POWER_SLACK));
++  endtask
++
+   // AXI4-LITE MASTER
+   function automatic void note_limit_write(bit [31:0] data, bit [3:0] strobe, longint taken_edge);
+     limit_register = limit_written(limit_register, data, strobe);
+@@ -2364,6 +2406,7 @@
+ 
+   // TEST: INGRESS GAPS
+   task automatic test_ingress_gaps();
++    int paced_sizes[4] = '{2796, 2785, 2811, 4085};
+     byte_queue_t data;
+     byte unsigned chain[$];
+     int lengths[$];
+@@ -2404,6 +2447,25 @@
+       ingress_queue.push_back(packet);
+     end
+     drain();
++
++    // A fragmented packet with U at the window edge whose beats after the header window come
++    // every second or third cycle, so that the fragmenter waits for its last beat with the last
++    // fragment still to send, and a short packet right behind it (Rems-FRAG specification,
++    // section Admission). At a 192-byte window and an MTU of 1,500 the last fragments carry
++    // 12, 1, 27 and 1 payload bytes.
++    program_tunnel(1, 0, 1500, 32'h0000_0001);
++    program_tunnel(3, 0, 9000, 32'h0000_0003);
++    chain = '{NH_HOP_BY_HOP};
++    lengths = '{HDR_WINDOW_BYTES - 40};
++    foreach (paced_sizes[i])
++      for (int gap = 1; gap <= 2; gap++) begin
++        packet = make_input(chain_packet(paced_sizes[i], chain, lengths), 1);
++        for (int b = (HDR_WINDOW_BYTES + 63) / 64; b < packet.beats(); b++)
++          packet.gaps[b] = gap;
++        ingress_queue.push_back(packet);
++        send(plain(100), 3);
++        drain();
++      end
+     check_counters("after ingress gaps");
+   endtask
+ 
+@@ -4075,12 +4137,30 @@
+         pass_limit = settings[p];
+         if (pass_limit != 0)
+           set_limit(pass_limit);
+-        // The workload's pass under the limit gives the activity for power.
+-        if (names[n] == "workload" && pass_limit != 0)
+-          $display("FIGURE power_from_ns %0d", $time);
+-        run_test(names[n]);
+-        if (names[n] == "workload" && pass_limit != 0)
+-          $display("FIGURE power_to_ns %0d", $time);
++        // The workload's pass under the limit gives the activity for power (section POWER WINDOW).
++        if (names[n] == "workload" && pass_limit != 0) begin
++          realtime pass_from_ns;
++          realtime window_from_ns;
++          realtime window_to_ns;
++          pass_from_ns = $realtime;
++          power_first_in_edge = -1;
++          power_last_out_edge = -1;
++          power_watch = 1;
++          run_test(names[n]);
++          power_watch = 0;
++          if ($test$plusargs("power_window=pass")) begin
++            window_from_ns = pass_from_ns;
++            window_to_ns = $realtime;
++          end else begin
++            window_from_ns = power_first_in_ns - period_ns / 2.0;
++            window_to_ns = power_last_out_ns + period_ns / 2.0;
++          end
++          power_window_check(window_from_ns, window_to_ns);
++          $display("FIGURE power_from_ns %0d", longint'($floor(window_from_ns)));
++          $display("FIGURE power_to_ns %0d", longint'($ceil(window_to_ns)));
++        end else begin
++          run_test(names[n]);
++        end
+       end
+     end
  

@@ -195,3 +195,23 @@ revision-loads-released: scripts/check_revision_loads.py
 	$(PYTHON) -B scripts/check_revision_loads.py $(FAST_SYNTH) $(FAST_LAYOUT)/final.v
 	$(PYTHON) -B scripts/check_revision_loads.py $(LP_SYNTH) $(LP_LAYOUT)/final.v
 	$(PYTHON) -B scripts/check_revision_loads.py $(LP_SYNTH) $(RP_LAYOUT)/final.v
+
+# POWER WINDOW
+# The bench opens the workload's power window at its first packet beat in and
+# closes it at its last beat out, and fails a window whose ends lie more than
+# a few cycles from that traffic. A window of the whole pass, the table set-up
+# and the drain included, must fail that check.
+R4_POWER_WINDOW_LOG = $(R4_CHECKS_DIR)/power_window/whole_pass.log
+
+.PHONY: power-window-selftest
+power-window-selftest: $(R4_RTL) $(R4_BENCH) $(READ_PORT_MODELS) $(CELL_MODELS)
+	$(call simulate_log,rems_frag_tb,$(R4_RTL) $(READ_PORT_MODELS) $(R4_BENCH),$(CELL_MODELS),$(R4_POWER_WINDOW_LOG),+test=workload +power_window=pass)
+	@grep -m1 "^power window:" $(R4_POWER_WINDOW_LOG) \
+	  || { echo "power-window-selftest: the run printed no power window" >&2; exit 1; }
+	@if grep -q "^BENCH PASS" $(R4_POWER_WINDOW_LOG); then \
+	  echo "power-window-selftest: a window of the whole pass passed" >&2; exit 1; fi
+	@grep -m1 "^BENCH FAIL: edge [0-9]*: power window: from" $(R4_POWER_WINDOW_LOG) \
+	  || { echo "power-window-selftest: the run failed, but not on the power window" >&2; exit 1; }
+	@if [ "$$(grep -c '^BENCH FAIL: edge' $(R4_POWER_WINDOW_LOG))" != 1 ]; then \
+	  echo "power-window-selftest: the run failed on more than the power window" >&2; exit 1; fi
+	@echo "power-window-selftest: the whole pass's window fails the check"

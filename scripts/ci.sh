@@ -73,11 +73,12 @@ done
 step eco1_own_checks make eco1-check-xprop eco1-check-counter-wrap eco1-check-counter-wrap-selftest
 step eco2_own_checks make eco2-check-xprop
 step rp_own_checks make rp-check-xprop read-port-selftest read-port-3.1 fifo-full report-rate
-step r4_own_checks make r4-check-xprop read-port-4.0 fifo-full-4.0 report-rate-4.0 report-share-selftest
+step r4_own_checks make r4-check-xprop read-port-4.0 fifo-full-4.0 report-rate-4.0 report-share-selftest power-window-selftest
 signoff_step spare_config run signoff/rems_frag_spare.toml --only lock,design --out "$log_dir/spare_config"
 step spare_own_checks make spare-check-spares-selftest
 step release_chains_selftest make release-chains-selftest
 step window_sweep make window-sweep
+step window_sweep_4_0 make window-sweep-4.0
 step layout make ci-layout
 signoff_step early run signoff/rems_frag.toml --early build/layout/7_place.def --out "$log_dir/early"
 step equivalence make equiv EQUIV_NETLIST=build/layout/7_place.v
@@ -89,6 +90,15 @@ step own_checks make checks checks-selftest LAYOUT_DIR=build/layout SCAN_NETLIST
 step fast_layout make fast-spare
 signoff_step fast_early run signoff/rems_frag_fast.toml --early build/fast/layout/7_spare.def --out "$log_dir/fast_early"
 step fast_equivalence make fast-equiv-placed
+
+# RELEASE 4.0
+# The same for the release that the integration notes recommend at both
+# grades: synthesis and placement with the constraint checks and its spares,
+# the constraint check on the placed design, and equivalence of the placed
+# netlist to its RTL.
+step r4_layout make r4-spare
+signoff_step r4_early run signoff/rems_frag_r4_fast.toml --early build/r4/layout/7_spare.def --out "$log_dir/r4_early"
+step r4_equivalence make r4-equiv-placed
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed:$failed_steps"; exit 1; }
