@@ -263,7 +263,7 @@ release-4.0-function:
 
 release-4.0-checks:
 	$(MAKE) read-port-4.0 report-rate-4.0 report-share-selftest fifo-full-4.0 scan-table-4.0 scan-table-3.1-fails \
-	  r4-checks r4-equiv r4-picture r4-ir-maps \
+	  window-sweep-4.0 power-window-selftest r4-checks r4-equiv r4-picture r4-ir-maps \
 	  r4-dry-run r4-dry-equiv rp-timing hold-causes-3.1 hold-causes-4.0 hold-causes-4.0-selftest
 	$(MAKE) r4-ir-views-fast r4-views-fast r4-ir-views-base r4-views-base
 

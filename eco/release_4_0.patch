@@ -655,7 +655,7 @@ diff -ruN a/tb/rems_frag_tb.sv b/tb/rems_frag_tb.sv
    localparam bit [1:0] RESP_OKAY = 2'b00;
    localparam bit [1:0] RESP_SLVERR = 2'b10;
  
-@@ -1135,6 +1135,48 @@
+@@ -1135,6 +1135,52 @@
      end
    end
  
@@ -667,6 +667,10 @@ diff -ruN a/tb/rems_frag_tb.sv b/tb/rems_frag_tb.sv
 +  // +power_window=pass gives the window of the whole pass, which the check must refuse.
 +  localparam int POWER_SLACK = 4;
 +  bit power_watch;
++  bit power_pass;
++  realtime pass_from_ns;
++  realtime window_from_ns;
++  realtime window_to_ns;
 +  longint power_first_in_edge;
 +  longint power_last_out_edge;
 +  realtime power_first_in_ns;
@@ -704,7 +708,7 @@ diff -ruN a/tb/rems_frag_tb.sv b/tb/rems_frag_tb.sv
    // AXI4-LITE MASTER
    function automatic void note_limit_write(bit [31:0] data, bit [3:0] strobe, longint taken_edge);
      limit_register = limit_written(limit_register, data, strobe);
-@@ -2364,6 +2406,7 @@
+@@ -2364,6 +2410,7 @@
  
    // TEST: INGRESS GAPS
    task automatic test_ingress_gaps();
@@ -712,7 +716,7 @@ diff -ruN a/tb/rems_frag_tb.sv b/tb/rems_frag_tb.sv
      byte_queue_t data;
      byte unsigned chain[$];
      int lengths[$];
-@@ -2404,6 +2447,25 @@
+@@ -2404,6 +2451,25 @@
        ingress_queue.push_back(packet);
      end
      drain();
@@ -738,26 +742,25 @@ diff -ruN a/tb/rems_frag_tb.sv b/tb/rems_frag_tb.sv
      check_counters("after ingress gaps");
    endtask
  
-@@ -4075,12 +4137,30 @@
+@@ -4075,12 +4141,28 @@
          pass_limit = settings[p];
          if (pass_limit != 0)
            set_limit(pass_limit);
 -        // The workload's pass under the limit gives the activity for power.
 -        if (names[n] == "workload" && pass_limit != 0)
 -          $display("FIGURE power_from_ns %0d", $time);
--        run_test(names[n]);
--        if (names[n] == "workload" && pass_limit != 0)
--          $display("FIGURE power_to_ns %0d", $time);
 +        // The workload's pass under the limit gives the activity for power (section POWER WINDOW).
-+        if (names[n] == "workload" && pass_limit != 0) begin
-+          realtime pass_from_ns;
-+          realtime window_from_ns;
-+          realtime window_to_ns;
++        power_pass = names[n] == "workload" && pass_limit != 0;
++        if (power_pass) begin
 +          pass_from_ns = $realtime;
 +          power_first_in_edge = -1;
 +          power_last_out_edge = -1;
 +          power_watch = 1;
-+          run_test(names[n]);
++        end
+         run_test(names[n]);
+-        if (names[n] == "workload" && pass_limit != 0)
+-          $display("FIGURE power_to_ns %0d", $time);
++        if (power_pass) begin
 +          power_watch = 0;
 +          if ($test$plusargs("power_window=pass")) begin
 +            window_from_ns = pass_from_ns;
@@ -769,8 +772,6 @@ diff -ruN a/tb/rems_frag_tb.sv b/tb/rems_frag_tb.sv
 +          power_window_check(window_from_ns, window_to_ns);
 +          $display("FIGURE power_from_ns %0d", longint'($floor(window_from_ns)));
 +          $display("FIGURE power_to_ns %0d", longint'($ceil(window_to_ns)));
-+        end else begin
-+          run_test(names[n]);
 +        end
        end
      end
