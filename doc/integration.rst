@@ -850,6 +850,14 @@ What the chip gets anew:
   again, as before.
 - The input buffer's free count stops at its limits, and a write into a full buffer stops a
   simulation with an error.
+- A packet right behind a fragmented packet whose beats after its first ``HDR_WINDOW_BYTES``
+  bytes come paced leaves within 10 cycles, as the MAC's timestamp correction assumes.
+  Releases 1.0 to 3.1 can take 11 cycles there. To keep the bound the block may hold such a
+  packet's first beat a few cycles longer than before.
+- The views' ``rems_frag_workload.saif``, the power and the IR map come from the workload's
+  traffic alone, from its first packet beat in to its last beat out (2,993 ns at 1.333 GHz,
+  3,548 ns at 1.125 GHz). Earlier releases took a window that also held the table set-up and
+  the drain, with 15% of its cycles idle, so their figures are averaged down.
 - ``REVISION`` reads 0x0000_0400. Every load of each of its 16 bits hangs on the bit's own
   tie cell, so a later metal spin can change any bit; a dry run set ``MINOR`` to 1 by metal
   alone and was proved equal to the RTL.
@@ -863,7 +871,7 @@ The tester ends scan test in this order, so that no macro edge runs on the loade
 The scan chains keep their ports and count, but each chain is ordered again by clock leaf
 after the clock trees are built, so the chain order of release 4.0's views
 (``rems_frag_scan_chains.txt``) is its own: 16 chains, 316 flops in the register domain and
-761 or 762 in each core chain, 7.62 us a load at 100 MHz.
+762 or 763 in each core chain, 7.63 us a load at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -890,21 +898,25 @@ after the clock trees are built, so the chain order of release 4.0's views
      - kept
      - kept
    * - Power at the workload (estimate)
-     - 145.9 mW; 123.2 mW
-     - 145.8 mW
-     - 123.2 mW
+     - 145.9 mW; 123.2 mW, over a window with the set-up and drain
+     - 157.7 mW, over the traffic alone
+     - 133.2 mW, over the traffic alone
    * - Static IR drop at 1.25 times that power, VDD and VSS (estimate)
      - 2.43%, 2.39%; 2.05%, 2.02%
-     - 2.43%, 2.40%
-     - 2.05%, 2.03%
+     - 2.66%, 2.63%
+     - 2.25%, 2.22%
    * - Setup slack at SS, hold slack at FF (sign-off)
      - +17.4 ps, +10.7 ps; +81.4 ps, +10.7 ps
-     - +17.9 ps, +12.7 ps
-     - +81.9 ps, +12.7 ps
+     - +7.6 ps, +12.5 ps
+     - +71.6 ps, +12.5 ps
+   * - Latency behind a fragmented packet whose later beats come paced
+     - up to 11 cycles
+     - at most 10 cycles
+     - at most 10 cycles
 
 A driver reads ``MAJOR`` 4 and ``MINOR`` 0 and needs no workaround. The chip keeps release
 3.1's clocks, port budgets, reset bound and cycle counts (25 cycles for a 1,500-byte packet,
-latency at most 9).
+latency at most 10).
 
 Releases 2.0 to 3.1 differ here: in each, placement's repair gave a second load of some
 ``REVISION`` bits a tie cell of its own (bits 1, 3, 4, 5 and 6 of release 2.0, bits 1 to 7

@@ -2,7 +2,7 @@
 r4: release 4.0, a new base for both grades
 =====================================================
 
-Release 4.0 is release 3.1's function with three weaknesses fixed in the RTL and hold
+Release 4.0 is release 3.1's function with four weaknesses fixed in the RTL and hold
 repaired by its cause, laid out anew in the same slot (Rems-FRAG specification, section
 Release 4.0). The patch is ``eco/release_4_0.patch`` after release 3.1's five, in a copy
 under ``build/r4``. Slacks are the flow's own (``make r4-timing``: its extraction, SS setup
@@ -300,3 +300,92 @@ one in 1,719 s: the release chains' self-test wrote into ``build/chains``, which
 checkout lacks. Commit 135610a makes the folder first; the self-test then passed in a fresh
 clone. The seven configurations' function checks took 1,305 s side by side, release 4.0's
 among them.
+
+Admission, power window and CI (r4adm, r403)
+============================================
+
+Three weaknesses of r402 were found against the requirements (design review R56 to R58).
+
+R56. With release 4.0's RTL of r402 and a bench case of a 2,796-byte packet (hop-by-hop of
+152 bytes, so ``U`` 192, tunnel MTU 1,500) whose beats after the header window came every
+second cycle, the 100-byte packet right behind it left after 11 cycles. A trace of the
+fragmenter showed the cause: its last beat, taken at edge ``t``, was popped at ``t + 4``,
+and the second fragment's last beat and the four beats of the 212-byte last fragment
+followed, so the units owed when the short packet was taken, 7, took 9 cycles. A sweep of
+12,960 such pairs at the 192-byte window, each in both of the bench's passes (sizes 1,290 to 4,085 bytes in steps
+of 13, ``U`` of 40, 96, 128, 160 and 192, MTUs of 1,280, 1,400 and 1,500, the beats after
+the header window every second or third cycle or with random gaps of up to one or two
+cycles), gave 11 cycles in 32 of its 25,920 cases, all with ``U`` 192, MTU 1,500 and a last
+fragment of 1 to 27 payload bytes. The mend counts in the ingress the extra output beats owed (from the
+fragmenter's new ``extra_step``) and the edges until the newest accepted beat can be popped,
+and takes a first beat only while their sum is at most 7 as well as the owed count at most
+8 (Rems-FRAG specification, section Admission). On the same sweep every case met the bound
+at every window from 96 to 192 bytes (at 192: 263 cases at 10 cycles, the rest at 7 to 9),
+and an assertion
+that the count of extra beats is 0 whenever the block is empty held in all 12 bench runs.
+The first try saturated the count at 0; the errors run then left it at 1 after a 9,000-byte
+packet cut for a small MTU, whose second fragment starts before its sum is in, so the count
+is two's complement. The bench's ingress gaps run now sends eight of the failing pairs
+(2,796, 2,785, 2,811 and 4,085 bytes, beats every second and every third cycle): r402's
+RTL fails all eight with 11 cycles, as do release 3.1's RTL and release 1.0's with their own
+benches given the same cases; the mended RTL passes with 10. In the workload at most one
+extra beat is owed when a first beat is taken, and its packets still take 25 cycles.
+
+R57. The workload's power window ran from the start of the pass under the limit to its end.
+The bench now opens it half a cycle before the pass's first accepted packet beat and closes
+it half a cycle after its last output beat on either stream: 3,990 edges of traffic, against
+the 4,686 cycles of the old window, which began 541 cycles before the first beat and ended
+156 after the last. ``make power-window-selftest`` runs the workload with the old window
+and the run fails on that check alone. A first version of the change called the tests from
+two places, and the simulator's C++ model of the bench, which then held every test twice,
+took over 40 minutes to compile; the call is now in one place (9 minutes).
+
+R58. CI now runs ``make r4-spare`` (synthesis, placement with the constraint checks, spares),
+``signoff run signoff/rems_frag_r4_fast.toml --early`` on its placed DEF and ``make
+r4-equiv-placed``, and ``make window-sweep-4.0`` and ``make power-window-selftest``.
+
+Layout r403 ran the release flow once on the new netlist with r402's settings. Synthesis at
+750 ps gave 33,661 cells, 11,750 of them registers (r402: 33,022 and 11,735), and met the
+clock by 1 ps on its estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage (r403; r402 in brackets)
+     - Setup func_slow
+     - Hold func_fast
+     - Hold buffers inserted
+   * - Clock tree, after repair
+     - -6.2 ps (+1.7)
+     - +10.0 ps
+     - 1,633 (1,721)
+   * - Global route, after repair
+     - -13.2 ps (-14.2)
+     - +11.8 ps
+     - 1,768 (1,583)
+   * - Last round on the routed layout
+     - +9.0 ps (+13.5)
+     - +12.6 ps (+13.0)
+     - 578 (779)
+
+The worst path at every stage runs from ``rpt_axis_tready`` to the clock gate of the report's
+output register, as in r402; the ingress's ready path is not among the worst. The hold split
+(``make hold-causes-4.0``, ``runs/hold_causes_4_0.txt``) counts 4,010 buffers: 627 on scan
+hops across leaves, 0 on one leaf, 909 into macros, 662 functional (603 of them keep 10 ps or
+more without their chain by the split's estimate) and 1,812 on port paths. The chains hold
+316 flops in the register domain and 762 or 763 in each core chain (11,750 in all), a load
+of 827 shifts.
+
+Own checks on r403: spares and revision cells against release 3.0's plan (29 clusters, 725
+spare instances, largest distance 54.96 um, 16 bits reading 0x0400), every one of the 20
+load pins of the revision bits on its bit's own tie cell (self-test on release 3.1: 7 of 23
+off), scan shift through 16 chains, scan order hop by hop for 11,750 flops (self-test with
+two flops swapped fails), the four-state run (every control output known 126 cycles after
+reset), 271 of 46,118 instances SLVT (0.6%), floorplan and scan targets, equivalence of the
+final netlist to the patched RTL, the 24 runs of ``make read-port-4.0``, the 12 of ``make
+report-rate-4.0`` and of ``make fifo-full-4.0`` with the overrun stopped on its assertion,
+``make scan-table-4.0`` (1,024 entries kept in 8 of 8 seeds; release 3.1's netlist loses 182
+to 209 on every seed), ``make window-sweep-4.0`` (16 of 16 runs, at most 9 cycles at 96 to
+160 bytes and 10 at 192), and the dry run of a metal spin to ``MINOR`` 1 (frozen check 15 of
+15, proved equal to the RTL with ``MINOR`` 1).

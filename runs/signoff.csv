@@ -84,38 +84,38 @@ rems_frag_lp,timed_endpoints,61435
 rems_frag_lp,wire_length_um,513968
 rems_frag_r4_base,bench_frag_cycles,25
 rems_frag_r4_base,bench_latency_cycles,9
-rems_frag_r4_base,bench_power_from_ns,4270
-rems_frag_r4_base,bench_power_to_ns,8436
-rems_frag_r4_base,cell_area_um2,7461.11
+rems_frag_r4_base,bench_power_from_ns,4750
+rems_frag_r4_base,bench_power_to_ns,8298
+rems_frag_r4_base,cell_area_um2,7514.37
 rems_frag_r4_base,core_area_um2,33018.5
 rems_frag_r4_base,die_area_um2,34607.2
-rems_frag_r4_base,excepted_endpoints,3310
+rems_frag_r4_base,excepted_endpoints,3340
 rems_frag_r4_base,exceptions,7
-rems_frag_r4_base,hold_slack_ns,0.012654
+rems_frag_r4_base,hold_slack_ns,0.012504
 rems_frag_r4_base,max_delays_ns,10.889
 rems_frag_r4_base,period_ns,0.889
-rems_frag_r4_base,power_mw,123.196
-rems_frag_r4_base,setup_slack_ns,0.081931
-rems_frag_r4_base,synth_cells,33008
-rems_frag_r4_base,timed_endpoints,64034
-rems_frag_r4_base,wire_length_um,512450
+rems_frag_r4_base,power_mw,133.235
+rems_frag_r4_base,setup_slack_ns,0.071568
+rems_frag_r4_base,synth_cells,33647
+rems_frag_r4_base,timed_endpoints,64109
+rems_frag_r4_base,wire_length_um,520752
 rems_frag_r4_fast,bench_frag_cycles,25
 rems_frag_r4_fast,bench_latency_cycles,9
-rems_frag_r4_fast,bench_power_from_ns,3603
-rems_frag_r4_fast,bench_power_to_ns,7117
-rems_frag_r4_fast,cell_area_um2,7461.11
+rems_frag_r4_fast,bench_power_from_ns,4008
+rems_frag_r4_fast,bench_power_to_ns,7001
+rems_frag_r4_fast,cell_area_um2,7514.37
 rems_frag_r4_fast,core_area_um2,33018.5
 rems_frag_r4_fast,die_area_um2,34607.2
-rems_frag_r4_fast,excepted_endpoints,3310
+rems_frag_r4_fast,excepted_endpoints,3340
 rems_frag_r4_fast,exceptions,7
-rems_frag_r4_fast,hold_slack_ns,0.012654
+rems_frag_r4_fast,hold_slack_ns,0.012504
 rems_frag_r4_fast,max_delays_ns,10.75
 rems_frag_r4_fast,period_ns,0.75
-rems_frag_r4_fast,power_mw,145.804
-rems_frag_r4_fast,setup_slack_ns,0.017931
-rems_frag_r4_fast,synth_cells,33008
-rems_frag_r4_fast,timed_endpoints,64034
-rems_frag_r4_fast,wire_length_um,512450
+rems_frag_r4_fast,power_mw,157.699
+rems_frag_r4_fast,setup_slack_ns,0.007568
+rems_frag_r4_fast,synth_cells,33647
+rems_frag_r4_fast,timed_endpoints,64109
+rems_frag_r4_fast,wire_length_um,520752
 rems_frag_rp_base,bench_frag_cycles,25
 rems_frag_rp_base,bench_latency_cycles,9
 rems_frag_rp_base,bench_power_from_ns,4276
