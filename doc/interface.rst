@@ -355,9 +355,10 @@ errors.
 
 ``s_axis_tready`` also falls between packets. The block holds a packet's first
 beat while the packets ahead of it owe too many output beats for the latency
-bound, or, behind a packet whose field gives more than 1,280 bytes but whose
-``tlast`` came before the beats that the field gives, until the block is
-empty. It holds any beat while its input buffer is full. Beats inside a
+bound, counting the cycles that the block may wait for their beats still on the
+way into its input buffer, or, behind a packet whose field gives more than
+1,280 bytes but whose ``tlast`` came before the beats that the field gives,
+until the block is empty. It holds any beat while its input buffer is full. Beats inside a
 packet are never held for latency. The admission rule is in the Rems-FRAG
 specification, section Admission.
 

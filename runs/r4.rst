@@ -389,3 +389,53 @@ report-rate-4.0`` and of ``make fifo-full-4.0`` with the overrun stopped on its 
 to 209 on every seed), ``make window-sweep-4.0`` (16 of 16 runs, at most 9 cycles at 96 to
 160 bytes and 10 at 192), and the dry run of a metal spin to ``MINOR`` 1 (frozen check 15 of
 15, proved equal to the RTL with ``MINOR`` 1).
+
+Sign-off of r403 (so16, so17)
+=============================
+
+Both ran on r403 with ``--record``, one after the other, with light own checks beside them.
+They replace so14 and so15, whose layout r402 had the old admission rule and whose power
+window held the set-up and drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - so16, ``rems_frag_r4_fast``
+     - so17, ``rems_frag_r4_base``
+   * - Verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup at SS, hold (worst, FF)
+     - +7.6 ps, +12.5 ps
+     - +71.6 ps, +12.5 ps
+   * - Worst setup path; the ingress's ``s_axis_tready`` register
+     - ``rpt_axis_tready`` to the report's output clock gate; +34.8 ps
+     - the same
+   * - Port skew at SS, ``core_clk`` and ``cfg_clk``
+     - 16.9 ps, 2.1 ps
+     - 16.9 ps, 2.1 ps
+   * - Power window (bench figures)
+     - 4,008 to 7,001 ns
+     - 4,750 to 8,298 ns
+   * - Power at the workload (estimate), goal
+     - 157.7 mW, at most 158
+     - 133.2 mW, none
+   * - IR at the workload, VDD and VSS; at 1.25 times (``make r4-ir-maps``)
+     - 2.13%, 2.10%; 2.66%, 2.63%
+     - 1.80%, 1.77%; 2.25%, 2.22%
+   * - Bench latency figures: workload, most of any run
+     - 9, 10 cycles
+     - 9, 10 cycles
+   * - Placed cells, cell area, utilization
+     - 46,118, 7,514 um2, 46.8%
+     - as so16
+
+The function checks with the write-through models (``make release-4.0-function``, on
+``rems_frag_r4_wt``) passed: bench 16 of 16, coverage and mutants (100%, control 85%), with
+the same three control survivors as so16 and so17 (``frag_table.sv`` line 81,
+``frag_ingress.sv`` line 111 and ``frag_desc.sv`` line 126, all of release 1.3's code) and
+none in the patch. The views of both grades passed their checks at SS, TT and FF (models
+within +10 and -25 ps, LEF and pin list byte for byte release 1.0's, both SDC files read
+back, the SAIF activity check).

@@ -741,3 +741,33 @@ repair, without fill. The records beside this file give the cause and fix of eac
      -
      -
      - r4
+   * - r403
+     - release 4.0 with the admission fix and the new power window (commit f402454)
+     - routed, last round, flow timing
+     - +9.0
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 7,514
+     - r4
+   * - so16
+     - r403 at 1.333 GHz
+     - whole sign-off, SIGNOFF PASS (30)
+     - +7.6 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 0
+     - 0
+     - 7,514
+     - r4
+   * - so17
+     - r403 at 1.125 GHz
+     - whole sign-off, SIGNOFF PASS (30)
+     - +71.6 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 0
+     - 0
+     - 7,514
+     - r4

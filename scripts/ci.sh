@@ -34,8 +34,15 @@ signoff_step() {
 # FUNCTION CHECKS
 # The bench, coverage and mutants of releases 1.0, 1.1, 1.3, 2.0, 3.0, 3.1 and
 # 4.0 run side by side, each on its own copy of the RTL, since one after
-# another they take over 20 minutes. Releases 3.1 and 4.0 read the kit's
-# read-port models.
+# another they take over two hours. Releases 3.1 and 4.0 read the kit's
+# read-port models. Each check first compiles three models of its bench,
+# which take up to 15 GiB together for a few minutes, and all seven at once
+# ran a 47 GiB machine out of memory. So a check starts only when
+# FUNCTION_STAGGER_S have passed since the one before it and the machine has
+# FUNCTION_FREE_GIB available, or when no check is running.
+FUNCTION_FREE_GIB=${FUNCTION_FREE_GIB:-24}
+FUNCTION_STAGGER_S=${FUNCTION_STAGGER_S:-180}
+available_gib() { awk '/^MemAvailable:/ {printf "%d", $2 / 1048576}' /proc/meminfo; }
 step eco1_source make eco1-source
 step eco2_source make eco2-source
 step fast_source make fast-source
@@ -46,29 +53,34 @@ function_checks=(function signoff/rems_frag.toml eco1_function signoff/rems_frag
                  eco2_function signoff/rems_frag_eco2.toml fast_function signoff/rems_frag_fast.toml
                  lp_function signoff/rems_frag_lp.toml rp_function signoff/rems_frag_rp_fast.toml
                  r4_function signoff/rems_frag_r4_fast.toml)
-pids=()
-for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
-  name=${function_checks[index]}
-  config=${function_checks[index + 1]}
-  echo "=== $name: signoff run $config --only lock,design,bench,coverage,mutants (side by side)"
-  ( signoff run "$config" --only lock,design,bench,coverage,mutants --out "$log_dir/$name" > "$log_dir/$name.log" 2>&1
-    echo $? > "$log_dir/$name.rc" ) &
-  pids+=($!)
-done
+# The launcher runs in the background, and the steps below run beside the
+# checks; their verdicts are read at the end.
 start=$(date +%s)
-wait "${pids[@]}"
-for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
-  name=${function_checks[index]}
-  if [ "$(cat "$log_dir/$name.rc" 2>/dev/null)" = 0 ] && tail -1 "$log_dir/$name.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
-    passed=$((passed + 1))
-    echo "=== $name: PASS ($(( $(date +%s) - start )) s for the seven)"
-  else
-    failed=$((failed + 1))
-    failed_steps="$failed_steps $name"
-    tail -40 "$log_dir/$name.log"
-    echo "=== $name: FAIL, log in $log_dir/$name.log"
-  fi
-done
+launch_function_checks() {
+  local pids=() last_start=0 running pid name config
+  for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
+    name=${function_checks[index]}
+    config=${function_checks[index + 1]}
+    while :; do
+      running=0
+      for pid in "${pids[@]}"; do kill -0 "$pid" 2> /dev/null && running=$((running + 1)); done
+      [ "$running" -eq 0 ] && break
+      if [ $(( $(date +%s) - last_start )) -ge "$FUNCTION_STAGGER_S" ] && [ "$(available_gib)" -ge "$FUNCTION_FREE_GIB" ]; then
+        break
+      fi
+      sleep 10
+    done
+    last_start=$(date +%s)
+    echo "=== $name: signoff run $config --only lock,design,bench,coverage,mutants (side by side, from $((last_start - start)) s, $(available_gib) GiB available)"
+    ( signoff run "$config" --only lock,design,bench,coverage,mutants --out "$log_dir/$name" > "$log_dir/$name.log" 2>&1
+      echo $? > "$log_dir/$name.rc" ) &
+    pids+=($!)
+  done
+  wait "${pids[@]}"
+}
+launch_function_checks &
+launcher=$!
+
 
 step eco1_own_checks make eco1-check-xprop eco1-check-counter-wrap eco1-check-counter-wrap-selftest
 step eco2_own_checks make eco2-check-xprop
@@ -99,6 +111,21 @@ step fast_equivalence make fast-equiv-placed
 step r4_layout make r4-spare
 signoff_step r4_early run signoff/rems_frag_r4_fast.toml --early build/r4/layout/7_spare.def --out "$log_dir/r4_early"
 step r4_equivalence make r4-equiv-placed
+
+# FUNCTION CHECKS' VERDICTS
+wait "$launcher"
+for ((index = 0; index < ${#function_checks[@]}; index += 2)); do
+  name=${function_checks[index]}
+  if [ "$(cat "$log_dir/$name.rc" 2>/dev/null)" = 0 ] && tail -1 "$log_dir/$name.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
+    passed=$((passed + 1))
+    echo "=== $name: PASS ($(( $(date +%s) - start )) s for the seven)"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    tail -40 "$log_dir/$name.log"
+    echo "=== $name: FAIL, log in $log_dir/$name.log"
+  fi
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed:$failed_steps"; exit 1; }
