@@ -727,9 +727,9 @@ Scan and clock gating
   global placement.
 - 16 chains. The frozen layout has 11,041 scan flops: one chain of 287
   register-domain flops and 15 core chains of 716 or 717. The longest chain
-  loads in 717 shift cycles, 7.17 us at 100 MHz. Release 4.0 has 11,735 scan
-  flops, 316 in the register domain and 761 or 762 in each core chain, which
-  loads in 7.62 us, and orders each chain again by clock leaf after the
+  loads in 717 shift cycles, 7.17 us at 100 MHz. Release 4.0 has 11,750 scan
+  flops, 316 in the register domain and 762 or 763 in each core chain, which
+  loads in 7.63 us, and orders each chain again by clock leaf after the
   trees are built (section Release 4.0).
 - No chain mixes the core and register domains, and no chain ends on the
   first stage of a synchronizer.
