@@ -770,4 +770,4 @@ records list which runs have passed.
        runs sign-off's early check on the placed design and proves the
        placed netlist equal to the RTL.
      - CI steps r4_layout, r4_early and r4_equivalence
-     - Closed when CI passes them.
+     - Closed: CI run ci18 passed them.
