@@ -2511,10 +2511,11 @@ bytes: at most 9 cycles at 96 to 160 and 10 at 192.
 Power window
 ------------
 
-Releases 3.0 and 3.1 take the workload's power window from the start of its
-pass to its end, so that it holds the table set-up before the traffic and the
-drain and counter reads after it: 697 of the window's 4,686 cycles carry no
-packet. Release 4.0's bench opens the window at the pass's first accepted
+Releases 1.1 to 3.1 take the workload's power window from the start of its
+pass under the rate limit to its end, and release 1.0 takes the whole run, so
+the window holds the table set-up before the traffic and the drain and counter
+reads after it: in release 4.0's first layout 697 of the window's 4,686
+cycles carried no packet. Release 4.0's bench opens the window at the pass's first accepted
 packet beat and closes it at its last output beat on either stream, half a
 cycle outside each (3,990 edges of traffic), and fails the run when either end
 lies more than 4 cycles from that traffic. ``make power-window-selftest`` runs
