@@ -439,3 +439,24 @@ the same three control survivors as so16 and so17 (``frag_table.sv`` line 81,
 none in the patch. The views of both grades passed their checks at SS, TT and FF (models
 within +10 and -25 ps, LEF and pin list byte for byte release 1.0's, both SDC files read
 back, the SAIF activity check).
+
+CI and release runs of r403 (ci17, ci18, rr02, rr03)
+====================================================
+
+ci17, CI on a clean checkout of 0180f9d with an empty HOME, started its seven function checks
+at once, as before. Each compiles three models of its bench, up to 15 GiB together for a few
+minutes, and the machine's 47 GiB ran out: three mutant compiles were killed (``c++: fatal
+error: Killed signal``), so ``fast_function``, ``rp_function`` and ``r4_function`` failed,
+and the run was stopped. ``scripts/ci.sh`` now starts each function check once 3 minutes
+have passed since the one before and 24 GiB are free, in the background, and runs the other
+steps beside them. ci18 on a clean checkout of 8d7d535 with an empty HOME passed 32 steps of
+32 in 1,912 s, the new release 4.0 steps among them (``r4_layout``, ``r4_early`` in 198 s,
+``r4_equivalence``, ``window_sweep_4_0``, the power window's self-test); the checks started
+at 0, 180, 360, 540, 721, 901 and 1,081 s, and the least memory free was 26 GiB.
+
+``signoff run signoff/rems_frag_r4_fast.toml --release`` on layout r403 at commit 1104b53
+(rr02), alone on the machine, ended ``SIGNOFF PASS`` with 31 checks as a release, the lock and
+the record among them (19 figures within 2% of ``runs/signoff.csv``), in about 36 minutes.
+``signoff run signoff/rems_frag_r4_base.toml --release`` on the same layout and commit (rr03),
+alone, ended ``SIGNOFF PASS`` with 31 checks as a release, the record among them, in about
+40 minutes. No ``make signoff`` of the whole with release 4.0's chain was run.

@@ -771,3 +771,43 @@ repair, without fill. The records beside this file give the cause and fix of eac
      - 0
      - 7,514
      - r4
+   * - ci17
+     - commit 0180f9d, clean checkout, empty HOME
+     - CI, seven function checks at once ran out of memory, three mutant compiles killed, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - r4
+   * - ci18
+     - commit 8d7d535, clean checkout, empty HOME
+     - CI with the staggered function checks, 32 passed, 0 failed, 32 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - r4
+   * - rr02
+     - r403 at 1.333 GHz with ``--release``, commit 1104b53
+     - whole sign-off, SIGNOFF PASS (31) as a release
+     - +7.6 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 0
+     - 0
+     - 7,514
+     - r4
+   * - rr03
+     - r403 at 1.125 GHz with ``--release``, commit 1104b53
+     - whole sign-off, SIGNOFF PASS (31) as a release
+     - +71.6 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 0
+     - 0
+     - 7,514
+     - r4
